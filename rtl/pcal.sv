@@ -70,7 +70,7 @@ module pcal #(
   logic [15+M-1:0]   fft_re;
   logic [15+M-1:0]   fft_im;
   logic [M-1:0]      fft_index;
-  logic [7:0]        fft_tag;
+  logic [9:0]        fft_tag;
 
   // Tone selector and accumulator
   logic              tone_valid;
@@ -79,7 +79,7 @@ module pcal #(
   logic [16+M-1:0]   tone_re;
   logic [16+M-1:0]   tone_im;
   logic [M-1:0]      tone_index;
-  logic [7:0]        tone_tag;
+  logic [9:0]        tone_tag;
   logic              done;
   logic              done_bank;
   logic              done_invalid;

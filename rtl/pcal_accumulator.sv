@@ -14,7 +14,7 @@ module pcal_accumulator #(
   input  logic [16+M-1:0] in_re,
   input  logic [16+M-1:0] in_im,
   input  logic [M-1:0]    in_index,
-  input  logic [7:0]      in_tag,
+  input  logic [9:0]      in_tag,
 
   input  logic            rd_req,
   input  logic            rd_bank,
@@ -42,6 +42,8 @@ module pcal_accumulator #(
   localparam int TAG_UNSETTLED = 5;
   localparam int TAG_FAULT = 6;
   localparam int TAG_RECENTRE = 7;
+  localparam int TAG_BACK_FAULT = 8;
+  localparam int TAG_BACK_RECENTRE = 9;
   localparam logic [M-1:0] LAST_INDEX = M'(CHANNELS - 1);
 
   // Input register
@@ -51,7 +53,7 @@ module pcal_accumulator #(
   logic [YW-1:0] s1_re;
   logic [YW-1:0] s1_im;
   logic [M-1:0]  s1_index;
-  logic [7:0]    s1_tag;
+  logic [9:0]    s1_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,7 +80,7 @@ module pcal_accumulator #(
   logic [YW-1:0] s2_re;
   logic [YW-1:0] s2_im;
   logic [M-1:0]  s2_index;
-  logic [7:0]    s2_tag;
+  logic [9:0]    s2_tag;
 
   logic          s3_valid;
   logic          s3_write;
@@ -87,7 +89,7 @@ module pcal_accumulator #(
   logic [YW-1:0] s3_re;
   logic [YW-1:0] s3_im;
   logic [M-1:0]  s3_index;
-  logic [7:0]    s3_tag;
+  logic [9:0]    s3_tag;
 
   logic          s4_valid;
   logic          s4_write;
@@ -96,13 +98,13 @@ module pcal_accumulator #(
   logic [YW-1:0] s4_re;
   logic [YW-1:0] s4_im;
   logic [M-1:0]  s4_index;
-  logic [7:0]    s4_tag;
+  logic [9:0]    s4_tag;
 
   logic          s5_valid;
   logic          s5_write;
   logic [7:0]    s5_address;
   logic [M-1:0]  s5_index;
-  logic [7:0]    s5_tag;
+  logic [9:0]    s5_tag;
   logic [23:0]   s5_re_low;
   logic [23:0]   s5_im_low;
   logic          s5_re_carry;
@@ -346,6 +348,8 @@ module pcal_accumulator #(
   logic        handoff_frame;
   logic        hand_over;
   logic        handing_over;
+  logic        handback_frame;
+  logic        handing_back;
   logic        frame_fault;
   logic        frame_recentre;
   logic        run_enable;
@@ -371,14 +375,21 @@ module pcal_accumulator #(
   // instead, and it stays with the next integration.
   assign hand_over = s5_cut_end & (s5_tag[TAG_FIRST] | ~s5_integrate);
   assign handing_over = hand_over | (handoff_frame & ~s5_frame_start);
-  assign frame_fault = s5_tag[TAG_FAULT] & ~handing_over;
-  assign frame_recentre = s5_tag[TAG_RECENTRE] & ~handing_over;
+
+  // The FFT tags the events of dropped frames that belong to an integration
+  // other than this frame's apart (TAG_BACK_*). They go to the integration
+  // that this frame closes, or stay with this frame's when it closes none.
+  assign handing_back = s5_cut_end | (handback_frame & ~s5_frame_start);
+  assign frame_fault = (s5_tag[TAG_FAULT] & ~handing_over) | (s5_tag[TAG_BACK_FAULT] & ~handing_back);
+  assign frame_recentre = (s5_tag[TAG_RECENTRE] & ~handing_over) | (s5_tag[TAG_BACK_RECENTRE] & ~handing_back);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handoff_frame <= 1'b0;
+      handback_frame <= 1'b0;
     end else if (s5_frame_start) begin
       handoff_frame <= hand_over;
+      handback_frame <= s5_cut_end;
     end
   end
 
@@ -449,8 +460,8 @@ module pcal_accumulator #(
     end else begin
       done_bank <= run_bank;
       done_invalid <= 1'b1;
-      done_fault <= run_fault | (s5_tag[TAG_FAULT] & hand_over);
-      done_recentre <= run_recentre | (s5_tag[TAG_RECENTRE] & hand_over);
+      done_fault <= run_fault | (s5_tag[TAG_FAULT] & hand_over) | s5_tag[TAG_BACK_FAULT];
+      done_recentre <= run_recentre | (s5_tag[TAG_RECENTRE] & hand_over) | s5_tag[TAG_BACK_RECENTRE];
       done_updates <= run_updates;
     end
   end
