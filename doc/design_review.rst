@@ -244,7 +244,7 @@ form is kept.
        reset during each handshake, and ``+test=reset_sweep_results`` and
        ``+test=reset_sweep_adc`` cut result packets and sample transfers, all
        from random start states with a word offered in the first cycle after
-       the release. They pass, apart from the case of finding 24.
+       the release. They pass (the case of finding 24 since its fix).
    * - 22
      - The chain stitch put a lockup latch right after a synchronizer's first
        stage where a chain changed trees, so the first stage fed a second
@@ -297,7 +297,11 @@ testbench at every offset of a transfer.
        reset 220 ns after the release gives the same. The design before the
        handshake behaves the same.
      - low
-     - Open. The restart and fault bits of every frame that the FFT drops
-       should go to the integration that owned that frame, for example by
-       carrying the frame's bank with the bits to the accumulator.
-     - ``+test=reset_sweep_adc`` (second adc reset in frame 3), which fails
+     - Fixed in the RTL. The FFT sorts the fault and restart bits of each
+       frame that it drops by the integration that the event cut: bits that
+       belong to the integration of the frames that follow stay in the tag's
+       event bits, all others go to two more tag bits, which the accumulator
+       gives to the integration that the frame closes.
+     - ``+test=reset_sweep_adc`` (second adc reset in frame 3), which failed
+       before the fix and passes at seeds 1 to 24; FFT and accumulator unit
+       benches, whose new cases fail on the RTL before the fix

@@ -220,7 +220,9 @@ emits a frame while it takes in the first ``CHANNELS`` - 1 samples of the
 next one, so an event at positions 1 to ``CHANNELS`` - 2 of an integration's
 first frame also cuts the last frame of the one before, which is then invalid
 as well. An event at the last position comes after that frame is emitted and
-leaves the integration before it valid. The
+leaves the integration before it valid. When one event cuts the last frame of an
+integration and a second one cuts the first frame of the next, each
+integration carries the flag of the event that cut its own frame. The
 values of an invalid integration's result are undefined, and so is the
 accumulator write count of one that contains a cut frame, but its packet has
 the normal format and length. While
