@@ -6,6 +6,7 @@ import math
 import random
 from pathlib import Path
 
+MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 
@@ -17,6 +18,8 @@ TAG_BANK = 1 << 4
 TAG_UNSETTLED = 1 << 5
 TAG_FAULT = 1 << 6
 TAG_RECENTRE = 1 << 7
+TAG_BACK_FAULT = 1 << 8
+TAG_BACK_RECENTRE = 1 << 9
 
 
 def bitrev(value, bits):
@@ -72,7 +75,7 @@ def selector_vectors(rng, channels, out):
     cuts = {4: 1, 7: 2, 9: 3, 12: 4, 15: 5, 18: 6, 21: 37}
     restarts = {0, 11, 22, 33}
     for f in range(40):
-        tag = rng.getrandbits(8) & ~TAG_RESTART
+        tag = rng.getrandbits(10) & ~TAG_RESTART
         if f in restarts:
             tag |= TAG_RESTART
         length = cuts.get(f, channels)
@@ -82,7 +85,7 @@ def selector_vectors(rng, channels, out):
     for f, (tag, length) in enumerate(frames):
         for index in range(length):
             if f in (2, 19) and rng.random() < 0.2:
-                inputs.append((0, rng.randrange(channels), rng.getrandbits(8), 0, 0))
+                inputs.append((0, rng.randrange(channels), rng.getrandbits(10), 0, 0))
             re = random_part(rng, width)
             im = random_part(rng, width)
             inputs.append((1, index, tag, re, im))
@@ -114,14 +117,15 @@ def selector_vectors(rng, channels, out):
 
     write_hex(out / "selector_table.hex", table, 8)
     write_hex(out / "selector_input.hex",
-              [(v << 88) | (i << 80) | (t << 72) | ((re & MASK32) << 32) | (im & MASK32)
+              [(v << 88) | (i << 72) | (t << 56) | ((re & MASK24) << 32) | (im & MASK24)
                for v, i, t, re, im in inputs], 24)
     write_hex(out / "selector_expected.hex",
-              [(e << 88) | (s << 80) | (i << 72) | (t << 64) | ((yr & MASK32) << 32) | (yi & MASK32)
+              [(e << 88) | (s << 80) | (i << 72) | (t << 56) | ((yr & MASK24) << 32) | (yi & MASK24)
                for e, s, i, t, yr, yi in expected], 24)
 
 
-# Accumulator integrations in both banks, with flags, a cut frame and a cut last frame
+# Accumulator integrations in both banks, with flags, cut and missing frames, cut
+# last frames and events handed back by the FFT
 def accumulator_vectors(rng, channels, out):
     m = channels.bit_length() - 1
     width = 16 + m
@@ -131,12 +135,14 @@ def accumulator_vectors(rng, channels, out):
     # List the frames as (tag, length), one integration after another
     schedule = []
 
-    def idle(count):
+    def idle(count, extra=0):
         for _ in range(count):
-            schedule.append((rng.getrandbits(1) * TAG_RESTART, channels))
+            schedule.append((rng.getrandbits(1) * TAG_RESTART | extra, channels))
 
-    def integration(bank, count, extra=None, cut_frame=None, cut_last=None):
+    def integration(bank, count, extra=None, cut_frame=None, cut_last=None, drop=()):
         for f in range(count):
+            if f in drop:
+                continue
             tag = TAG_INTEGRATE | (TAG_BANK if bank else 0)
             if f == 0:
                 tag |= TAG_FIRST
@@ -163,6 +169,32 @@ def accumulator_vectors(rng, channels, out):
     idle(1)
     integration(0, 4)
     integration(1, 5)
+
+    # Close a cut integration by a first frame with its own fault and a
+    # handed-back restart, then hand events to running integrations
+    integration(0, 4, cut_last=70)
+    integration(1, 4, extra={0: TAG_FAULT | TAG_BACK_RECENTRE})
+    integration(0, 4, extra={2: TAG_BACK_FAULT})
+    integration(1, 4, extra={0: TAG_BACK_RECENTRE})
+
+    # Close a cut integration by an idle frame, then idle with a handed-back restart
+    integration(0, 4, cut_last=50)
+    idle(1, extra=TAG_BACK_FAULT)
+    idle(1, extra=TAG_BACK_RECENTRE)
+    integration(1, 4, extra={1: TAG_BACK_FAULT | TAG_BACK_RECENTRE | TAG_RECENTRE})
+    integration(0, 4)
+
+    # Close a cut integration by the second frame of the next one, whose first
+    # frame is missing, with its own restart and a handed-back one
+    integration(1, 4, cut_last=40)
+    integration(0, 4, drop={0}, extra={1: TAG_RECENTRE | TAG_BACK_RECENTRE})
+    integration(1, 4)
+
+    # Repeat with faults in the other banks, after a last frame that is
+    # missing altogether
+    integration(0, 4, drop={3})
+    integration(1, 4, drop={0}, extra={1: TAG_FAULT | TAG_BACK_FAULT})
+    integration(0, 4)
     idle(2)
 
     inputs = []
@@ -183,52 +215,88 @@ def accumulator_vectors(rng, channels, out):
     done_events = []
     first_events = []
     run = None
-    last_pending = False
-    last_bank = 0
-    handoff = False
+    own_handed = False
+    back_handed = False
+    handed_back = 0
+    continued = []
+
+    def close(cycle, bank, invalid, fault, recentre, slots=None):
+        run["done"] = len(done_events)
+        done_events.append(dict(cycle=cycle + 6, bank=bank, invalid=invalid, fault=fault, recentre=recentre,
+                                updates=run["updates"], slots=slots))
+
     for cycle, (valid, is_enabled, slot, index, tag, re, im) in enumerate(inputs):
         if not valid:
             continue
         integrate = bool(tag & TAG_INTEGRATE)
+        first = bool(tag & TAG_FIRST)
+        bank = int(bool(tag & TAG_BANK))
         frame_start = index == 0
-        start = integrate and tag & TAG_FIRST and frame_start
-        last_frame = integrate and tag & TAG_LAST and not tag & TAG_FIRST
-        if frame_start and tag & TAG_FIRST:
+        if frame_start and first:
             first_events.append(cycle + 6)
-        # A frame after a cut last frame hands its fault and restart bits back
-        cut_end = frame_start and last_pending and not last_frame
+
+        # Close the open integration when a frame of another one, or of none,
+        # starts. The frame's own events go with it only when the frame is a
+        # first frame or integrates nothing, its handed-back events always.
+        case = None
         if frame_start:
-            handoff = cut_end
-        if cut_end:
-            done_events.append(dict(cycle=cycle + 6, bank=last_bank, invalid=1,
-                                    fault=run["fault"] | int(bool(tag & TAG_FAULT)),
-                                    recentre=run["recentre"] | int(bool(tag & TAG_RECENTRE)),
-                                    updates=run["updates"], slots=None))
-            last_pending = False
+            other = not integrate or first or (run is not None and bank != run["bank"])
+            cut_end = run is not None and other
+            own_handed = cut_end and (first or not integrate)
+            back_handed = cut_end
+            if cut_end:
+                own_fault = own_handed and bool(tag & TAG_FAULT)
+                own_recentre = own_handed and bool(tag & TAG_RECENTRE)
+                back_fault = bool(tag & TAG_BACK_FAULT)
+                back_recentre = bool(tag & TAG_BACK_RECENTRE)
+                handed_back += int(back_fault or back_recentre)
+                if integrate and not first:
+                    case = dict(tag=tag, closed=run, clean=not (run["fault"] or run["recentre"]))
+                    continued.append(case)
+                close(cycle, run["bank"], 1, run["fault"] | int(own_fault or back_fault),
+                      run["recentre"] | int(own_recentre or back_recentre))
+                run = None
+
+            # Start an integration on its first frame, or on any frame of it
+            # when none is open because its first frame was missing
+            if integrate and run is None:
+                run = dict(invalid=0, fault=0, recentre=0, updates=0, bank=bank)
+                if case:
+                    case["opened"] = run
+
+        # Count the rest against this frame's own integration
         if integrate:
-            if start:
-                run = dict(invalid=0, fault=0, recentre=0, updates=0, bank=int(bool(tag & TAG_BANK)))
-            fault = 0 if handoff else int(bool(tag & TAG_FAULT))
-            recentre = 0 if handoff else int(bool(tag & TAG_RECENTRE))
-            run["invalid"] |= int(bool(tag & TAG_UNSETTLED)) | fault | recentre
-            run["fault"] |= fault
-            run["recentre"] |= recentre
-            bank = int(bool(tag & TAG_BANK))
+            fault = (bool(tag & TAG_FAULT) and not own_handed) or (bool(tag & TAG_BACK_FAULT) and not back_handed)
+            recentre = ((bool(tag & TAG_RECENTRE) and not own_handed)
+                        or (bool(tag & TAG_BACK_RECENTRE) and not back_handed))
+            run["invalid"] |= int(bool(tag & TAG_UNSETTLED) or fault or recentre)
+            run["fault"] |= int(fault)
+            run["recentre"] |= int(recentre)
             if is_enabled:
                 run["updates"] += 1
-                old_re, old_im = (0, 0) if tag & TAG_FIRST else banks[bank][slot]
+                old_re, old_im = (0, 0) if first else banks[bank][slot]
                 banks[bank][slot] = ((old_re + re) & MASK48, (old_im + im) & MASK48)
             if tag & TAG_LAST and index == channels - 1:
-                done_events.append(dict(cycle=cycle + 6, bank=bank, invalid=run["invalid"], fault=run["fault"],
-                                        recentre=run["recentre"], updates=run["updates"],
-                                        slots=list(banks[bank][:tones])))
-                last_pending = False
-            elif last_frame:
-                last_pending = True
-                last_bank = bank
+                close(cycle, bank, run["invalid"], run["fault"], run["recentre"], list(banks[bank][:tones]))
+                run = None
+    print(f"  accumulator: {len(done_events)} integrations, {handed_back} closed with handed-back events")
+    assert handed_back > 0, "no integration is closed with handed-back events"
+
+    # Require both cut ends by a continuing frame, and check where each bit went
+    for own_bit, back_bit, flag in ((TAG_RECENTRE, TAG_BACK_RECENTRE, "recentre"),
+                                    (TAG_FAULT, TAG_BACK_FAULT, "fault")):
+        cases = [c for c in continued if c["tag"] & own_bit and c["tag"] & back_bit and c["clean"]]
+        assert cases, f"no cut end by a continuing frame with its own and a handed-back {flag} bit"
+        for case in cases:
+            closed = done_events[case["closed"]["done"]]
+            opened = done_events[case["opened"]["done"]]
+            assert closed[flag] == 1 and closed["invalid"] == 1, (flag, closed)
+            assert opened[flag] == 1 and opened["invalid"] == 1, (flag, opened)
+            print(f"  accumulator: {flag} cut end by a continuing frame closes integration {case['closed']['done']}"
+                  f" and reports integration {case['opened']['done']} invalid")
 
     write_hex(out / "acc_input.hex",
-              [(v << 92) | (e << 88) | (s << 80) | (i << 72) | (t << 64) | ((re & MASK32) << 32) | (im & MASK32)
+              [(v << 92) | (e << 88) | (s << 80) | (i << 72) | (t << 56) | ((re & MASK24) << 32) | (im & MASK24)
                for v, e, s, i, t, re, im in inputs], 24)
     write_hex(out / "acc_done.hex",
               [(d["cycle"] << 48) | (d["bank"] << 44) | (d["invalid"] << 40) | (d["fault"] << 36)

@@ -128,12 +128,14 @@ def write_hex(path, words, digits):
 
 
 def position_stream(n_points, generator, plan):
-    """Return per-cycle (valid, position) following the frame counter's rules.
+    """Return per-cycle (valid, position) following the frame counter's rules,
+    and the tags that the plan sets, by the cycle of their frame start.
 
     plan is a list of steps: ("idle", count), ("frames", count),
-    ("realign_after", position), ("gap", count).
+    ("run_to", position), ("realign", 0), ("gap", count), ("tag", value).
     """
     stream = []
+    chosen_tags = {}
     position = 0
     for step, argument in plan:
         if step == "idle":
@@ -153,7 +155,11 @@ def position_stream(n_points, generator, plan):
             # Hold the position while no sample is read, then restart the frame
             stream += [(0, position)] * argument
             position = 0
-    return stream
+        elif step == "tag":
+            # Give the frame that starts next this tag
+            assert position == 0, "a chosen tag needs a frame start"
+            chosen_tags[len(stream)] = argument
+    return stream, chosen_tags
 
 
 def sample_value(generator, bits):
@@ -167,12 +173,17 @@ def sample_value(generator, bits):
     return generator.randint(low, high)
 
 
-def make_tags(stream, generator):
+def make_tags(stream, generator, chosen_tags=None):
+    chosen_tags = chosen_tags or {}
     tags = []
     tag = 0
-    for valid, position in stream:
+    for cycle, (valid, position) in enumerate(stream):
         if valid and position == 0:
             tag = generator.randint(0, 255)
+            if cycle in chosen_tags:
+                tag = chosen_tags[cycle]
+        else:
+            assert cycle not in chosen_tags, f"cycle {cycle} starts no frame"
         tags.append(tag)
     return tags
 
@@ -204,7 +215,8 @@ def fir_vectors(n_points, generator, directory):
             ("run_to", 1), ("realign", 0), ("run_to", 2), ("realign", 0), ("run_to", 3),
             ("realign", 0), ("run_to", 2), ("realign", 0), ("frames", 1), ("run_to", 30),
             ("gap", 5), ("frames", 2), ("run_to", 90), ("realign", 0), ("frames", 5)]
-    stream = [(0, 0)] * len(port) + position_stream(n_points, generator, plan)
+    frames, _ = position_stream(n_points, generator, plan)
+    stream = [(0, 0)] * len(port) + frames
     tags = make_tags(stream, generator)
     cycles = len(stream) + FIR_LATENCY + 4
     stream += [(0, stream[-1][1])] * (cycles - len(stream))
@@ -282,8 +294,22 @@ def fft_frame(generator, n_points, kind):
     raise ValueError(kind)
 
 
-# Tag bits of the fault and buffer restart events
-EVENT_TAG_BITS = 0xC0
+# Tag bits at the FFT input
+TAG_RESTART = 1 << 0
+TAG_INTEGRATE = 1 << 1
+TAG_FIRST = 1 << 2
+TAG_LAST = 1 << 3
+TAG_BANK = 1 << 4
+TAG_FAULT = 1 << 6
+TAG_RECENTRE = 1 << 7
+
+
+def continues(tag):
+    return bool(tag & TAG_INTEGRATE) and not tag & TAG_FIRST
+
+
+def events(tag):
+    return (tag >> 6) & 3
 
 
 def fft_vectors(n_points, generator, directory):
@@ -292,8 +318,23 @@ def fft_vectors(n_points, generator, directory):
             ("run_to", n_points // 2 + 3), ("realign", 0), ("frames", 1), ("run_to", 2),
             ("realign", 0), ("frames", 1), ("run_to", 20), ("gap", 3), ("frames", 3),
             ("run_to", 100), ("gap", 1), ("run_to", 5), ("realign", 0), ("frames", 4)]
-    stream = position_stream(n_points, generator, plan)
-    tags = make_tags(stream, generator)
+
+    # Cut the last frame of one integration and the first of the next, then
+    # emit a frame that continues the second. Both events belong elsewhere.
+    plan += [("tag", TAG_INTEGRATE | TAG_LAST | TAG_RECENTRE), ("run_to", 57), ("realign", 0),
+             ("tag", TAG_INTEGRATE | TAG_FIRST | TAG_BANK | TAG_RESTART | TAG_FAULT), ("run_to", 30),
+             ("gap", 2), ("tag", TAG_INTEGRATE | TAG_BANK), ("frames", 2)]
+
+    # Cut a continuing frame, then emit the next frame of the same integration
+    plan += [("tag", TAG_INTEGRATE | TAG_FAULT), ("run_to", 40), ("gap", 2),
+             ("tag", TAG_INTEGRATE | TAG_RECENTRE), ("frames", 1)]
+
+    # Cut a continuing frame, then emit the first frame of the next integration
+    plan += [("tag", TAG_INTEGRATE | TAG_BANK | TAG_RECENTRE), ("run_to", 90), ("realign", 0),
+             ("tag", TAG_INTEGRATE | TAG_FIRST | TAG_RESTART), ("frames", 2)]
+
+    stream, chosen_tags = position_stream(n_points, generator, plan)
+    tags = make_tags(stream, generator, chosen_tags)
     cycles = len(stream) + n_points + FFT_EXTRA_LATENCY + 8
     stream += [(0, stream[-1][1])] * (cycles - len(stream))
     tags += [tags[-1]] * (cycles - len(tags))
@@ -314,26 +355,38 @@ def fft_vectors(n_points, generator, directory):
             samples.append((sample_value(generator, 15), sample_value(generator, 15)))
 
     # Frame bookkeeping as seen at the input. A frame that is cut short is
-    # not emitted, and its fault and restart bits go to the next emitted frame.
+    # not emitted, and its fault and restart bits go to the next emitted frame,
+    # in bits 7:6 when they belong to that frame's integration and in bits 9:8
+    # when they belong to another one or none.
     running = 0
     pending_tag = 0
     pending_emitted = True
-    carried = 0
+    carried_same = 0
+    carried_other = 0
     ready = {}
+    handed_back = 0
     for cycle, (valid, position) in enumerate(stream):
         previous = stream[cycle - 1][1] if cycle > 0 else 0
         if position == 0:
             if valid:
                 if not pending_emitted:
-                    carried |= pending_tag & EVENT_TAG_BITS
+                    if not continues(tags[cycle]):
+                        carried_other |= carried_same | events(pending_tag)
+                        carried_same = 0
+                    elif continues(pending_tag):
+                        carried_same |= events(pending_tag)
+                    else:
+                        carried_other |= events(pending_tag)
                 pending_emitted = False
             running = valid
             pending_tag = tags[cycle]
         else:
             running = running & valid & (position == (previous + 1) % n_points)
         if position == n_points - 1 and running:
-            ready[cycle] = pending_tag | carried
-            carried = 0
+            ready[cycle] = (carried_other << 8) | ((events(pending_tag) | carried_same) << 6) | (pending_tag & 0x3F)
+            handed_back += bool(carried_other)
+            carried_same = 0
+            carried_other = 0
             pending_emitted = True
 
     # Output stream, cycle by cycle
@@ -361,7 +414,7 @@ def fft_vectors(n_points, generator, directory):
                     spectra[start] = spec_fft(samples[start:start + n_points], m)
                 re, im = spectra[start][index]
                 mask = (1 << (15 + m)) - 1
-                word |= (1 << 89) | (out_tag << 64) | ((re & mask) << 32) | (im & mask)
+                word |= (1 << 89) | (out_tag << 56) | ((re & mask) << 32) | (im & mask)
                 checked += 1
         expected.append(word)
 
@@ -375,6 +428,7 @@ def fft_vectors(n_points, generator, directory):
     write_hex(directory / f"fft_{n_points}_stimulus.hex", stimulus, 16)
     write_hex(directory / f"fft_{n_points}_expected.hex", expected, 24)
     print(f"  FFT {n_points}: {cycles} cycles, {frame_count} frames started, {checked} checked bins, "
+          f"{handed_back} frames with bits 9:8 set, "
           f"index 0 due {n_points} + {FFT_EXTRA_LATENCY} cycles after position 0")
 
 

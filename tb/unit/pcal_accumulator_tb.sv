@@ -21,7 +21,7 @@ module pcal_accumulator_tb;
   logic [16+M-1:0] in_re = '0;
   logic [16+M-1:0] in_im = '0;
   logic [M-1:0]    in_index = '0;
-  logic [7:0]      in_tag = '0;
+  logic [9:0]      in_tag = '0;
   logic            rd_req = 1'b0;
   logic            rd_bank = 1'b0;
   logic [6:0]      rd_slot = '0;
@@ -42,7 +42,7 @@ module pcal_accumulator_tb;
 
   always #6.25 clk = ~clk;
 
-  logic [95:0] input_words [0:16383];
+  logic [95:0] input_words [0:32767];
   logic [79:0] done_words [0:63];
   logic [95:0] slot_words [0:8191];
   logic [31:0] first_words [0:63];
@@ -86,8 +86,8 @@ module pcal_accumulator_tb;
                    word[44], word[40], word[36], word[32], word[31:0]);
           errors++;
         end
-        $display("accumulator: done %0d in cycle %0d, bank %0d, invalid %0d, %0d updates", done_seen, cycle - 1 - start_cycle,
-                 done_bank, done_invalid, done_updates);
+        $display("accumulator: done %0d in cycle %0d, bank %0d, invalid %0d, fault %0d, recentre %0d, %0d updates",
+                 done_seen, cycle - 1 - start_cycle, done_bank, done_invalid, done_fault, done_recentre, done_updates);
       end
       done_seen++;
     end
@@ -227,11 +227,11 @@ module pcal_accumulator_tb;
       in_enabled <= word[88];
       in_slot <= word[86:80];
       in_index <= word[72 +: M];
-      in_tag <= word[71:64];
+      in_tag <= word[56 +: 10];
       in_re <= word[32 +: 16+M];
       in_im <= word[0 +: 16+M];
       driven_count <= n;
-      driven_input <= {3'b0, word[92], 3'b0, word[88], 1'b0, word[86:80], word[71:64], 72'b0};
+      driven_input <= {3'b0, word[92], 3'b0, word[88], 1'b0, word[86:80], word[56 +: 8], 72'b0};
       if (word[92] && word[72 +: M] == '0) begin
         frames++;
         if (frames % 10 == 0) begin

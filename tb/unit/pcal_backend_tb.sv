@@ -17,7 +17,7 @@ module pcal_backend_tb;
   logic [16+M-1:0] in_re = '0;
   logic [16+M-1:0] in_im = '0;
   logic [M-1:0]    in_index = '0;
-  logic [7:0]      in_tag = '0;
+  logic [9:0]      in_tag = '0;
   logic            rd_req;
   logic            rd_bank;
   logic [6:0]      rd_slot;
@@ -58,7 +58,7 @@ module pcal_backend_tb;
 
   always #6.25 clk = ~clk;
 
-  logic [95:0] input_words [0:16383];
+  logic [95:0] input_words [0:32767];
   logic [79:0] done_words [0:63];
   logic [95:0] slot_words [0:8191];
 
@@ -158,7 +158,7 @@ module pcal_backend_tb;
       in_enabled <= word[88];
       in_slot <= word[86:80];
       in_index <= word[72 +: M];
-      in_tag <= word[71:64];
+      in_tag <= word[56 +: 10];
       in_re <= word[32 +: 16+M];
       in_im <= word[0 +: 16+M];
       @(posedge clk);

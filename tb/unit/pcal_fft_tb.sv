@@ -18,7 +18,7 @@ module pcal_fft_tb;
   logic [WIDTH-1:0] out_re;
   logic [WIDTH-1:0] out_im;
   logic [M-1:0]     out_index;
-  logic [7:0]       out_tag;
+  logic [9:0]       out_tag;
 
   logic [63:0]      stimulus [MAX_CYCLES];
   logic [95:0]      expected [MAX_CYCLES];
@@ -28,6 +28,7 @@ module pcal_fft_tb;
   int               bin_checks = 0;
   int               index_checks = 0;
   int               valid_bins = 0;
+  int               handed_back_bins = 0;
 
   pcal_fft #(
     .CHANNELS (CHANNELS)
@@ -65,10 +66,13 @@ module pcal_fft_tb;
     end
     if (word[89]) begin
       bin_checks++;
-      if (out_re !== word[32 +: WIDTH] || out_im !== word[0 +: WIDTH] || out_tag !== word[71:64]) begin
+      if (word[64 +: 2] != 2'b00) begin
+        handed_back_bins++;
+      end
+      if (out_re !== word[32 +: WIDTH] || out_im !== word[0 +: WIDTH] || out_tag !== word[56 +: 10]) begin
         errors++;
         $display("cycle %0d index %0d: bin %h %h tag %h, expected %h %h %h", cycle, out_index,
-                 out_re, out_im, out_tag, word[32 +: WIDTH], word[0 +: WIDTH], word[71:64]);
+                 out_re, out_im, out_tag, word[32 +: WIDTH], word[0 +: WIDTH], word[56 +: 10]);
       end
     end
   endtask
@@ -106,7 +110,8 @@ module pcal_fft_tb;
 
     $display("pcal_fft_tb: %0d bins and %0d index cycles checked, %0d valid bins seen, %0d errors",
              bin_checks, index_checks, valid_bins, errors);
-    if (errors == 0 && bin_checks > 0 && bin_checks == valid_bins) begin
+    $display("pcal_fft_tb: %0d bins checked with events handed back (tag bits 9:8)", handed_back_bins);
+    if (errors == 0 && bin_checks > 0 && bin_checks == valid_bins && handed_back_bins > 0) begin
       $display("PASS");
     end else begin
       $display("FAIL");
