@@ -38,7 +38,7 @@ Top bench, every configured run                  12 of 12 pass (11 of 12 before)
 ``reset_adc,restart_settling``, seeds 1 to 24    24 pass, as before the fix
 ``reset_sweep``, seeds 1 to 24                   24 pass, as before the fix
 ``misaligned_pps,cut_frame``, seeds 1 to 24      23 pass; seed 24 fails before and after
-                                                 the fix (see below)
+                                                 the fix, from the stimulus (see below)
 Unit benches (``make unit``)                     18 of 18 pass with the FFT and
                                                  accumulator models written for the
                                                  10-bit tag
@@ -54,15 +54,20 @@ The failing line of seed 4 before the fix::
 
     813665.2 ns  ERROR  header 2800085d of the integration holding the second adc reset in frame 3 lacks flags 0a000000
 
-Found and not fixed
--------------------
+Testbench stimulus at seed 24
+-----------------------------
 
-Seed 24 of ``misaligned_pps,cut_frame`` fails with "the 1PPS in the first
+Seed 24 of ``misaligned_pps,cut_frame`` failed with "the 1PPS in the first
 frame was not the next pulse" at 307256.2 ns, on the RTL before and after
-this change. The check belongs to the testbench's own stimulus: it asks that
-the 1PPS pulse that it queued is the next one seen, and at this seed another
-pulse came first. The configured seed (8) passes. The testbench is not yet
-mended, and the case is listed in the README.
+this change. The check belongs to the testbench's own stimulus. The test
+picked an integration clear of the grid 1PPS but did not check that a grid
+pulse was still due before its first frame, and at this seed the grid pulse
+at sample 24576 reached the pin ahead of the pulse queued at 25089. The
+design handled both pulses as specified. The test now lets such a grid pulse
+pass and picks again, and waits for a pulse in progress before it queues its
+own. Seeds 1 to 40 pass (39 before, 3749 checks at seed 24), and the twelve
+configured runs pass. ``test_misaligned_pps`` has a similar gap at position
+37, which no seed from 1 to 40 reaches; it is not mended.
 
 The two surviving control mutants of the ``mutants`` run are
 ``u_accumulator.s5_start`` stuck at 1 as the condition that loads

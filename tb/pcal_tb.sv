@@ -2930,16 +2930,24 @@ module pcal_tb;
       name = position > 0 ? $sformatf("1PPS at frame position %0d", position) : "adc_clk stop";
 
       // Pick an integration whose predecessor starts after the last disturbance has settled and has
-      // not yet ended, and whose first frame keeps clear of the grid 1PPS
-      start = last_window_end;
+      // not yet ended, and whose first frame keeps clear of the grid 1PPS. A grid 1PPS still due
+      // before that frame would reach the pin ahead of the placed pulse, so let it pass and pick again.
       forever begin
-        start += length;
-        if (start - 2.0 * length < clean_after || start - length < $realtime + frame_time)
-          continue;
-        first = frame_start_at(start + core_period);
-        offset = ((first - own_shift) % grid_period) / longint'(channels);
-        if (offset >= 3 && offset <= grid_frames - 3)
+        start = last_window_end;
+        forever begin
+          start += length;
+          if (start - 2.0 * length < clean_after || start - length < $realtime + frame_time)
+            continue;
+          first = frame_start_at(start + core_period);
+          offset = ((first - own_shift) % grid_period) / longint'(channels);
+          if (offset >= 3 && offset <= grid_frames - 3)
+            break;
+        end
+        if (!grid_on || grid_next > first)
           break;
+        note($sformatf("waiting for the grid 1PPS at sample %0d, ahead of the frame from sample %0d", grid_next, first));
+        while (grid_on && grid_next <= first)
+          @(adc_edge);
       end
       cut = cut_start.size();
       note($sformatf("%s in the first frame of the integration from sample %0d", name, first));
@@ -2948,6 +2956,7 @@ module pcal_tb;
       // Place the event
       if (position > 0) begin
         index = first + longint'(position);
+        wait (!pps_busy);
         pulses = pps_log_index.size();
         pps_queue.push_back(index);
         while (pps_log_index.size() == pulses)
