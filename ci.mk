@@ -7,7 +7,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff-early
 SIGNOFF_LOGIC_OUT ?= build/signoff-logic
 FAULT_BUILD ?= build/faults/flow_check
 
-.PHONY: ci ci-steps ci-function ci-early ci-logic flow-check-fault
+.PHONY: ci ci-steps ci-function ci-early ci-logic ci-formal flow-check-fault
 
 # Run every step from an empty folder, independent steps side by side.
 # Placement here is not timing-driven (TIMING_DRIVEN=0), because the CI checks judge constraints,
@@ -27,30 +27,40 @@ ci:
 	echo "ci: every step passed"
 
 # The layout chain is named first so that it starts first
-ci-steps: place flow-check flow-check-fault ci-early ci-logic test ci-function
+ci-steps: place flow-check flow-check-fault ci-early ci-logic test ci-function ci-formal
 
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 ci-function:
 	@echo "ci: sign-off function checks"
 	@start=$$(date +%s); \
-	signoff run signoff/pcal.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT); \
-	echo "ci: sign-off function checks finished in $$(( $$(date +%s) - start )) s"
+	status=0; \
+	signoff run signoff/pcal.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT) || status=$$?; \
+	echo "ci: sign-off function checks finished in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+# Formal proof, bounded check and cover of the FIFO reset handshake
+ci-formal:
+	@$(MAKE) --no-print-directory formal FORMAL_TASKS="prove bmc cover" FORMAL_DIR=$(CI_DIR)/formal
 
 # Constraints and taps on the placed database
 ci-early: $(DESIGN_BUILD)/3_place.odb
 	@echo "ci: early sign-off on the placed database"
 	@start=$$(date +%s); \
+	status=0; \
 	signoff run signoff/pcal.toml --early $(DESIGN_BUILD)/3_place.odb -D build=$(DESIGN_BUILD) \
-	  --out $(SIGNOFF_EARLY_OUT); \
-	echo "ci: early sign-off finished in $$(( $$(date +%s) - start )) s"
+	  --out $(SIGNOFF_EARLY_OUT) || status=$$?; \
+	echo "ci: early sign-off finished in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
 
 # Crossings and netlist structure on the placed database
 ci-logic: $(DESIGN_BUILD)/3_place.odb
 	@echo "ci: crossings and structure on the placed database"
 	@start=$$(date +%s); \
+	status=0; \
 	signoff run signoff/pcal.toml --only crossings,structure -D build=$(DESIGN_BUILD) \
-	  -D odb=$(DESIGN_BUILD)/3_place.odb --out $(SIGNOFF_LOGIC_OUT); \
-	echo "ci: crossings and structure finished in $$(( $$(date +%s) - start )) s"
+	  -D odb=$(DESIGN_BUILD)/3_place.odb --out $(SIGNOFF_LOGIC_OUT) || status=$$?; \
+	echo "ci: crossings and structure finished in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
 
 # Show the floorplan check failing on a placed design with one macro mirrored
 flow-check-fault: $(DESIGN_BUILD)/3_place.odb $(DESIGN_BUILD)/reports/flow_check.txt

@@ -306,20 +306,20 @@ and a command that carries data has exactly one more word. ``tlast`` marks
 the last word. Every command gets exactly one response packet on ``m_axis``,
 in the order that the commands arrive.
 
-=====  =============  =====  ============================================
-Code   Command        Data   Action
-=====  =============  =====  ============================================
-1      ``REG_WRITE``  yes    write the register at ``address``
-2      ``REG_READ``   no     read the register at ``address``
-3      ``COEF_WRITE`` yes    write coefficient word ``address``, idle only
-4      ``COEF_READ``  no     read coefficient word ``address``, idle only
-5      ``TONE_WRITE`` yes    write the tone table word of bin ``address``,
-                             idle only
-6      ``TONE_READ``  no     read the tone table word of bin ``address``,
-                             idle only
-7      ``ARM``        no     arm integrations
-8      ``STOP``       no     stop after the running integration
-=====  =============  =====  ============================================
+=====  ==============  =====  ============================================
+Code   Command         Data   Action
+=====  ==============  =====  ============================================
+1      ``REG_WRITE``   yes    write the register at ``address``
+2      ``REG_READ``    no     read the register at ``address``
+3      ``COEF_WRITE``  yes    write coefficient word ``address``, idle only
+4      ``COEF_READ``   no     read coefficient word ``address``, idle only
+5      ``TONE_WRITE``  yes    write the tone table word of bin ``address``,
+                              idle only
+6      ``TONE_READ``   no     read the tone table word of bin ``address``,
+                              idle only
+7      ``ARM``         no     arm integrations
+8      ``STOP``        no     stop after the running integration
+=====  ==============  =====  ============================================
 
 The command word holds the code in bits 31:28, zeros in bits 27:16 and
 ``address`` in bits 15:0. Bits 27:16 are ignored.

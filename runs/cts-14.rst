@@ -1,5 +1,5 @@
 cts-14: one feed level for the gates, a buffer beside the mux for each four
-==========================================================================
+===========================================================================
 
 This attempt keeps the 59 gate copies of cts-12 (a copy for each 40
 registers, a leaf buffer for each 20) and shortens their feed to one level:

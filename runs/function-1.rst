@@ -13,7 +13,7 @@ The bench was extended from the specification (commit 672be14):
 Survivor   Change that the mutant makes                        Now
 =========  =================================================  ==================================
 92         ``pcal_config`` accepts words while dropping a      caught by ``+test=tables``
-           packet                                             (long packets, status 2 and 3)
+           packet                                              (long packets, status 2 and 3)
 93         ``pcal_accumulator`` loads ``run_bank`` every       equivalent: the value is read only
            cycle                                               at a frame start, where it is the
                                                                same

@@ -41,12 +41,18 @@ FIFO bench with the pointers given back an    fails ("read word N after N"), as 
 asynchronous reset
 Stream bench with the old ``s_axis_tready``   fails, as it must
 ``check_x_after_reset.sh`` on the RTL         pass
-Formal (``make formal``, ``tb/formal``)       not finished: bounded check clean to step
-                                              62 (smtbmc) and 66 (abc bmc3) of 72 to
-                                              110, pdr proved 1 of 3 assertions; a
-                                              one-step reset pulse gave a
-                                              counterexample, so the specification
+Formal (``make formal``, ``tb/formal``)       at the time of the change not finished:
+                                              bounded check clean to step 62 (smtbmc)
+                                              and 66 (abc bmc3), pdr proved 1 of 3
+                                              assertions; a one-step reset pulse gave
+                                              a counterexample, so the specification
                                               forbids resets shorter than 160 ns
+Formal, with invariants added later           proved: k-induction at depth 3 with
+                                              auxiliary invariants, bounded check
+                                              clean to 72 steps, cover reached at
+                                              step 67; fails on a copy with a binary
+                                              write pointer and on one without the
+                                              read hold
 ============================================  =========================================
 
 The first formal run also found the reason for the minimum length: with a

@@ -32,17 +32,17 @@ changes:
 
 At ss with extracted parasitics (``6_final_clock_func_slow.txt``):
 
-=========================  ===============  ===============
-Figure                     route-1          route-2
-=========================  ===============  ===============
-core_clk registers         5.002 to 5.471   3.308 to 3.927
-core_clk skew, SRAM pins   0.561            0.761
-SRAM offset from the mean  -0.273 to +0.093 -0.338 to +0.034
-adc_clk, fmt_clk latest    1.479, 2.852     1.226, 1.989
-scan_clk latest, shift     4.789            3.957
-Clock-pin slew, typical    199 ps, 122 over 150 ps, 0 over
-Hold buffers               461 (0.65%)      160 (0.23%)
-=========================  ===============  ===============
+=========================  ==================  ===============
+Figure                     route-1             route-2
+=========================  ==================  ===============
+core_clk registers         5.002 to 5.471      3.308 to 3.927
+core_clk skew, SRAM pins   0.561               0.761
+SRAM offset from the mean  -0.273 to +0.093    -0.338 to +0.034
+adc_clk, fmt_clk latest    1.479, 2.852        1.226, 1.989
+scan_clk latest, shift     4.789               3.957
+Clock pins over 150 ps     122 (worst 199 ps)  0
+Hold buffers               461 (0.65%)         160 (0.23%)
+=========================  ==================  ===============
 
 The insertion delay fell by 1.5 ns but still misses 3.5 ns, and the skew now
 misses 0.6 ns. The latest registers are five behind leaf buffers in the

@@ -17,16 +17,17 @@ Clock tree
    get a ``clkbuf_8`` ahead of their clock pin. Measured at ss with placement
    parasitics:
 
-   =================  ==================  ==========  ===============
-   Clock (mode)       Register latency    Skew        Limit (latency)
-   =================  ==================  ==========  ===============
-   core_clk (func)    5.230 to 5.808 ns   0.578 ns    3.5 ns, missed
-   SRAM clock pins    5.415 to 5.665 ns   -0.181 to +0.068 ns from the mean
-   adc_clk (func)     1.452 to 1.465 ns   0.013 ns    3.0 ns
-   fmt_clk (func)     1.972 to 2.480 ns   0.508 ns    3.0 ns
-   scan_clk to core   4.331 to 4.909 ns               3.0 ns, missed
-   scan_clk to fmt    3.053 to 3.561 ns               3.0 ns, missed
-   =================  ==================  ==========  ===============
+   =================  ==================  =========================  ===============
+   Clock (mode)       Register latency    Skew                       Limit (latency)
+   =================  ==================  =========================  ===============
+   core_clk (func)    5.230 to 5.808 ns   0.578 ns                   3.5 ns, missed
+   SRAM clock pins    5.415 to 5.665 ns   -0.181 to +0.068 ns from
+                                          the mean
+   adc_clk (func)     1.452 to 1.465 ns   0.013 ns                   3.0 ns
+   fmt_clk (func)     1.972 to 2.480 ns   0.508 ns                   3.0 ns
+   scan_clk to core   4.331 to 4.909 ns                              3.0 ns, missed
+   scan_clk to fmt    3.053 to 3.561 ns                              3.0 ns, missed
+   =================  ==================  =========================  ===============
 
    Skew is within 0.6 ns in every domain, but the insertion delay of
    ``core_clk`` and of ``scan_clk`` to the core and ``fmt_clk`` trees is over

@@ -10,13 +10,15 @@ module pcal_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  (* anyseq *) logic [WIDTH-1:0] late;
+  // Declare these as nets, since read_slang turns an undriven variable into a constant
+  (* gclk *) wire global_clock;
+  (* anyseq *) wire [WIDTH-1:0] late;
   logic [WIDTH-1:0] d_before;
   logic [WIDTH-1:0] first_stage;
 
   // Keep the input of the last solver step.
   // A first-stage bit whose input has just changed may resolve to either value.
-  always @($global_clock) begin
+  always @(posedge global_clock) begin
     d_before <= d;
   end
 
