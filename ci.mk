@@ -7,7 +7,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff-early
 SIGNOFF_LOGIC_OUT ?= build/signoff-logic
 FAULT_BUILD ?= build/faults/flow_check
 
-.PHONY: ci ci-steps ci-function ci-early ci-logic ci-formal flow-check-fault
+.PHONY: ci ci-steps ci-function ci-early ci-logic ci-formal ci-formal-mutants flow-check-fault
 
 # Run every step from an empty folder, independent steps side by side.
 # Placement here is not timing-driven (TIMING_DRIVEN=0), because the CI checks judge constraints,
@@ -27,7 +27,7 @@ ci:
 	echo "ci: every step passed"
 
 # The layout chain is named first so that it starts first
-ci-steps: place flow-check flow-check-fault ci-early ci-logic test ci-function ci-formal
+ci-steps: place flow-check flow-check-fault ci-early ci-logic test ci-function ci-formal ci-formal-mutants
 
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 ci-function:
@@ -41,6 +41,10 @@ ci-function:
 # Formal proof, bounded check and cover of the FIFO reset handshake
 ci-formal:
 	@$(MAKE) --no-print-directory formal FORMAL_TASKS="prove bmc cover" FORMAL_DIR=$(CI_DIR)/formal
+
+# Equivalence proofs of the surviving control mutants
+ci-formal-mutants:
+	@$(MAKE) --no-print-directory formal-mutants MUTANT_DIR=$(CI_DIR)/mutant-proof
 
 # Constraints and taps on the placed database
 ci-early: $(DESIGN_BUILD)/3_place.odb

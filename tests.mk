@@ -155,6 +155,27 @@ formal:
 	  grep -E 'summary|DONE' $(FORMAL_DIR)/fifo_$$task.log | tail -3; \
 	done
 
+# Equivalence of the surviving control mutants
+# Each mutant is a patched copy of its unit under build/, and each proof holds
+# it against the unchanged unit on the same inputs. The tasks that sby expects
+# to fail show that the same comparison catches a mutant that does differ.
+MUTANT_DIR := build/mutant-proof
+MUTANT_PROOFS := accumulator:prove accumulator:reach accumulator:no_tag_rule accumulator:never \
+  readout:prove readout:prove_bit0 readout:reach readout:then_bit0
+
+.PHONY: formal-mutants
+formal-mutants:
+	@mkdir -p $(MUTANT_DIR)
+	@python3 tb/formal/mutants/make_mutants.py --out $(MUTANT_DIR)/mutants
+	@for proof in $(MUTANT_PROOFS); do \
+	  unit=$${proof%%:*}; \
+	  task=$${proof#*:}; \
+	  echo "formal-mutants: pcal_$$unit $$task"; \
+	  ( cd tb/formal/mutants && sby -f -d $(abspath $(MUTANT_DIR))/$${unit}_$$task pcal_$${unit}_mutant.sby $$task ) > $(MUTANT_DIR)/$${unit}_$$task.log 2>&1 \
+	    || { tail -5 $(MUTANT_DIR)/$${unit}_$$task.log; echo "formal-mutants: $$unit $$task FAIL"; exit 1; }; \
+	  grep -E 'summary: (Elapsed clock|successful|engine|  failed|  reached)|DONE' $(MUTANT_DIR)/$${unit}_$$task.log | sed 's/^SBY [0-9:]* \[[^]]*\] /    /'; \
+	done
+
 # Committed test cases against the generator
 cases-check:
 	@echo "cases-check: regenerating tests/cases into $(UNIT_DIR)/cases"

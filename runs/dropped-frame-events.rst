@@ -71,5 +71,13 @@ configured runs pass. ``test_misaligned_pps`` has a similar gap at position
 
 The two surviving control mutants of the ``mutants`` run are
 ``u_accumulator.s5_start`` stuck at 1 as the condition that loads
-``run_bank``, and ``u_readout.slots_sent[7]`` inverted in one branch; neither
-is in the changed logic.
+``run_bank`` (95), and ``u_readout.slots_sent[7]`` inverted in the branch
+where ``tone_word`` is not 2 (100). Neither is in the changed logic. Both are
+proved equivalent at every output of their unit by k-induction on a miter
+of the unit and a patched copy (``make formal-mutants``, ``tb/formal/mutants``):
+95 closes at step 5, given that the tag reaching the accumulator changes only
+with a valid bin of index 0 and that ``scan_en`` is low (the tag rule holds
+in the FFT and tone selector by reading, not by proof); 100 closes at step 1
+with every input free. The same miters fail on mutants that do differ
+(``run_bank`` never loaded, the incremented count's bit 0 inverted, and 95
+without the tag rule).
