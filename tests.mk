@@ -160,13 +160,15 @@ formal:
 # it against the unchanged unit on the same inputs. The tasks that sby expects
 # to fail show that the same comparison catches a mutant that does differ.
 MUTANT_DIR := build/mutant-proof
+# The proof files name the mutant copies by this path, whatever MUTANT_DIR is
+MUTANT_SOURCES := build/mutant-proof/mutants
 MUTANT_PROOFS := accumulator:prove accumulator:reach accumulator:no_tag_rule accumulator:never \
   readout:prove readout:prove_bit0 readout:reach readout:then_bit0
 
 .PHONY: formal-mutants
 formal-mutants:
-	@mkdir -p $(MUTANT_DIR)
-	@python3 tb/formal/mutants/make_mutants.py --out $(MUTANT_DIR)/mutants
+	@mkdir -p $(MUTANT_DIR) $(MUTANT_SOURCES)
+	@python3 tb/formal/mutants/make_mutants.py --out $(MUTANT_SOURCES)
 	@for proof in $(MUTANT_PROOFS); do \
 	  unit=$${proof%%:*}; \
 	  task=$${proof#*:}; \
