@@ -178,9 +178,11 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places_before $name] && [dict get $places_before $name] eq [$inst getLocation]} continue
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -188,13 +190,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+
+# Add the nets of the cells beside each new or moved cell, and with the wider set also those of
+# every cell on a touched net. The router keeps the pin access of cells whose nets it does not
+# route again, and a cell whose neighbour changed can then stop it with DRT-1231.
+proc add_neighbour_nets {block changed_insts touched margin with_net_cells} {
+  set boxes {}
+  foreach inst $changed_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
+  set cells {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        dict set cells [$inst getName] $inst
+        break
+      }
+    }
+  }
+  if {$with_net_cells} {
+    dict for {name net} $touched {
+      foreach iterm [$net getITerms] {
+        dict set cells [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  dict for {name inst} $cells {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
 }
+
+proc destroy_wires {touched} {
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set touched [add_neighbour_nets $block $changed_insts $touched [expr {2 * $dbu}] 0]
+set destroyed [destroy_wires $touched]
 puts "eco: [dict size $touched] nets touched, $destroyed routed ones to route again"
 if {[dict size $touched] == 0} {
   puts "eco: the repair changed nothing, stopping"
@@ -205,10 +255,22 @@ if {[dict size $touched] == 0} {
   exit
 }
 
-# Route them again, with the antenna rounds of the routing stage
+# Route them again, with the antenna rounds of the routing stage. On DRT-1231, take up the
+# wires of a wider set of cells and route once more.
 global_route -end_incremental
 set drc_path $build_dir/reports/${eco_output}_drc.rpt
-detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1
+if {[catch {detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1} message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  puts "eco: the router found a pin without access (DRT-1231); routing again with the wires of the cells on touched nets and within 10 um of a changed cell taken up"
+  global_route -start_incremental
+  set touched [add_neighbour_nets $block $changed_insts $touched [expr {10 * $dbu}] 1]
+  set destroyed [destroy_wires $touched]
+  puts "eco: [dict size $touched] nets touched, $destroyed more routed ones to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1
+}
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1
