@@ -191,10 +191,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add the nets of the cells beside each new or moved cell, and with the wider set also those of
-# every cell on a touched net. The router keeps the pin access of cells whose nets it does not
-# route again, and a cell whose neighbour changed can then stop it with DRT-1231.
-proc add_neighbour_nets {block changed_insts touched margin with_net_cells} {
+# Add the nets of the cells within 10 um of each new or moved cell and of every cell on a touched
+# net. With only the changed nets taken up, the router stopped with DRT-1231 on a pin of an
+# unchanged cell, and a second detailed_route in the same session after that error routed
+# over the first one's partial result.
+proc add_neighbour_nets {block changed_insts touched margin} {
   set boxes {}
   foreach inst $changed_insts {
     set box [$inst getBBox]
@@ -212,11 +213,9 @@ proc add_neighbour_nets {block changed_insts touched margin with_net_cells} {
       }
     }
   }
-  if {$with_net_cells} {
-    dict for {name net} $touched {
-      foreach iterm [$net getITerms] {
-        dict set cells [[$iterm getInst] getName] [$iterm getInst]
-      }
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      dict set cells [[$iterm getInst] getName] [$iterm getInst]
     }
   }
   dict for {name inst} $cells {
@@ -243,7 +242,7 @@ proc destroy_wires {touched} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set touched [add_neighbour_nets $block $changed_insts $touched [expr {2 * $dbu}] 0]
+set touched [add_neighbour_nets $block $changed_insts $touched [expr {10 * $dbu}]]
 set destroyed [destroy_wires $touched]
 puts "eco: [dict size $touched] nets touched, $destroyed routed ones to route again"
 if {[dict size $touched] == 0} {
@@ -255,22 +254,10 @@ if {[dict size $touched] == 0} {
   exit
 }
 
-# Route them again, with the antenna rounds of the routing stage. On DRT-1231, take up the
-# wires of a wider set of cells and route once more.
+# Route them again, with the antenna rounds of the routing stage
 global_route -end_incremental
 set drc_path $build_dir/reports/${eco_output}_drc.rpt
-if {[catch {detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1} message]} {
-  if {![string match "*DRT-1231*" $message]} {
-    error $message
-  }
-  puts "eco: the router found a pin without access (DRT-1231); routing again with the wires of the cells on touched nets and within 10 um of a changed cell taken up"
-  global_route -start_incremental
-  set touched [add_neighbour_nets $block $changed_insts $touched [expr {10 * $dbu}] 1]
-  set destroyed [destroy_wires $touched]
-  puts "eco: [dict size $touched] nets touched, $destroyed more routed ones to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1
-}
+detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route -output_drc $drc_path -droute_end_iter 64 -verbose 1
