@@ -178,11 +178,9 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places_before $name] && [dict get $places_before $name] eq [$inst getLocation]} continue
-  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -191,59 +189,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add the nets of the cells within 10 um of each new or moved cell and of every cell on a touched
-# net. With only the changed nets taken up, the router stopped with DRT-1231 on a pin of an
-# unchanged cell, and a second detailed_route in the same session after that error routed
-# over the first one's partial result.
-proc add_neighbour_nets {block changed_insts touched margin} {
-  set boxes {}
-  foreach inst $changed_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set cells {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        dict set cells [$inst getName] $inst
-        break
-      }
+# Add the nets of the pins where an earlier try of this round stopped with DRT-1231 (a pin
+# without an access point, on a net that the repair had not changed)
+if {[info exists ::env(ECO_NO_ACCESS_PINS)]} {
+  foreach pin $::env(ECO_NO_ACCESS_PINS) {
+    set iterm [report_pin_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net found for the pin $pin of DRT-1231"
     }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    puts "eco: taking up the wires of [[$iterm getNet] getName] for $pin"
   }
-  dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-      dict set cells [[$iterm getInst] getName] [$iterm getInst]
-    }
-  }
-  dict for {name inst} $cells {
-    if {[[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  return $touched
 }
 
-proc destroy_wires {touched} {
-  set destroyed 0
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+set destroyed 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  return $destroyed
 }
-
-set dbu [$block getDbUnitsPerMicron]
-set touched [add_neighbour_nets $block $changed_insts $touched [expr {10 * $dbu}]]
-set destroyed [destroy_wires $touched]
 puts "eco: [dict size $touched] nets touched, $destroyed routed ones to route again"
 if {[dict size $touched] == 0} {
   puts "eco: the repair changed nothing, stopping"

@@ -24,8 +24,23 @@ for round in $(seq 1 $rounds); do
     done
   fi
 
-  echo "eco_rounds: round $round on $input"
-  ECO_INPUT=$input ECO_OUTPUT=$output ECO_PREVIOUS="$previous" "${openroad_cmd[@]}" flow/eco.tcl 2>&1 | tee "$logs/$output.log"
+  # Try the round again from its input when the router stops on a pin without an access point
+  # (DRT-1231), with that pin's net taken up as well, at most three times
+  no_access=""
+  for attempt in 1 2 3; do
+    echo "eco_rounds: round $round on $input${no_access:+, taking up the nets of$no_access}"
+    status=0
+    ECO_INPUT=$input ECO_OUTPUT=$output ECO_PREVIOUS="$previous" ECO_NO_ACCESS_PINS="$no_access" \
+      "${openroad_cmd[@]}" flow/eco.tcl 2>&1 | tee "$logs/$output.log" || status=$?
+    [ "$status" -eq 0 ] && break
+    pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$logs/$output.log")
+    if [ -z "$pins" ] || [ "$attempt" -eq 3 ]; then
+      echo "eco_rounds: round $round failed (exit $status)"
+      exit 1
+    fi
+    cp "$logs/$output.log" "$logs/${output}_try$attempt.log"
+    no_access="$no_access $pins"
+  done
   read -r verdict _ violations _ setup _ hold < "$reports/$output.status"
   echo "round $round on $input: $verdict, $violations slew and capacitance violations, setup $setup ns, hold $hold ns" | tee -a "$summary"
 
