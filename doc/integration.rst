@@ -9,19 +9,21 @@ middle of the south edge. Inside the block, signals route on met1 to met4. The
 supplies arrive on met5 straps that cross the block from the west edge to the
 east edge, where your grid feeds them.
 
-The figures below come from run route-5, the release build, in which
-``make signoff`` ran from a clean checkout, and each table names it. Its
-outline is 2882.36 x 1800.64 um. The floorplan sizes the core from the
-synthesized netlist as the design plan derives it (section Floorplan). The
-release netlist has slightly less cell area than the one the plan was sized
-from, so the die is two sites narrower than the plan's 2883.28 um.
+The figures below come from run route-6, the release build, and each table
+names it. ``make signoff`` built it from a clean checkout, and the routed
+repair rounds and every stage after them were run again in the same build
+after changes to the repair script. Its outline is 2882.82 x 1800.64 um. The
+floorplan sizes the core from the synthesized netlist as the design plan
+derives it (section Floorplan). The release netlist has slightly less cell
+area than the one the plan was sized from, so the die is one site narrower
+than the plan's 2883.28 um.
 
 Pins
 ----
 
 The position is the centre of each pin along its edge, from the southwest
 corner of the block. Edge, layer and position were printed by
-``scripts/pin_table.tcl`` from the routed database of route-5, and the clock
+``scripts/pin_table.tcl`` from the routed database of route-6, and the clock
 and budget are those of ``constraints/pcal.sdc``. To print the table for
 another build, run::
 
@@ -93,7 +95,7 @@ pin and reaches its tree through a clock mux, which passes ``scan_clk`` in the
 SRAMs. ``scan_clk`` runs at 25 MHz in ``shift`` only and reaches each mux by
 its own branch.
 
-The table gives the insertion delay of each tree in route-5, as the earliest
+The table gives the insertion delay of each tree in route-6, as the earliest
 and the latest rising edge at its sinks, in ns from the clock pin, with the
 mean over its registers in parentheses. The figures come from the clock
 reports of the final layout (``build/pcal/reports/6_final_clock_MODE_CORNER.txt``),
@@ -103,18 +105,18 @@ corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C).
 ================  ====  =========================  =========================  =========================
 Clock (mode)      Tree  ss                         tt                         ff
 ================  ====  =========================  =========================  =========================
-``core_clk``      core  2.966 to 3.369 (3.178)     1.685 to 1.949 (1.820)     1.129 to 1.335 (1.245)
-``adc_clk``       adc   1.193 to 1.211 (1.201)     0.669 to 0.682 (0.675)     0.454 to 0.463 (0.458)
-``fmt_clk``       fmt   1.830 to 1.959 (1.899)     1.045 to 1.124 (1.088)     0.699 to 0.751 (0.729)
-``scan_clk``      core  2.886 to 3.290 (3.099)     1.636 to 1.900 (1.772)     1.096 to 1.303 (1.212)
-``scan_clk``      adc   2.471 to 2.490 (2.480)     1.404 to 1.416 (1.409)     0.958 to 0.967 (0.962)
-``scan_clk``      fmt   2.703 to 2.832 (2.772)     1.560 to 1.639 (1.603)     1.053 to 1.104 (1.082)
+``core_clk``      core  2.992 to 3.430 (3.228)     1.704 to 1.988 (1.851)     1.155 to 1.358 (1.264)
+``adc_clk``       adc   1.155 to 1.173 (1.168)     0.650 to 0.661 (0.658)     0.442 to 0.450 (0.447)
+``fmt_clk``       fmt   1.928 to 2.009 (1.987)     1.102 to 1.149 (1.136)     0.735 to 0.764 (0.756)
+``scan_clk``      core  2.920 to 3.358 (3.157)     1.661 to 1.945 (1.808)     1.127 to 1.330 (1.236)
+``scan_clk``      adc   2.645 to 2.663 (2.658)     1.496 to 1.507 (1.504)     1.017 to 1.025 (1.023)
+``scan_clk``      fmt   2.723 to 2.805 (2.783)     1.567 to 1.614 (1.601)     1.062 to 1.092 (1.083)
 ================  ====  =========================  =========================  =========================
 
-The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.212 ns
-before to 0.008 ns after the register mean at ss. ``scan_clk`` is timed in
-``shift`` and the others in ``func``. In route-5 the insertion delay of
-``scan_clk`` to the core tree at ss is 3.290 ns, over the specification's
+The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.236 ns
+before to 0.001 ns after the register mean at ss. ``scan_clk`` is timed in
+``shift`` and the others in ``func``. In route-6 the insertion delay of
+``scan_clk`` to the core tree at ss is 3.358 ns, over the specification's
 limit of 3.0 ns. Every other tree is within its limit.
 
 When you balance ``core_clk`` and ``fmt_clk`` at the top, take the insertion
@@ -166,7 +168,7 @@ The supply pins ``VPWR`` and ``VGND`` are met5 straps 1.6 um wide that run
 across the whole block and end on its west and east edges. The straps of each
 net repeat every 27.2 um, and the two nets alternate 13.6 um apart. The
 ``VGND`` straps lie at y = 24.48 + 27.2 k um and the ``VPWR`` straps at
-y = 38.08 + 27.2 k um from the south edge. In route-5 there are 65 straps of
+y = 38.08 + 27.2 k um from the south edge. In route-6 there are 65 straps of
 each net, ``VGND`` from y = 24.48 to 1765.28 um and ``VPWR`` from 38.08 to
 1778.88 um, which ``scripts/pin_table.tcl`` also reports.
 
@@ -180,11 +182,11 @@ it, from its strap ends to its cells, and leaves 2% (36 mV) to the top, from
 its supply to the strap ends of every instance.
 
 ============================  =====================================
-Figure (route-5)              Value
+Figure (route-6)              Value
 ============================  =====================================
-Static drop on ``VPWR``       0.43% (7.80 mV)
-Static drop on ``VGND``       0.43% (7.66 mV)
-Power on the workload         152.5 mW, 54.8 mW of it in the SRAMs
+Static drop on ``VPWR``       0.44% (7.85 mV)
+Static drop on ``VGND``       0.43% (7.74 mV)
+Power on the workload         152.4 mW, 54.8 mW of it in the SRAMs
 Supply current                about 85 mA from 1.8 V
 ============================  =====================================
 
@@ -234,30 +236,31 @@ holds the data for the next tree, and it adds no shift cycle.
 =====  =========  ==============  ==================  ============
 Chain  Registers  Lockup latches  Trees, in order     Shift cycles
 =====  =========  ==============  ==================  ============
-0      1207       1               core, adc           1206
-1      1208       0               core                1208
-2      1208       0               core                1208
-3      1208       0               core                1208
-4      1207       1               core, fmt           1207
-5      1208       1               core, fmt           1208
-6      1208       1               core, fmt           1208
-7      1208       1               core, fmt           1208
+0      1211       1               core, adc           1210
+1      1212       0               core                1212
+2      1212       0               core                1212
+3      1212       0               core                1212
+4      1211       1               core, fmt           1211
+5      1212       1               core, fmt           1212
+6      1212       1               core, fmt           1212
+7      1212       1               core, fmt           1212
 =====  =========  ==============  ==================  ============
 
-The table is from route-5. The registers and latches are those of the stitch
+The table is from route-6. The registers and latches are those of the stitch
 report, and the shift cycles were measured by the scan flush through every
 chain (``make check-scan``). Chain 0 begins with the four falling-edge first
 stages of the elastic buffer's pointer synchronizer, so it shifts in one cycle
-less than it has registers. A full load takes 1208 cycles, 48.3 us at 25 MHz.
+less than it has registers. A full load takes 1212 cycles, 48.5 us at 25 MHz.
 Because the chains are stitched by placement, their order changes with every
 layout. The order of a build is in ``build/pcal/scan_chains.txt``, one line
 for each register or latch, with its chain, position, instance, tree and edge.
 
-The hold margin at the scan inputs is thin. In route-5 the worst hold slack
-of ``shift`` at ff is 0.095 ns in the sign-off run, on a path between two
-registers of one chain, and the flow's timing report gives 0.096 ns at
-``scan_in[4]``. Keep every scan input stable until the ``scan_clk`` edge has
-reached the block's registers, as the budget's minimum of 0.0 ns requires.
+The hold margin at the scan inputs is thin. In route-6 the worst hold slack
+of ``shift`` at ff is 0.082 ns in the sign-off run, on the path from
+``scan_in[4]`` to the first register of chain 4, and the flow's timing report
+gives 0.084 ns on the same path. Keep every scan input stable until the
+``scan_clk`` edge has reached the block's registers, as the budget's minimum
+of 0.0 ns requires.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -291,16 +294,16 @@ area leaves out the macros, taps, end caps, fill and decap cells.
 the share.
 
 ==============================  =====  ==========
-Cause (route-5)                 Cells  Area (um2)
+Cause (route-6)                 Cells  Area (um2)
 ==============================  =====  ==========
 Macro pins                      0      0
-Scan chains                     134    1341
-I/O                             6      60
-Within a domain                 42     420
-Total                           182    1822
+Scan chains                     114    1141
+I/O                             7      70
+Within a domain                 36     360
+Total                           157    1572
 ==============================  =====  ==========
 
-The total is 0.25% of the 722,179 um2 of standard cells, the same in both
+The total is 0.22% of the 714,962 um2 of standard cells, the same in both
 modes. The scan chains row counts every hold buffer before a scan input,
 between trees or within one, so it is an upper bound on the buffers caused by
 chains between trees.

@@ -14,7 +14,7 @@ The block is one flat sky130hd level, ``pcal``, of about 91,000 cells and nine
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, on three asynchronous clocks with
 full scan. The planned size is that of the trial synthesis at 128 channels,
 which replaced the first estimate of 40,000 cells. The specification's limits
-carry 91,000 cells, and the synthesized netlist has about 90,100. What you see
+carry 91,000 cells, and the synthesized netlist has about 90,200. What you see
 at the ports, the packet formats and the arithmetic are specified in the
 interface document. This plan gives the structure, the floorplan, the clocking
 and the budgets that the implementation is held to.
@@ -260,32 +260,31 @@ pins, chains between trees, I/O, and within a domain.
 Measured figures
 ----------------
 
-The table holds the figures of the release build, run route-5, against the
-plan. Its netlist has 626,836 um2 of cells with the scan flip-flops, 1,072 um2
-less than the one the plan was sized from, so its die is two sites narrower.
-Clock figures are at ss with extracted parasitics and the SDC's derates. Setup
-is at ss and hold at ff, from the flow's timing reports of the final layout.
-Route-5 wrote no reports at the clock tree stage, so its skew there is not
-given.
+The table holds the figures of the release build, run route-6, against the
+plan. Its netlist has 627,651 um2 of cells with the scan flip-flops, 257 um2
+less than the one the plan was sized from, so its die is one site narrower.
+Clock figures are at ss with the SDC's derates, on extracted parasitics except
+the skew at the tree stage, which rests on the placement estimate. Setup is at
+ss and hold at ff, from the flow's timing reports of the final layout.
 
 ===============================================  =============================  ==============================
-Figure                                           Plan                           route-5
+Figure                                           Plan                           route-6
 ===============================================  =============================  ==============================
-Synthesized cells                                91,000                         90,133
-Die                                              2883.28 x 1800.64 um           2882.36 x 1800.64 um
-Utilization, with the scan flip-flops            46%                            46.02%
-``core_clk``, pin to mux output                  1.0 ns                         1.18 ns
-``core_clk``, tree below the mux                 2.2 ns                         1.79 to 2.19 ns
-``core_clk`` insertion                           3.2 ns                         2.97 to 3.37 ns
-``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   not reported / 0.403 ns
-SRAM clock pins against the register mean        0 to 0.2 ns early              0.212 early to 0.008 ns late
-``scan_clk`` insertion to the core tree          2.7 ns                         3.29 ns
-``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.49 and 2.83 ns
-``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.21 and 1.96 ns
-Setup slack, ``func`` / ``shift``                0 or more                      0.495 / 7.066 ns
-Hold slack, ``func`` / ``shift``                 0 or more                      0.082 / 0.095 ns
-Static drop, worst rail                          1% (18 mV)                     0.43% (7.80 mV)
-Power on the workload                            about 100 mW                   152.5 mW
-Hold buffers, share of standard-cell area        under 8%                       0.25%
+Synthesized cells                                91,000                         90,226
+Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um
+Utilization, with the scan flip-flops            46%                            46.03%
+``core_clk``, pin to mux output                  1.0 ns                         1.20 ns
+``core_clk``, tree below the mux                 2.2 ns                         1.79 to 2.23 ns
+``core_clk`` insertion                           3.2 ns                         2.99 to 3.43 ns
+``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.456 / 0.438 ns
+SRAM clock pins against the register mean        0 to 0.2 ns early              0.236 early to 0.001 ns late
+``scan_clk`` insertion to the core tree          2.7 ns                         3.36 ns
+``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.81 ns
+``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.17 and 2.01 ns
+Setup slack, ``func`` / ``shift``                0 or more                      1.399 / 7.566 ns
+Hold slack, ``func`` / ``shift``                 0 or more                      0.099 / 0.084 ns
+Static drop, worst rail                          1% (18 mV)                     0.44% (7.85 mV)
+Power on the workload                            about 100 mW                   152.4 mW
+Hold buffers, share of standard-cell area        under 8%                       0.22%
 ===============================================  =============================  ==============================
 

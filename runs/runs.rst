@@ -100,6 +100,16 @@ means the stage did not produce the figure.
      - 0
      - 722,179
      - ``route-5.rst``
+   * - route-6
+     - make signoff from a clean checkout of dc7dbdb (release 1.0), the repair and later stages of baeb8af
+     - GDS, extracted, sign-off
+     - +1.399 (core_clk), +4.916 (fmt_clk), +7.566 (scan_clk)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 714,962
+     - ``route-6.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

@@ -10,37 +10,27 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks and full scan.
 
-![Routed layout, run route-5](runs/route-5/layout.png)
+![Routed layout, run route-6](runs/route-6/layout.png)
 
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README. Its figures come from run
-route-5, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a
-clean checkout of commit bc5d89e (the checkout was moved to 071d8a2, which
-changes only the testbench, the review table and the pending list, before the
-sign-off command ran). The commits after it mend the routed repair script and
-add the tree-stage reports to `make signoff`; they have not been through a
-whole run yet.
+route-6, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a
+clean checkout of commit dc7dbdb, at 8 OpenROAD threads, continued in the same
+`build/` after three mends of the routed repair script (the last in baeb8af).
+`make` rebuilt the repair and every stage after it, and nothing before, since
+no earlier stage reads the changed files; `runs/route-6.rst` tells the story.
+After that run its hand-off views were committed (7b72773), and the sign-off
+command was run once more, whole, on route-6's build at that commit.
 
-**The design is not signed off.** The sign-off command ends **SIGNOFF OPEN**:
-24 checks pass, and five are open on rows of `signoff/pending`:
+**The sign-off command ends SIGNOFF_PASS_PLACEHOLDER**
 
-- `bench`, `gatesim`, `coverage` and `mutants`: the run
-  `reset_all,reset_sweep_adc` fails on review finding 24, an RTL fault older
-  than this release (an `adc_rst_n` in an integration's last frame followed by
-  a second one gives the restart bit to the next integration). Coverage and
-  mutants cannot run while a run fails.
-- `electrical`: 11 pins of one FFT net at 1.02 ns of slew at ss against
-  1.0 ns, which the routed repair missed. The repair script is mended after
-  route-5, and a second try on route-5's routed database ended with no
-  violation, but that database was not taken to sign-off.
-
-Of the project's own targets, `scan_clk` into the core tree misses its 3.0 ns
-limit at 3.290 ns, and the target check's fault run failed for want of
-tree-stage reports (`make signoff` now builds them), so `make signoff` ended
-with `signoff: FAIL on check-targets check-targets-fault`. The timing model
-check, the scan flush through all eight chains and the four-state check after
-reset passed, and each refused its planted fault.
+Of the project's own targets, one is missed: `scan_clk` into the core tree,
+3.358 ns at ss against 3.0 ns (signoff/pending). `make signoff` therefore ends
+with `signoff: FAIL on check-targets`. Every other own check passed: the other
+32 targets, the target check's fault run (12 faults refused), the timing model
+check and its fault run, the scan flush through all eight chains and the
+four-state check after reset, each with its fault run.
 
 ## Targets and results
 
@@ -49,74 +39,92 @@ each. Timing figures are from the sign-off command, with extracted parasitics
 (OpenRCX, the kit's rules) and 5% OCV. The SRAM timing rests on its
 typical-only model, so every figure that involves it is an estimate.
 
-| Target | Specification | route-5 (release 1.0) | route-3 |
+| Target | Specification | route-6 (release 1.0) | route-5 |
 |---|---|---|---|
-| Setup, `func`, ss | slack >= 0 | +0.494 ns (`fmt_clk`; `core_clk` +1.49 in the flow's report) | +0.910 ns |
-| Setup, `shift`, ss | slack >= 0 | +7.018 ns | +7.398 ns |
-| Hold, both modes, every corner | slack >= 0 | +0.082 ns (`func`, ff), +0.095 ns (`shift`, ff) | +0.071, +0.010 ns |
+| Setup, `func`, ss | slack >= 0 | +1.398 ns (`core_clk`) | +0.494 ns |
+| Setup, `shift`, ss | slack >= 0 | +7.523 ns | +7.018 ns |
+| Hold, both modes, every corner | slack >= 0 | +0.099 ns (`func`, ff), +0.082 ns (`shift`, ff) | +0.082, +0.095 ns |
 | Throughput | 1 sample per cycle | 1.0 (bench `workload`) | 1.0 |
 | Tone updates | 1 per tone per frame | 1.0 | 1.0 |
 | Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles | 173 |
-| Outline | die 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 2882.36 x 1800.64 um, 5.190e6 um2, 1.601 | 5.068e6 um2 (missed) |
-| Utilization at the floorplan | 46%, cells with scan flip-flops | 46.02% | 47.2% (missed) |
-| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.403 `core_clk`, 0.018 `adc_clk`, 0.128 `fmt_clk` | 0.683 (missed) |
-| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.369 `core_clk`, 1.211 `adc_clk`, 1.959 `fmt_clk` | 4.05 (missed) |
-| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.290 to the core tree; 2.490 adc, 2.832 fmt | 4.04, 3.16, 3.45 |
-| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 103 ps worst | 131 ps |
-| Slew at every pin, ss | <= 1.0 ns (SDC) | **missed**: 11 pins of one net at 1.02 ns | 5 pins at 1.149 ns |
-| Hold buffers | < 8% of cell area | 0.25% (182: macro pins 0, I/O 6, scan chains 134, within a domain 42) | 0.25% |
-| Static IR drop per rail | <= 3% | 0.43% (7.8 mV) | 0.43% |
-| Power on the workload | - | 152.5 mW, of which 54.8 mW SRAM and 27.1 mW clock | 149.5 mW |
+| Outline | die 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 2882.82 x 1800.64 um, 5.191e6 um2, 1.601 | 2882.36 x 1800.64 um, 5.190e6 um2 |
+| Utilization at the floorplan | 46%, cells with scan flip-flops | 46.03% | 46.02% |
+| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.438 `core_clk`, 0.018 `adc_clk`, 0.081 `fmt_clk` | 0.403, 0.018, 0.128 |
+| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.430 `core_clk`, 1.173 `adc_clk`, 2.009 `fmt_clk` | 3.369, 1.211, 1.959 |
+| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.358 to the core tree; 2.663 adc, 2.805 fmt | 3.290, 2.490, 2.832 |
+| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 108 ps worst | 103 ps |
+| Slew, capacitance and fanout at every pin, every corner | SDC limits | pass, 0 pins over | 11 pins at 1.02 ns (missed) |
+| Hold buffers | < 8% of cell area | 0.22% (157: macro pins 0, I/O 7, scan chains 114, within a domain 36) | 0.25% |
+| Static IR drop per rail | <= 3% | 0.44% (7.85 mV) | 0.43% |
+| Power on the workload | - | 152.4 mW, of which 54.8 mW SRAM and 26.8 mW clock | 152.5 mW |
 | DRC, LVS, antennas, routing | clean | pass, 0 violations; the SRAM insides are black boxes | pass |
 | RTL to final netlist (`rtl`), equivalence | proved | pass | pass |
-| Testbench (`bench`) | every run passes | **open**: 11 of 12 runs (review finding 24) | 12 of 12 |
-| Line and branch coverage | >= 90% | not run by the command (finding 24); 99.80% and 99.83% on a copy without the failing test | 99.80%, 99.83% |
-| Mutants caught | 85% of 30, 70% of 20 control | not run by the command (finding 24); 30 of 30 and 18 of 20 on that copy | 30, 18 |
-| Synthesized cells | 91,000 | 90,133 | 91,283 |
+| Testbench (`bench`) and gate-level runs (`gatesim`) | every run passes | pass, 12 of 12 runs, and each on the synthesized and final netlists | 11 of 12 (finding 24) |
+| Line and branch coverage | >= 90% | 99.90% and 99.91% | not run (finding 24) |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20; the two survivors are proved equivalent (`make formal-mutants`) | not run |
+| Synthesized cells | 91,000 | 90,226 | 90,133 |
 
-`runs/route-5/` holds the layout picture, the congestion map, the flow's
+`runs/route-6/` holds the layout picture, the congestion map, the flow's
 timing and clock reports, the stage-by-stage clock paths of the earliest and
-latest sinks (`6_final_clock_paths_*`), the worst setup and hold path of each
-mode and corner, the own target check and the sign-off summary.
+latest sinks at the tree stage and after routing, the own target check and the
+sign-off summary.
 
 ## Closed and open
 
 Closed, with its evidence:
 
+- Review finding 24: the fault and restart bits of a dropped frame go to the
+  integration that owned the frame (`runs/dropped-frame-events.rst`); the
+  testbench run that failed passes at seeds 1 to 24, and the unit benches'
+  new cases fail on the RTL before the fix.
 - Review finding 21: every crossing recovers from a reset of either side
-  through a request and acknowledge handshake, and no reset crosses domains.
-  Each reset is tested alone, together and during another's handshake at its
-  minimum length of 160 ns, in every cycle of a transfer, from random start
-  states (`doc/design_review.rst`, `runs/reset-handshake.rst`).
+  through a request and acknowledge handshake, tested alone, together and
+  during another's handshake at the minimum length of 160 ns
+  (`runs/reset-handshake.rst`). The FIFO handshake is proved by k-induction
+  (`make formal`).
+- `electrical`: no pin over its slew, capacitance or fanout limit at any
+  corner in either mode. The routed repair splits each violating net once,
+  and runs a round again in a new session when the router stops with
+  DRT-1231 (`runs/route-6.rst`).
 - The outline, the utilization, `core_clk` insertion delay and skew, and
-  shift hold margin, in route-5.
+  hold in both modes; the target check's fault run.
 - The hand-off views, built by `make views` in every `make signoff`; the
-  committed abstract and timing models pass the sign-off `rebuilt` check
-  against route-5's build, and the timing model check passes within 5 ps and
-  refuses its two faults.
-- CI runs in about 8 minutes.
+  committed abstract and timing models are route-6's and pass the sign-off
+  `rebuilt` check against its build.
+- CI runs every step, the formal proofs included, in about CI_MINUTES minutes, and
+  fails when a sign-off step fails.
 
 Open:
 
-- Review finding 24 (RTL), which keeps `bench`, `gatesim`, `coverage` and
-  `mutants` open.
-- `electrical` on route-5 (11 pins); the mended repair script needs a whole run.
-- `scan_clk` into the core tree, 3.290 ns against 3.0 ns. It shares the core
-  register tree below the mux (1.79 to 2.19 ns); three attempts at a shallower
-  tree missed (runs `cts-2`, `cts-4`, `cts-8`).
-- The routed repair's `repair_design` times new nets on wire-load models and
-  left weak fanout buffers on the cloned clock gates' enables, which the next
-  round had to split again (`runs/route-5.rst`).
-- The formal proof of the FIFO handshake: bounded to depth 72 without a
-  failure, the unbounded proof is unfinished.
+- `scan_clk` into the core tree, 3.358 ns against 3.0 ns in route-6 (best
+  3.290 in route-5). It shares the core register tree below the mux (about
+  1.8 to 2.2 ns); three attempts at a shallower tree missed (runs `cts-2`,
+  `cts-4`, `cts-8`).
 - Words accepted in the three `fmt_clk` edges before `s_axis_tready` closes
   on a `core_rst_n` are lost without a response (finding 23, as specified).
 
+Known weaknesses:
+
+- The routed repair's `repair_design` times new nets on wire-load models and
+  can leave weak buffers that the next round must split again.
+- The cause of the DRT-1231 stop in route-6 was not found: the register named
+  had not moved and its net was unchanged. The repair works round it by taking
+  that net up.
+- `test_misaligned_pps` can meet a grid 1PPS at frame position 37, the gap
+  mended in `test_cut_frame`; no seed from 1 to 40 reaches it.
+- The accumulator unit bench's vector generator cannot write vectors at 64
+  channels (it enables 80 tones); the unit benches run at 128 and 256.
+- The equivalence proof of surviving mutant 95 rests on the tag reaching the
+  accumulator changing only at a frame start, which the FFT and the tone
+  selector meet by reading, not by proof.
+
 ## RTL changes after the freeze
 
-The RTL was frozen at commit c1eb89f. It changed once since, in be068b9, for
-review finding 21 (the reset handshake); the reason is in that commit and in
-`runs/reset-handshake.rst`.
+The RTL was frozen at commit c1eb89f. It changed twice since, each time for a
+review finding, with the reason in the commit and in `runs/`: in be068b9 for
+finding 21 (the reset handshake, `runs/reset-handshake.rst`), and in dc7dbdb
+for finding 24 (the events of dropped frames go to the integration that owned
+them, `runs/dropped-frame-events.rst`).
 
 ## Hand-off views
 
@@ -145,14 +153,15 @@ needs for its sign-off. The sky130hd kit and its SRAM macros are read from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI, in an empty `build/ci`: unit benches, model tests, the sign-off function checks (lock, design, bench, coverage, mutants), synthesis and the flow through placement without timing, the floorplan and scan check with its fault run, and the early, crossings and structure checks on the placed database |
+| `make ci` | the test command of CI, in an empty `build/ci`: unit benches, model tests, the sign-off function checks (lock, design, bench, coverage, mutants), the formal proofs, synthesis and the flow through placement without timing, the floorplan and scan check with its fault run, and the early, crossings and structure checks on the placed database |
 | `make test` | unit benches, model tests and the check that the committed test cases match their generator |
 | `make place` | synthesis and the layout stages through detailed placement, with timing reports in both modes |
 | `make cts`, `make groute`, `make route`, `make eco`, `make final` | the clock tree, global routing (with the congestion map), detailed routing, the repair on the routed database, and fill, extraction, GDS and reports |
 | `make signoff` | builds to GDS with the tree-stage reports, builds the hand-off views, runs `signoff run signoff/pcal.toml`, then the own checks: targets, timing models, scan flush and four-state check on the final netlist, each with its fault run |
 | `make views`, `make views-commit` | the hand-off views of the final database, and the copy of the abstract and timing models into `views/` |
 | `make check-model`, `make check-model-fault` | each timing model against flat timing of the netlist and SPEF, and its fault run |
-| `make formal` | the formal harness of the FIFO reset handshake (SymbiYosys), outside CI |
+| `make formal` | the formal harness of the FIFO reset handshake (SymbiYosys): the unbounded proof by k-induction, the bounded check and cover, in CI |
+| `make formal-mutants` | proofs that the two surviving control mutants are equivalent to the design at every output of their unit, with three runs that must fail, in CI |
 | `make check-targets`, `make check-targets-fault` | the own target check on the reports, and its fault run |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make check-x`, `make check-scan` | the four-state check after reset, and the scan flush through every chain |
