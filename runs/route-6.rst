@@ -141,3 +141,17 @@ committed to ``views/`` in 7b72773, and the pending row of ``rebuilt`` was
 removed. The sign-off command was then run whole (``signoff run
 signoff/pcal.toml --record``) on route-6's build in a clean checkout of
 7b72773, which changes no input of the layout.
+That run ended at 19:18, 39 minutes after it started::
+
+   SIGNOFF PASS pcal: 30 passed; not applicable: frozen, levels, faults, record
+
+``runs/signoff.csv`` holds its recorded figures, ``signoff-7b72773.txt`` its
+summary and ``worst_paths.txt`` the worst setup and hold path of each mode and
+corner. Of its 99 figures, 98 equal those of the first run; the bench's run time
+(11.2 s against 12.4 s) differs.
+
+Not done: one uninterrupted ``make signoff`` from a clean checkout of the
+release commit. With the committed views equal to this build's and the flow
+repeating exactly at 8 threads, it would be expected to end SIGNOFF PASS, with
+``make signoff`` failing only on the ``scan_clk`` insertion target; that is
+not yet seen.

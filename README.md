@@ -23,7 +23,13 @@ no earlier stage reads the changed files; `runs/route-6.rst` tells the story.
 After that run its hand-off views were committed (7b72773), and the sign-off
 command was run once more, whole, on route-6's build at that commit.
 
-**The sign-off command ends SIGNOFF_PASS_PLACEHOLDER**
+**The sign-off command ends SIGNOFF PASS** on route-6's build at 7b72773:
+30 checks pass (frozen, levels, faults and record have nothing to judge), and
+runs/signoff.csv is recorded from that run. In route-6's own `make signoff`
+the command ended SIGNOFF OPEN, with every check passing but `rebuilt`, which
+stood on a pending row because `views/` still held route-5's models; the
+models that the run wrote were committed after it. A single uninterrupted
+`make signoff` from a clean checkout of this commit has not been run.
 
 Of the project's own targets, one is missed: `scan_clk` into the core tree,
 3.358 ns at ss against 3.0 ns (signoff/pending). `make signoff` therefore ends
@@ -91,11 +97,14 @@ Closed, with its evidence:
 - The hand-off views, built by `make views` in every `make signoff`; the
   committed abstract and timing models are route-6's and pass the sign-off
   `rebuilt` check against its build.
-- CI runs every step, the formal proofs included, in about CI_MINUTES minutes, and
-  fails when a sign-off step fails.
+- CI runs every step, the formal proofs included, in about 8 minutes (498 s
+  at 5d749e9), and fails when a sign-off step fails.
 
 Open:
 
+- One uninterrupted `make signoff` from a clean checkout of this commit. Route-6
+  was continued from its routed database after the repair script was mended,
+  and its SIGNOFF PASS comes from the second sign-off run.
 - `scan_clk` into the core tree, 3.358 ns against 3.0 ns in route-6 (best
   3.290 in route-5). It shares the core register tree below the mux (about
   1.8 to 2.2 ns); three attempts at a shallower tree missed (runs `cts-2`,
@@ -181,8 +190,8 @@ CI judges the constraints, the macros, the supplies and the scan chains, not
 timing, so the timing reports of a CI build say nothing about closure. The
 setting is written into the checksums of the two stages, so a CI database is
 never taken for a release one, while `make place` and `make signoff` keep the
-timing-driven placement. `make ci` takes about 9 minutes on 8 cores, where the
-timing-driven placement alone takes 45.
+timing-driven placement. `make ci` takes about 8 minutes, where the timing-driven
+placement alone takes 45.
 
 ## Layout of the repository
 
