@@ -90,8 +90,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
 
 # Legalize
+# Leave cells unmirrored. From one database, optimize_mirroring gave a different result
+# in each session, so the layout could not be built again exactly.
 detailed_placement
-optimize_mirroring
 check_placement
 global_connect
 

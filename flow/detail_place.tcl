@@ -6,8 +6,9 @@ open_stage 3_3_resize.odb
 # Space the tie cells, whose layout breaks npc.2 beside some neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Leave cells unmirrored. From one database, optimize_mirroring gave a different result
+# in each session, so the layout could not be built again exactly.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Give every new cell its supplies

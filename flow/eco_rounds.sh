@@ -25,16 +25,16 @@ for round in $(seq 1 $rounds); do
   fi
 
   # Try the round again from its input when the router stops on a pin without an access point
-  # (DRT-1231), with that pin's net taken up as well, at most three times
+  # (DRT-1231), with that pin's net taken up as well, at most six times
   no_access=""
-  for attempt in 1 2 3; do
+  for attempt in 1 2 3 4 5 6; do
     echo "eco_rounds: round $round on $input${no_access:+, taking up the nets of$no_access}"
     status=0
     ECO_INPUT=$input ECO_OUTPUT=$output ECO_PREVIOUS="$previous" ECO_NO_ACCESS_PINS="$no_access" \
       "${openroad_cmd[@]}" flow/eco.tcl 2>&1 | tee "$logs/$output.log" || status=$?
     [ "$status" -eq 0 ] && break
     pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$logs/$output.log")
-    if [ -z "$pins" ] || [ "$attempt" -eq 3 ]; then
+    if [ -z "$pins" ] || [ "$attempt" -eq 6 ]; then
       echo "eco_rounds: round $round failed (exit $status)"
       exit 1
     fi
