@@ -155,3 +155,6 @@ release commit. With the committed views equal to this build's and the flow
 repeating exactly at 8 threads, it would be expected to end SIGNOFF PASS, with
 ``make signoff`` failing only on the ``scan_clk`` insertion target; that is
 not yet seen.
+
+Route-7 then ran it, and the layout did not repeat this one's: the tree stage's
+mirroring turned other cells, and ``rebuilt`` failed (``route-7.rst``).

@@ -110,6 +110,16 @@ means the stage did not produce the figure.
      - 0
      - 714,962
      - ``route-6.rst``
+   * - route-7
+     - make signoff from a clean checkout of f2b7143 (release 1.0), one uninterrupted command
+     - GDS, extracted, sign-off (rebuilt failed: the layout did not repeat route-6's)
+     - +1.358 (core_clk), +4.934 (fmt_clk), +7.561 (scan_clk)
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 715,406
+     - ``route-7.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

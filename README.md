@@ -14,7 +14,7 @@ three asynchronous clocks and full scan.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its figures come from run
+Release 1.0 is commit f2b7143. Its figures come from run
 route-6, one `make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a
 clean checkout of commit dc7dbdb, at 8 OpenROAD threads, continued in the same
 `build/` after three mends of the routed repair script (the last in baeb8af).
@@ -28,8 +28,26 @@ command was run once more, whole, on route-6's build at that commit.
 runs/signoff.csv is recorded from that run. In route-6's own `make signoff`
 the command ended SIGNOFF OPEN, with every check passing but `rebuilt`, which
 stood on a pending row because `views/` still held route-5's models; the
-models that the run wrote were committed after it. A single uninterrupted
-`make signoff` from a clean checkout of this commit has not been run.
+models that the run wrote were committed after it.
+
+## After release 1.0
+
+Run route-7 was one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of f2b7143 (4 hours 15 minutes). Its sign-off command ended
+**SIGNOFF FAIL on `rebuilt`** alone, because the layout did not repeat
+route-6's: placement and the tree stage's input were byte-equal, but
+`optimize_mirroring` in the tree stage turned two or three cells another way in
+each session, and the timing models of the new layout differ from the
+committed ones (`runs/route-7.rst`). Every other check of the sign-off command
+passed, and of the own checks only the `scan_clk` insertion target missed.
+
+Commit 796cd40 leaves the mirroring out, so the flow at this commit builds a
+layout that differs from route-6's. The figures and the committed views below
+are still route-6's, of the flow of release 1.0. Until a build of this flow
+has been committed to `views/`, `rebuilt` stands on a pending row, and
+`make signoff` at this commit is expected to end SIGNOFF OPEN. Whether the
+routing stages repeat exactly has not yet been seen, since their inputs
+differed in route-7.
 
 Of the project's own targets, one is missed: `scan_clk` into the core tree,
 3.358 ns at ss against 3.0 ns (signoff/pending). `make signoff` therefore ends
@@ -102,9 +120,12 @@ Closed, with its evidence:
 
 Open:
 
-- One uninterrupted `make signoff` from a clean checkout of this commit. Route-6
-  was continued from its routed database after the repair script was mended,
-  and its SIGNOFF PASS comes from the second sign-off run.
+- One uninterrupted `make signoff` from a clean checkout that ends SIGNOFF
+  PASS. Route-6 was continued from its routed database after the repair script
+  was mended, and its SIGNOFF PASS comes from the second sign-off run. Route-7
+  ran uninterrupted from a clean checkout of f2b7143 and failed `rebuilt`,
+  because the layout did not repeat. The flow at 796cd40 is meant to repeat,
+  and has not yet been built through.
 - `scan_clk` into the core tree, 3.358 ns against 3.0 ns in route-6 (best
   3.290 in route-5). It shares the core register tree below the mux (about
   1.8 to 2.2 ns); three attempts at a shallower tree missed (runs `cts-2`,
@@ -116,9 +137,10 @@ Known weaknesses:
 
 - The routed repair's `repair_design` times new nets on wire-load models and
   can leave weak buffers that the next round must split again.
-- The cause of the DRT-1231 stop in route-6 was not found: the register named
-  had not moved and its net was unchanged. The repair works round it by taking
-  that net up.
+- The cause of the DRT-1231 stop was not found: the registers named had not
+  moved and their nets were unchanged. The repair works round it by taking
+  those nets up, one more on each try. Route-6 needed two tries and route-7
+  three, on two different pins, so a round now tries up to six times.
 - `test_misaligned_pps` can meet a grid 1PPS at frame position 37, the gap
   mended in `test_cut_frame`; no seed from 1 to 40 reaches it.
 - The accumulator unit bench's vector generator cannot write vectors at 64
@@ -177,7 +199,10 @@ needs for its sign-off. The sky130hd kit and its SRAM macros are read from
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
 rerun when the content of its inputs changes. The layout stages run with 8
-OpenROAD threads (`THREADS`), and repeat exactly at that count. A full build to
+OpenROAD threads (`THREADS`). They are meant to repeat exactly at that count.
+Up to placement they did (routes 6 and 7), and the tree stage's mirroring did
+not, so it is left out since 796cd40. Repeat builds of the routing stages have
+not yet been compared. A full build to
 GDS takes about two and a half hours (route-5: 2 hours 26 minutes, of which 39
 minutes of global placement and 52 of detailed routing), and `make signoff`
 about another hour (route-5: 3 hours 31 minutes in all).
