@@ -115,8 +115,9 @@ Closed, with its evidence:
 - The hand-off views, built by `make views` in every `make signoff`; the
   committed abstract and timing models are route-6's and pass the sign-off
   `rebuilt` check against its build.
-- CI runs every step, the formal proofs included, in about 8 minutes (498 s
-  at 5d749e9), and fails when a sign-off step fails.
+- CI runs every step, the formal proofs included, in 8 to 10 minutes (498 s
+  at 5d749e9; 618 s at 92d7249 beside two layout builds), and fails when a
+  sign-off step fails.
 
 Open:
 
@@ -145,6 +146,9 @@ Known weaknesses:
   mended in `test_cut_frame`; no seed from 1 to 40 reaches it.
 - The accumulator unit bench's vector generator cannot write vectors at 64
   channels (it enables 80 tones); the unit benches run at 128 and 256.
+- `make ci` at 92d7249 failed once in synthesis: the flow's `mem_dump.py`
+  could not parse the `mem.json` that Yosys had just written, which parsed
+  afterwards. The cause was not found, and the next run passed.
 - The equivalence proof of surviving mutant 95 rests on the tag reaching the
   accumulator changing only at a frame start, which the FFT and the tone
   selector meet by reading, not by proof.
@@ -215,7 +219,7 @@ CI judges the constraints, the macros, the supplies and the scan chains, not
 timing, so the timing reports of a CI build say nothing about closure. The
 setting is written into the checksums of the two stages, so a CI database is
 never taken for a release one, while `make place` and `make signoff` keep the
-timing-driven placement. `make ci` takes about 8 minutes, where the timing-driven
+timing-driven placement. `make ci` takes 8 to 10 minutes, where the timing-driven
 placement alone takes 45.
 
 ## Layout of the repository
