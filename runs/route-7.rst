@@ -64,9 +64,17 @@ Fix
 Commit 796cd40 leaves ``optimize_mirroring`` out of the placement stage and
 the tree stage's repair. Legalization alone repeated in every run above. This
 costs about 1.4% of placement wire length (2,924,742 um against 2,883,746 um
-at the tree stage). Whether global routing, detailed routing and the repair
-rounds repeat exactly was not seen: their inputs differed in this run. Two
-builds of 796cd40 in different folders were started to find out.
+at the tree stage). Two builds of 796cd40 were started side by side in checkouts of different
+path lengths (``/work/wt-rel8`` and ``/work/wt-rel8-second``), at 8 threads
+each. Their ``3_place.odb``, ``4_1_cts.odb`` and ``4_cts.odb`` are byte-equal,
+and after global routing every cell's place, orientation and master and all
+685,193 route guides are equal (the two database files differ in bytes that
+this comparison does not read). Their tree stage is within 10 ps of route-7's
+at ss on placement parasitics (``core_clk`` latest register 3.720 against
+3.712 ns, ``scan_clk`` into the core tree 3.506 against 3.501 ns), with 163
+hold buffers in place of 153. Whether detailed routing and the repair rounds
+repeat was not seen: both builds were still routing when this record was
+written.
 
 Repair rounds
 -------------

@@ -45,9 +45,10 @@ Commit 796cd40 leaves the mirroring out, so the flow at this commit builds a
 layout that differs from route-6's. The figures and the committed views below
 are still route-6's, of the flow of release 1.0. Until a build of this flow
 has been committed to `views/`, `rebuilt` stands on a pending row, and
-`make signoff` at this commit is expected to end SIGNOFF OPEN. Whether the
-routing stages repeat exactly has not yet been seen, since their inputs
-differed in route-7.
+`make signoff` at this commit is expected to end SIGNOFF OPEN. Two builds of
+this flow in folders of different path lengths repeated each other exactly
+through global routing (`runs/route-7.rst`); detailed routing and the repair
+rounds have not yet been compared.
 
 Of the project's own targets, one is missed: `scan_clk` into the core tree,
 3.358 ns at ss against 3.0 ns (signoff/pending). `make signoff` therefore ends
@@ -125,8 +126,8 @@ Open:
   PASS. Route-6 was continued from its routed database after the repair script
   was mended, and its SIGNOFF PASS comes from the second sign-off run. Route-7
   ran uninterrupted from a clean checkout of f2b7143 and failed `rebuilt`,
-  because the layout did not repeat. The flow at 796cd40 is meant to repeat,
-  and has not yet been built through.
+  because the layout did not repeat. The flow at 796cd40 repeated through
+  global routing in two builds, and has not yet been built through.
 - `scan_clk` into the core tree, 3.358 ns against 3.0 ns in route-6 (best
   3.290 in route-5). It shares the core register tree below the mux (about
   1.8 to 2.2 ns); three attempts at a shallower tree missed (runs `cts-2`,
@@ -205,8 +206,8 @@ Build results go to `build/`, which may be a link to a cache folder. A stage is
 rerun when the content of its inputs changes. The layout stages run with 8
 OpenROAD threads (`THREADS`). They are meant to repeat exactly at that count.
 Up to placement they did (routes 6 and 7), and the tree stage's mirroring did
-not, so it is left out since 796cd40. Repeat builds of the routing stages have
-not yet been compared. A full build to
+not, so it is left out since 796cd40. Since then two builds repeated through
+global routing; the later stages have not yet been compared. A full build to
 GDS takes about two and a half hours (route-5: 2 hours 26 minutes, of which 39
 minutes of global placement and 52 of detailed routing), and `make signoff`
 about another hour (route-5: 3 hours 31 minutes in all).
