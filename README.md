@@ -45,13 +45,14 @@ Commit 796cd40 leaves the mirroring out, so the flow at this commit builds a
 layout that differs from route-6's. The figures and the committed views below
 are still route-6's, of the flow of release 1.0. Until a build of this flow
 has been committed to `views/`, `rebuilt` stands on a pending row, and
-`make signoff` at this commit is expected to end SIGNOFF OPEN. Two builds of
+the sign-off command at this commit is expected to end SIGNOFF OPEN. Two builds of
 this flow in folders of different path lengths repeated each other exactly
 through global routing (`runs/route-7.rst`); detailed routing and the repair
 rounds have not yet been compared.
 
 Of the project's own targets, one is missed: `scan_clk` into the core tree,
-3.358 ns at ss against 3.0 ns (signoff/pending). `make signoff` therefore ends
+3.358 ns at ss against 3.0 ns in route-6 and 3.367 ns in route-7
+(signoff/pending). `make signoff` therefore ends
 with `signoff: FAIL on check-targets`. Every other own check passed: the other
 32 targets, the target check's fault run (12 faults refused), the timing model
 check and its fault run, the scan flush through all eight chains and the
