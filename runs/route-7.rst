@@ -38,16 +38,15 @@ little. The timing models of the new layout differ from the committed ones at
 The tree stage was run again from route-7's ``4_1_cts.odb`` in scratch
 folders, and each cell's place and orientation written out and compared:
 
-==========================================  ==========  ===========================
-Run of the tree stage's repair               Mirrored    Against the first run
-==========================================  ==========  ===========================
-Scratch run 1, 8 threads                     35886       -
-Scratch run 2, 8 threads                     35886       2 cells turned
-Route-6                                      35886       2 cells turned
-Route-7                                      35887       3 cells turned
-Scratch runs 3 and 4, address layout fixed   35888,      not compared
-(``setarch -R``), 4 threads                  35886
-==========================================  ==========  ===========================
+=====================================================  ==============  ======================
+Run of the tree stage's repair                         Mirrored        Against the first run
+=====================================================  ==============  ======================
+Scratch run 1, 8 threads                               35886           -
+Scratch run 2, 8 threads                               35886           2 cells turned
+Route-6                                                35886           2 cells turned
+Route-7                                                35887           3 cells turned
+Scratch runs 3 and 4, ``setarch -R``, 4 threads        35888, 35886    not compared
+=====================================================  ==============  ======================
 
 Every cell stands at the same place in all of them, and only two or three
 cells (``buf_6`` repair buffers and one scan flip-flop) are turned another way.
