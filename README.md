@@ -41,14 +41,19 @@ each session, and the timing models of the new layout differ from the
 committed ones (`runs/route-7.rst`). Every other check of the sign-off command
 passed, and of the own checks only the `scan_clk` insertion target missed.
 
-Commit 796cd40 leaves the mirroring out, so the flow at this commit builds a
-layout that differs from route-6's. The figures and the committed views below
-are still route-6's, of the flow of release 1.0. Until a build of this flow
-has been committed to `views/`, `rebuilt` stands on a pending row, and
-the sign-off command at this commit is expected to end SIGNOFF OPEN. Two builds of
-this flow in folders of different path lengths repeated each other exactly
-through global routing (`runs/route-7.rst`); detailed routing and the repair
-rounds have not yet been compared.
+Commit 796cd40 leaves the mirroring out, so the flow since then builds a
+layout that differs from route-6's. Run route-8 was two builds of that flow in
+folders of different path lengths, at 8 threads, side by side. They repeated
+each other: the databases of placement, the tree stage, detailed routing, the
+repair rounds (two, with no DRT-1231 stop) and the final stage are byte-equal;
+after global routing every cell and route guide is equal, though the bytes are
+not; the hand-off abstract, timing models, netlists and constraints are
+byte-equal, and the GDS and SPEF differ only in their date stamps
+(`runs/route-8.rst`). The
+abstract and timing models in `views/` are route-8's since the commit that
+follows this flow change, and the pending row for `rebuilt` is gone. The
+figures in the table below are still route-6's, of the flow of release 1.0,
+until a `make signoff` of this flow from a clean checkout has finished.
 
 Of the project's own targets, one is missed: `scan_clk` into the core tree,
 3.358 ns at ss against 3.0 ns in route-6 and 3.367 ns in route-7
