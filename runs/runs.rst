@@ -120,6 +120,16 @@ means the stage did not produce the figure.
      - 0
      - 715,406
      - ``route-7.rst``
+   * - route-8
+     - two builds of 796cd40 side by side in different folders, resumed by make after a stop in detailed routing
+     - GDS, extracted, hand-off views; the sign-off command on the first build at ac40490 (record failed: run without --record)
+     - +1.391 (core_clk), +5.008 (fmt_clk), +7.624 (scan_clk)
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 717,050
+     - ``route-8.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.
