@@ -22,7 +22,7 @@ $(eval $(call stage,5_1_grt,global_route,$(DESIGN_BUILD)/4_cts.odb))
 $(eval $(call stage,5_2_route,detail_route,$(DESIGN_BUILD)/5_1_grt.odb))
 
 # Repair rounds on the routed database, each with fresh parasitics
-5_3_eco_inputs := flow/eco_rounds.sh flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(DESIGN_BUILD)/5_2_route.odb \
+5_3_eco_inputs := flow/eco_rounds.sh flow/clock_trim.tcl flow/clock_measure.tcl flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(DESIGN_BUILD)/5_2_route.odb \
   $(foreach corner,slow fast,$(DESIGN_BUILD)/5_2_route_$(corner).spef)
 $(SUMS)/5_3_eco.sum: $(DESIGN_BUILD)/5_2_route.odb $(foreach corner,slow fast,$(DESIGN_BUILD)/5_2_route_$(corner).spef) $(VIEWS)
 $(DESIGN_BUILD)/5_3_eco.odb: $(SUMS)/5_3_eco.sum

@@ -10,9 +10,33 @@ mkdir -p "$logs" "$reports"
 summary=$reports/5_3_eco_rounds.txt
 : > "$summary"
 
+# Give the slow clock gates of the core tree a driver first (flow/clock_trim.tcl), on the
+# parasitics extracted after detailed routing, and extract its result for the first round.
+# Like a round, it is tried again when the router stops on a pin without an access point.
+no_access=""
+for attempt in 1 2 3 4 5 6; do
+  echo "eco_rounds: clock gate drivers on 5_2_route${no_access:+, taking up the nets of$no_access}"
+  status=0
+  TRIM_INPUT=5_2_route TRIM_OUTPUT=5_2_trim ECO_NO_ACCESS_PINS="$no_access" \
+    "${openroad_cmd[@]}" flow/clock_trim.tcl 2>&1 | tee "$logs/5_2_trim.log" || status=$?
+  [ "$status" -eq 0 ] && break
+  pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$logs/5_2_trim.log")
+  if [ -z "$pins" ] || [ "$attempt" -eq 6 ]; then
+    echo "eco_rounds: clock gate drivers failed (exit $status)"
+    exit 1
+  fi
+  cp "$logs/5_2_trim.log" "$logs/5_2_trim_try$attempt.log"
+  no_access="$no_access $pins"
+done
+tail -n 1 "$reports/5_2_trim.txt" | tee -a "$summary"
+for corner in slow fast; do
+  echo "eco_rounds: extracting 5_2_trim at the $corner corner"
+  EXTRACT_STAGE=5_2_trim RC_CORNER=$corner "${openroad_cmd[@]}" flow/extract.tcl > "$logs/extract_5_2_trim_$corner.log" 2>&1
+done
+
 # Repair, route again and extract again, until a round finds nothing or stops gaining.
-# The first round reads the parasitics extracted after detailed routing.
-input=5_2_route
+# The first round reads the parasitics extracted after the clock gate drivers.
+input=5_2_trim
 previous=""
 rounds=3
 for round in $(seq 1 $rounds); do

@@ -130,6 +130,16 @@ means the stage did not produce the figure.
      - 0
      - 717,050
      - ``route-8.rst``
+   * - route-10
+     - flow of the commit that adds flow/clock_trim.tcl, on a copy of route-8's build: the repair stage and every stage after it
+     - GDS, extracted, hand-off views
+     - +1.389 (core_clk), +5.002 (fmt_clk), +7.576 (scan_clk)
+     - 0
+     - +0.087
+     - 0
+     - 0 router markers (sign-off DRC not run)
+     - 718,657
+     - ``route-10.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

@@ -10,7 +10,7 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks and full scan.
 
-![Routed layout, run route-6](runs/route-6/layout.png)
+![Routed layout, run route-10](runs/route-10/layout.png)
 
 ## Release 1.0
 
@@ -41,27 +41,49 @@ each session, and the timing models of the new layout differ from the
 committed ones (`runs/route-7.rst`). Every other check of the sign-off command
 passed, and of the own checks only the `scan_clk` insertion target missed.
 
-Commit 796cd40 leaves the mirroring out, so the flow since then builds a
-layout that differs from route-6's. Run route-8 was two builds of that flow in
-folders of different path lengths, at 8 threads, side by side. They repeated
-each other: the databases of placement, the tree stage, detailed routing, the
-repair rounds (two, with no DRT-1231 stop) and the final stage are byte-equal;
-after global routing every cell and route guide is equal, though the bytes are
-not; the hand-off abstract, timing models, netlists and constraints are
-byte-equal, and the GDS and SPEF differ only in their date stamps
-(`runs/route-8.rst`). The
-abstract and timing models in `views/` are route-8's since the commit that
-follows this flow change, and the pending row for `rebuilt` is gone. The
-figures in the table below are still route-6's, of the flow of release 1.0,
-until a `make signoff` of this flow from a clean checkout has finished.
+Commit 796cd40 leaves the mirroring out. Run route-8 was two builds of that
+flow in folders of different path lengths, at 8 threads, side by side. They
+repeated each other: the databases of placement, the tree stage, detailed
+routing, the repair rounds and the final stage are byte-equal; after global
+routing every cell and route guide is equal, though the bytes are not; the
+hand-off abstract, timing models, netlists and constraints are byte-equal, and
+the GDS and SPEF differ only in their date stamps (`runs/route-8.rst`). Its
+abstract and timing models were committed in ac40490, which drops the pending
+row for `rebuilt`. The sign-off command on route-8's build at ac40490 passed 30
+checks, `rebuilt` among them, and failed `record` alone, as a run without
+`--record` must on a changed layout (`excepted_endpoints` 683 against 675).
 
-Of the project's own targets, one is missed: `scan_clk` into the core tree,
-3.358 ns at ss against 3.0 ns in route-6 and 3.367 ns in route-7
-(signoff/pending). `make signoff` therefore ends
-with `signoff: FAIL on check-targets`. Every other own check passed: the other
-32 targets, the target check's fault run (12 faults refused), the timing model
-check and its fault run, the scan flush through all eight chains and the
-four-state check after reset, each with its fault run.
+Route-8's core tree missed two own targets that route-6 met: `core_clk`
+insertion delay 3.618 ns against 3.5, and skew 0.628 ns against 0.6. Each
+readout slot gate drives its leaf buffers over 300 to 400 um of wire, and
+routing sped the registers behind those gates 0.16 ns on average against the
+tree stage's estimate, the free registers 0.29 ns; in route-6 the latest gated
+registers had stayed just inside the target. The flow of the commit that adds
+`flow/clock_trim.tcl` gives each core-tree gate whose routed output slew is
+over 0.3 ns at ss a `clkbuf_16` beside it, ahead of the repair rounds. Run
+route-10, that step and the stages after it on a copy of route-8's routed
+build, gave 58 such drivers and the flow reports below; its abstract and
+timing models are the ones in `views/` since that commit (`runs/route-10.rst`).
+
+| Figure, flow reports at ss (hold at ff) | route-8 | route-10 |
+|---|---|---|
+| `core_clk` insertion / skew | **3.618 / 0.628 ns** (missed) | 3.468 / 0.477 ns |
+| `scan_clk` into the core tree | 3.552 ns (missed) | 3.401 ns (missed) |
+| Setup `func` / `shift` | +1.391 / +7.624 ns | +1.389 / +7.576 ns |
+| Hold `func` / `shift` | +0.086 / +0.086 ns | +0.087 / +0.087 ns |
+| Own targets missed | 4 of 33 | 1 of 33 |
+
+Run route-9 is one `make signoff SIGNOFF_ARGS=--record` from an empty
+`build/` in a clean checkout of ac40490, the flow of route-8 with its views. It
+was still running when this README was written; its result goes into
+`runs/route-9.rst`. Since route-8 repeated itself, route-9 is expected to give
+route-8's layout and figures, and so to miss the two `core_clk` targets as
+well as `scan_clk`'s. No uninterrupted `make signoff` of the flow with the
+clock gate drivers has been run yet.
+
+Of the project's own targets, the flow at this commit misses one in route-10:
+`scan_clk` into the core tree, 3.401 ns at ss against 3.0 ns (signoff/pending),
+so `make signoff` ends with `signoff: FAIL on check-targets`.
 
 ## Targets and results
 
@@ -70,30 +92,35 @@ each. Timing figures are from the sign-off command, with extracted parasitics
 (OpenRCX, the kit's rules) and 5% OCV. The SRAM timing rests on its
 typical-only model, so every figure that involves it is an estimate.
 
-| Target | Specification | route-6 (release 1.0) | route-5 |
+| Target | Specification | route-6 (release 1.0) | route-8 (flow of 796cd40) |
 |---|---|---|---|
-| Setup, `func`, ss | slack >= 0 | +1.398 ns (`core_clk`) | +0.494 ns |
-| Setup, `shift`, ss | slack >= 0 | +7.523 ns | +7.018 ns |
-| Hold, both modes, every corner | slack >= 0 | +0.099 ns (`func`, ff), +0.082 ns (`shift`, ff) | +0.082, +0.095 ns |
+| Setup, `func`, ss | slack >= 0 | +1.398 ns (`core_clk`) | +1.391 ns |
+| Setup, `shift`, ss | slack >= 0 | +7.523 ns | +7.548 ns |
+| Hold, both modes, every corner | slack >= 0 | +0.099 ns (`func`, ff), +0.082 ns (`shift`, ff) | +0.087, +0.087 ns |
 | Throughput | 1 sample per cycle | 1.0 (bench `workload`) | 1.0 |
 | Tone updates | 1 per tone per frame | 1.0 | 1.0 |
 | Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles | 173 |
-| Outline | die 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 2882.82 x 1800.64 um, 5.191e6 um2, 1.601 | 2882.36 x 1800.64 um, 5.190e6 um2 |
-| Utilization at the floorplan | 46%, cells with scan flip-flops | 46.03% | 46.02% |
-| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.438 `core_clk`, 0.018 `adc_clk`, 0.081 `fmt_clk` | 0.403, 0.018, 0.128 |
-| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.430 `core_clk`, 1.173 `adc_clk`, 2.009 `fmt_clk` | 3.369, 1.211, 1.959 |
-| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.358 to the core tree; 2.663 adc, 2.805 fmt | 3.290, 2.490, 2.832 |
-| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 108 ps worst | 103 ps |
-| Slew, capacitance and fanout at every pin, every corner | SDC limits | pass, 0 pins over | 11 pins at 1.02 ns (missed) |
-| Hold buffers | < 8% of cell area | 0.22% (157: macro pins 0, I/O 7, scan chains 114, within a domain 36) | 0.25% |
-| Static IR drop per rail | <= 3% | 0.44% (7.85 mV) | 0.43% |
-| Power on the workload | - | 152.4 mW, of which 54.8 mW SRAM and 26.8 mW clock | 152.5 mW |
+| Outline | die 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 2882.82 x 1800.64 um, 5.191e6 um2, 1.601 | the same |
+| Utilization at the floorplan | 46%, cells with scan flip-flops | 46.03% | 46.03% |
+| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.438 `core_clk`, 0.018 `adc_clk`, 0.081 `fmt_clk` | **missed**: 0.628 `core_clk`; 0.020, 0.093 |
+| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.430 `core_clk`, 1.173 `adc_clk`, 2.009 `fmt_clk` | **missed**: 3.618 `core_clk`; 1.173, 1.980 |
+| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.358 to the core tree; 2.663 adc, 2.805 fmt | **missed**: 3.552; 2.661, 2.854 |
+| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 108 ps worst | 106 ps |
+| Slew, capacitance and fanout at every pin, every corner | SDC limits | pass, 0 pins over | pass |
+| Hold buffers | < 8% of cell area | 0.22% (157: macro pins 0, I/O 7, scan chains 114, within a domain 36) | 0.25% (178: 0, 8, 123, 47) |
+| Static IR drop per rail | <= 3% | 0.44% (7.85 mV) | 0.44% (7.86 mV) |
+| Power on the workload | - | 152.4 mW, of which 54.8 mW SRAM and 26.8 mW clock | 152.5 mW, 54.8 SRAM, 26.8 clock |
 | DRC, LVS, antennas, routing | clean | pass, 0 violations; the SRAM insides are black boxes | pass |
 | RTL to final netlist (`rtl`), equivalence | proved | pass | pass |
-| Testbench (`bench`) and gate-level runs (`gatesim`) | every run passes | pass, 12 of 12 runs, and each on the synthesized and final netlists | 11 of 12 (finding 24) |
-| Line and branch coverage | >= 90% | 99.90% and 99.91% | not run (finding 24) |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20; the two survivors are proved equivalent (`make formal-mutants`) | not run |
-| Synthesized cells | 91,000 | 90,226 | 90,133 |
+| Testbench (`bench`) and gate-level runs (`gatesim`) | every run passes | pass, 12 of 12 runs, and each on the synthesized and final netlists | pass |
+| Line and branch coverage | >= 90% | 99.90% and 99.91% | 99.90% and 99.91% |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20; the two survivors are proved equivalent (`make formal-mutants`) | the same |
+| Synthesized cells | 91,000 | 90,226 | 90,226 |
+
+Route-8's figures come from the sign-off command run on its build at ac40490
+(`runs/route-8.rst`), and its clock figures from the flow's reports, which the
+own target check reads. Route-10's clock and timing figures are in the section
+above; the sign-off command has not been run on its build when this was written.
 
 `runs/route-6/` holds the layout picture, the congestion map, the flow's
 timing and clock reports, the stage-by-stage clock paths of the earliest and
@@ -117,11 +144,14 @@ Closed, with its evidence:
   corner in either mode. The routed repair splits each violating net once,
   and runs a round again in a new session when the router stops with
   DRT-1231 (`runs/route-6.rst`).
-- The outline, the utilization, `core_clk` insertion delay and skew, and
-  hold in both modes; the target check's fault run.
+- The outline, the utilization and hold in both modes; the target check's
+  fault run. `core_clk` insertion delay and skew in route-6 and, with the clock
+  gate drivers, in route-10 (flow reports; missed in route-8 without them).
+- Repeatable builds: two builds of 796cd40 in different folders gave
+  byte-equal databases from placement to the final stage, and byte-equal
+  views (`runs/route-8.rst`).
 - The hand-off views, built by `make views` in every `make signoff`; the
-  committed abstract and timing models are route-6's and pass the sign-off
-  `rebuilt` check against its build.
+  committed abstract and timing models are route-10's.
 - CI runs every step, the formal proofs included, in 8 to 10 minutes (498 s
   at 5d749e9; 618 s at 92d7249 beside two layout builds), and fails when a
   sign-off step fails.
@@ -129,13 +159,15 @@ Closed, with its evidence:
 Open:
 
 - One uninterrupted `make signoff` from a clean checkout that ends SIGNOFF
-  PASS. Route-6 was continued from its routed database after the repair script
-  was mended, and its SIGNOFF PASS comes from the second sign-off run. Route-7
-  ran uninterrupted from a clean checkout of f2b7143 and failed `rebuilt`,
-  because the layout did not repeat. The flow at 796cd40 repeated through
-  global routing in two builds, and has not yet been built through.
-- `scan_clk` into the core tree, 3.358 ns against 3.0 ns in route-6 (best
-  3.290 in route-5). It shares the core register tree below the mux (about
+  PASS with every own target met or pending. Route-6 was continued from its
+  routed database after the repair script was mended, and its SIGNOFF PASS
+  comes from the second sign-off run. Route-7 ran uninterrupted from a clean
+  checkout of f2b7143 and failed `rebuilt`, because the layout did not repeat.
+  Route-9 runs at ac40490 (route-8's flow and views), whose layout misses the
+  two `core_clk` targets. The flow with the clock gate drivers has been built
+  only by continuing route-8's routed build (route-10).
+- `scan_clk` into the core tree, 3.401 ns against 3.0 ns in route-10 (3.358
+  in route-6, best 3.290 in route-5). It shares the core register tree below the mux (about
   1.8 to 2.2 ns); three attempts at a shallower tree missed (runs `cts-2`,
   `cts-4`, `cts-8`).
 - Words accepted in the three `fmt_clk` edges before `s_axis_tready` closes
@@ -198,7 +230,7 @@ needs for its sign-off. The sky130hd kit and its SRAM macros are read from
 | `make ci` | the test command of CI, in an empty `build/ci`: unit benches, model tests, the sign-off function checks (lock, design, bench, coverage, mutants), the formal proofs, synthesis and the flow through placement without timing, the floorplan and scan check with its fault run, and the early, crossings and structure checks on the placed database |
 | `make test` | unit benches, model tests and the check that the committed test cases match their generator |
 | `make place` | synthesis and the layout stages through detailed placement, with timing reports in both modes |
-| `make cts`, `make groute`, `make route`, `make eco`, `make final` | the clock tree, global routing (with the congestion map), detailed routing, the repair on the routed database, and fill, extraction, GDS and reports |
+| `make cts`, `make groute`, `make route`, `make eco`, `make final` | the clock tree, global routing (with the congestion map), detailed routing, the clock gate drivers and the repair rounds on the routed database, and fill, extraction, GDS and reports |
 | `make signoff` | builds to GDS with the tree-stage reports, builds the hand-off views, runs `signoff run signoff/pcal.toml`, then the own checks: targets, timing models, scan flush and four-state check on the final netlist, each with its fault run |
 | `make views`, `make views-commit` | the hand-off views of the final database, and the copy of the abstract and timing models into `views/` |
 | `make check-model`, `make check-model-fault` | each timing model against flat timing of the netlist and SPEF, and its fault run |
@@ -212,8 +244,8 @@ Build results go to `build/`, which may be a link to a cache folder. A stage is
 rerun when the content of its inputs changes. The layout stages run with 8
 OpenROAD threads (`THREADS`). They are meant to repeat exactly at that count.
 Up to placement they did (routes 6 and 7), and the tree stage's mirroring did
-not, so it is left out since 796cd40. Since then two builds repeated through
-global routing; the later stages have not yet been compared. A full build to
+not, so it is left out since 796cd40. Since then two builds repeated each
+other from placement to the hand-off views (route-8). A full build to
 GDS takes about two and a half hours (route-5: 2 hours 26 minutes, of which 39
 minutes of global placement and 52 of detailed routing), and `make signoff`
 about another hour (route-5: 3 hours 31 minutes in all).
