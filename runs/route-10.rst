@@ -65,3 +65,21 @@ sign-off modes (3.96 ns against 3.618 ns for the latest sink before the step);
 the step picks gates by slew alone. The congestion map is route-8's, since
 global routing did not change, and the stages up to the tree are route-8's
 too (``route-10/4_cts_clock_paths_*``).
+
+The sign-off command on route-10's build
+----------------------------------------
+
+With the route-10 checkout at 3a87d80, whose files equal the ones the build was
+made from, ``make signoff`` without ``--record`` rebuilt nothing and ran the
+sign-off command at low priority. It ended::
+
+   SIGNOFF FAIL pcal (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+
+``rebuilt`` and every other check passed; ``record`` failed on
+``excepted_endpoints`` alone (683 against 675 recorded from route-6), as for
+route-8, since the run did not record. Figures (``route-10/signoff.txt``,
+``route-10/worst_paths.txt``): setup +1.389 ns in ``func`` and +7.554 ns in
+``shift`` at ss; hold +0.087 ns in ``func`` and +0.079 ns in ``shift`` at ff
+(a ``scan_in`` port); clock-pin slew 106 ps at tt; power 152.5 mW on the
+workload (54.8 mW SRAM, 26.8 mW clock); IR drop 0.437% (7.86 mV); wire length
+3.4763e6 um; DRC, LVS, antennas and router markers 0.

@@ -119,8 +119,12 @@ typical-only model, so every figure that involves it is an estimate.
 
 Route-8's figures come from the sign-off command run on its build at ac40490
 (`runs/route-8.rst`), and its clock figures from the flow's reports, which the
-own target check reads. Route-10's clock and timing figures are in the section
-above; the sign-off command has not been run on its build when this was written.
+own target check reads. Route-10's clock figures are in the section above. The
+sign-off command on route-10's build at 3a87d80 ended like route-8's, with 30
+checks passing and `record` failing on `excepted_endpoints` alone (a run
+without `--record`); its other figures are within 10 ps and 0.1 mW of route-8's:
+setup +1.389 / +7.554 ns, hold +0.087 / +0.079 ns (`shift`, a `scan_in` port),
+152.5 mW, 0.437% IR drop (`runs/route-10.rst`).
 
 `runs/route-6/` holds the layout picture, the congestion map, the flow's
 timing and clock reports, the stage-by-stage clock paths of the earliest and
