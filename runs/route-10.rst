@@ -83,3 +83,18 @@ route-8, since the run did not record. Figures (``route-10/signoff.txt``,
 (a ``scan_in`` port); clock-pin slew 106 ps at tt; power 152.5 mW on the
 workload (54.8 mW SRAM, 26.8 mW clock); IR drop 0.437% (7.86 mV); wire length
 3.4763e6 um; DRC, LVS, antennas and router markers 0.
+
+Does the new step repeat?
+-------------------------
+
+A second copy of route-8's build folder, in a checkout of 3a87d80 with a longer
+path (``/work/wt-rel10-second-check``), ran the same ``make final`` and
+``make views`` at 8 threads. Its ``5_2_trim.odb``, ``5_3_eco.odb`` and
+``6_final.odb`` are byte-equal to route-10's, its hand-off LEF, Liberty,
+netlists and SDC are byte-equal (and so equal to ``views/``), and its GDS
+differs only in the 339 date records.
+
+``make signoff`` on route-10's build, after the sign-off command, failed on
+``check-targets`` (1 of 33 missed, ``scan_clk`` into the core tree), and passed
+the target check's fault run, the timing model check and its fault run, the
+scan flush and the four-state check, each with its fault run.

@@ -130,6 +130,16 @@ means the stage did not produce the figure.
      - 0
      - 717,050
      - ``route-8.rst``
+   * - route-9
+     - make signoff from a clean checkout of ac40490, one uninterrupted command
+     - GDS, extracted, sign-off: SIGNOFF PASS; own check-targets missed (core_clk insertion and skew, scan_clk)
+     - +1.391 (core_clk), +5.008 (fmt_clk), +7.624 (scan_clk)
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 717,050
+     - ``route-9.rst``
    * - route-10
      - flow of the commit that adds flow/clock_trim.tcl, on a copy of route-8's build: the repair stage and every stage after it
      - GDS, extracted, hand-off views

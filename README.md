@@ -25,7 +25,8 @@ command was run once more, whole, on route-6's build at that commit.
 
 **The sign-off command ends SIGNOFF PASS** on route-6's build at 7b72773:
 30 checks pass (frozen, levels, faults and record have nothing to judge), and
-runs/signoff.csv is recorded from that run. In route-6's own `make signoff`
+runs/signoff.csv was recorded from that run (since route-9 it holds route-9's
+figures). In route-6's own `make signoff`
 the command ended SIGNOFF OPEN, with every check passing but `rebuilt`, which
 stood on a pending row because `views/` still held route-5's models; the
 models that the run wrote were committed after it.
@@ -73,13 +74,18 @@ timing models are the ones in `views/` since that commit (`runs/route-10.rst`).
 | Hold `func` / `shift` | +0.086 / +0.086 ns | +0.087 / +0.087 ns |
 | Own targets missed | 4 of 33 | 1 of 33 |
 
-Run route-9 is one `make signoff SIGNOFF_ARGS=--record` from an empty
-`build/` in a clean checkout of ac40490, the flow of route-8 with its views. It
-was still running when this README was written; its result goes into
-`runs/route-9.rst`. Since route-8 repeated itself, route-9 is expected to give
-route-8's layout and figures, and so to miss the two `core_clk` targets as
-well as `scan_clk`'s. No uninterrupted `make signoff` of the flow with the
-clock gate drivers has been run yet.
+Run route-9 was one `make signoff SIGNOFF_ARGS=--record` from an empty
+`build/` in a clean checkout of ac40490, the flow of route-8 with its views, as
+one uninterrupted command (about 4 hours 40 minutes beside other runs). It
+repeated route-8 byte for byte from placement to the final database, and **its
+sign-off command ended SIGNOFF PASS** (30 checks passed; `runs/signoff.csv` is
+recorded from it). `make signoff` failed on `check-targets` alone, with
+route-8's four misses: `core_clk` insertion and skew (both modes), and
+`scan_clk` into the core tree (`runs/route-9.rst`). No uninterrupted
+`make signoff` of the flow with the clock gate drivers (3a87d80 and later) has
+been run yet; two builds of that flow's repair stage from route-8's routed
+database, in different folders, gave byte-equal databases after the drivers,
+after the repair rounds and at the final stage.
 
 Of the project's own targets, the flow at this commit misses one in route-10:
 `scan_clk` into the core tree, 3.401 ns at ss against 3.0 ns (signoff/pending),
@@ -167,9 +173,10 @@ Open:
   routed database after the repair script was mended, and its SIGNOFF PASS
   comes from the second sign-off run. Route-7 ran uninterrupted from a clean
   checkout of f2b7143 and failed `rebuilt`, because the layout did not repeat.
-  Route-9 runs at ac40490 (route-8's flow and views), whose layout misses the
-  two `core_clk` targets. The flow with the clock gate drivers has been built
-  only by continuing route-8's routed build (route-10).
+  Route-9, uninterrupted from a clean checkout of ac40490, ended SIGNOFF PASS,
+  but its layout misses the two `core_clk` targets. The flow with the clock
+  gate drivers, which meets them, has been built only by continuing route-8's
+  routed build (route-10).
 - `scan_clk` into the core tree, 3.401 ns against 3.0 ns in route-10 (3.358
   in route-6, best 3.290 in route-5). It shares the core register tree below the mux (about
   1.8 to 2.2 ns); three attempts at a shallower tree missed (runs `cts-2`,
