@@ -163,7 +163,7 @@ Closed, with its evidence:
 - The hand-off views, built by `make views` in every `make signoff`; the
   committed abstract and timing models are route-10's.
 - CI runs every step, the formal proofs included, in 8 to 10 minutes (498 s
-  at 5d749e9; 618 s at 92d7249 beside two layout builds), and fails when a
+  at 5d749e9; 618 s at 92d7249 beside two layout builds; 628 s at 29040ca), and fails when a
   sign-off step fails.
 
 Open:
