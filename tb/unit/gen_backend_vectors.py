@@ -48,6 +48,12 @@ def write_hex(path, words, digits):
     print(f"  {path.name}: {len(words)} entries")
 
 
+# Enable 80 tones, or fewer where 80 would leave the readout under 48 free read
+# cycles per frame
+def tone_limit(channels):
+    return min(80, channels - 48)
+
+
 def random_part(rng, width):
     top = 1 << (width - 1)
     choice = rng.random()
@@ -64,7 +70,7 @@ def selector_vectors(rng, channels, out):
     width = 15 + m
     # Enable the first bins in emission order, which the cut frames repeat
     early = {bitrev(index, m) for index in range(7)}
-    enabled = early | set(rng.sample(sorted(set(range(channels)) - early), 80 - len(early)))
+    enabled = early | set(rng.sample(sorted(set(range(channels)) - early), tone_limit(channels) - len(early)))
     table = []
     for k in range(channels):
         increment = rng.getrandbits(31)
@@ -129,7 +135,7 @@ def selector_vectors(rng, channels, out):
 def accumulator_vectors(rng, channels, out):
     m = channels.bit_length() - 1
     width = 16 + m
-    tones = 80
+    tones = tone_limit(channels)
     enabled = sorted(set(range(6)) | set(rng.sample(range(6, channels), tones - 6)))
 
     # List the frames as (tag, length), one integration after another
@@ -172,7 +178,7 @@ def accumulator_vectors(rng, channels, out):
 
     # Close a cut integration by a first frame with its own fault and a
     # handed-back restart, then hand events to running integrations
-    integration(0, 4, cut_last=70)
+    integration(0, 4, cut_last=min(70, channels - 10))
     integration(1, 4, extra={0: TAG_FAULT | TAG_BACK_RECENTRE})
     integration(0, 4, extra={2: TAG_BACK_FAULT})
     integration(1, 4, extra={0: TAG_BACK_RECENTRE})
@@ -312,45 +318,46 @@ def accumulator_vectors(rng, channels, out):
 
 # Readout events, responses, ready phases, FIFO resets and arms
 def readout_vectors(rng, channels, out):
+    tones = tone_limit(channels)
     events = []
     responses = []
     ready_phases = []
     resets = []
     arms = []
 
-    def event(cycle, tones):
-        events.append(dict(cycle=cycle, tones=tones))
+    def event(cycle, count):
+        events.append(dict(cycle=cycle, tones=count))
 
     # Normal traffic with responses in between
     cycle = 200
     arms.append(100)
     for n in range(6):
-        event(cycle, [80, 80, 3, 0, 80, 1][n])
+        event(cycle, [tones, tones, 3, 0, tones, 1][n])
         cycle += 560
     ready_phases.append((0, 1))
 
     # Held ready across several integrations
     ready_phases.append((cycle - 300, 2))
     for n in range(4):
-        event(cycle, 80)
+        event(cycle, tones)
         cycle += 520
     ready_phases.append((cycle - 200, 1))
     cycle += 600
 
     # FIFO resets during a packet, then an arm
     for n in range(3):
-        event(cycle, 80)
+        event(cycle, tones)
         resets.append((cycle + 60 + 40 * n, 12))
         cycle += 560
     arms.append(cycle - 100)
     for n in range(4):
-        event(cycle, rng.choice([80, 40, 2]))
+        event(cycle, rng.choice([tones, tones // 2, 2]))
         cycle += 540
 
     # Back-to-back integrations at the minimum length with ready always high
     ready_phases.append((cycle - 50, 0))
     for n in range(4):
-        event(cycle, 80)
+        event(cycle, tones)
         cycle += 512
 
     for c in range(150, cycle + 700, 97):

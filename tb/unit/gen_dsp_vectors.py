@@ -93,19 +93,20 @@ def spec_fft(frame, m, exact_arithmetic=False):
 
 def check_fft_against_numpy(m, generator):
     n_points = 1 << m
+    scale = 2 ** len(range(1, m - 1, 2))
     worst_exact = 0.0
     worst_rounded = 0.0
     for trial in range(20):
         frame = [complex(generator.randint(-16384, 16383), generator.randint(-16384, 16383)) for _ in range(n_points)]
-        reference = numpy.fft.fft(numpy.array(frame)) / 8
+        reference = numpy.fft.fft(numpy.array(frame)) / scale
         exact = spec_fft(frame, m, exact_arithmetic=True)
         rounded = spec_fft([(int(v.real), int(v.imag)) for v in frame], m)
         for j in range(n_points):
             k = bit_reverse(j, m)
             worst_exact = max(worst_exact, abs(exact[j] - reference[k]))
             worst_rounded = max(worst_rounded, abs(complex(*rounded[j]) - reference[k]))
-    print(f"  M={m}: unrounded spec vs numpy.fft.fft/8: worst error {worst_exact:.3g}")
-    print(f"  M={m}: rounded spec vs numpy.fft.fft/8: worst error {worst_rounded:.3g} LSB")
+    print(f"  M={m}: unrounded spec vs numpy.fft.fft/{scale}: worst error {worst_exact:.3g}")
+    print(f"  M={m}: rounded spec vs numpy.fft.fft/{scale}: worst error {worst_rounded:.3g} LSB")
     if worst_exact > 1e-6:
         sys.exit(f"the specified FFT does not equal the DFT at M={m}")
     return worst_rounded
@@ -214,7 +215,7 @@ def fir_vectors(n_points, generator, directory):
     plan = [("idle", 6), ("frames", 4), ("run_to", 57), ("realign", 0), ("frames", 2),
             ("run_to", 1), ("realign", 0), ("run_to", 2), ("realign", 0), ("run_to", 3),
             ("realign", 0), ("run_to", 2), ("realign", 0), ("frames", 1), ("run_to", 30),
-            ("gap", 5), ("frames", 2), ("run_to", 90), ("realign", 0), ("frames", 5)]
+            ("gap", 5), ("frames", 2), ("run_to", min(90, n_points - 10)), ("realign", 0), ("frames", 5)]
     frames, _ = position_stream(n_points, generator, plan)
     stream = [(0, 0)] * len(port) + frames
     tags = make_tags(stream, generator)
@@ -317,7 +318,7 @@ def fft_vectors(n_points, generator, directory):
     plan = [("idle", 40), ("frames", 8), ("run_to", 57), ("realign", 0), ("frames", 2),
             ("run_to", n_points // 2 + 3), ("realign", 0), ("frames", 1), ("run_to", 2),
             ("realign", 0), ("frames", 1), ("run_to", 20), ("gap", 3), ("frames", 3),
-            ("run_to", 100), ("gap", 1), ("run_to", 5), ("realign", 0), ("frames", 4)]
+            ("run_to", min(100, n_points - 10)), ("gap", 1), ("run_to", 5), ("realign", 0), ("frames", 4)]
 
     # Cut the last frame of one integration and the first of the next, then
     # emit a frame that continues the second. Both events belong elsewhere.
@@ -330,7 +331,7 @@ def fft_vectors(n_points, generator, directory):
              ("tag", TAG_INTEGRATE | TAG_RECENTRE), ("frames", 1)]
 
     # Cut a continuing frame, then emit the first frame of the next integration
-    plan += [("tag", TAG_INTEGRATE | TAG_BANK | TAG_RECENTRE), ("run_to", 90), ("realign", 0),
+    plan += [("tag", TAG_INTEGRATE | TAG_BANK | TAG_RECENTRE), ("run_to", min(90, n_points - 10)), ("realign", 0),
              ("tag", TAG_INTEGRATE | TAG_FIRST | TAG_RESTART), ("frames", 2)]
 
     stream, chosen_tags = position_stream(n_points, generator, plan)
@@ -449,6 +450,11 @@ def main():
     for n_points in (128, 256):
         fir_vectors(n_points, generator, directory)
         fft_vectors(n_points, generator, directory)
+
+    # Draw the 64-channel vectors last, so that those at 128 and 256 keep their values
+    check_fft_against_numpy(6, generator)
+    fir_vectors(64, generator, directory)
+    fft_vectors(64, generator, directory)
 
 
 if __name__ == "__main__":

@@ -7,7 +7,6 @@ module pcal_accumulator_tb;
   parameter int CHANNELS = 128;
   parameter string VECTORS = "build/backend/vectors/128";
   localparam int M = $clog2(CHANNELS);
-  localparam int TONES = 80;
   localparam int READ_LATENCY = 3;
   localparam int TAG_INTEGRATE = 1;
   localparam int TAG_FIRST = 2;
@@ -47,6 +46,7 @@ module pcal_accumulator_tb;
   logic [95:0] slot_words [0:8191];
   logic [31:0] first_words [0:63];
 
+  int tones;
   int cycle = 0;
   int errors = 0;
   int done_seen = 0;
@@ -143,7 +143,7 @@ module pcal_accumulator_tb;
         granted_cycle.push_back(cycle - 1);
         grants++;
         next_slot++;
-        if (next_slot == TONES) begin
+        if (next_slot == tones) begin
           void'(job_event.pop_front());
           void'(job_bank.pop_front());
           next_slot = 0;
@@ -164,7 +164,7 @@ module pcal_accumulator_tb;
             $display("ERROR: read data latency wrong in cycle %0d", cycle - 1);
             errors++;
           end
-          expected = slot_words[event_number * TONES + slot + 1];
+          expected = slot_words[event_number * tones + slot + 1];
           if (!done_words[event_number + 1][40]) begin
             if (rd_re !== expected[95:48] || rd_im !== expected[47:0]) begin
               $display("ERROR: integration %0d slot %0d read %012x %012x, expected %012x %012x", event_number,
@@ -213,7 +213,9 @@ module pcal_accumulator_tb;
     $readmemh({VECTORS, "/acc_slots.hex"}, slot_words);
     $readmemh({VECTORS, "/acc_first.hex"}, first_words);
     count = int'(input_words[0]);
-    $display("accumulator: %0d channels, %0d input cycles, %0d integrations", CHANNELS, count, int'(done_words[0]));
+    tones = int'(slot_words[0]) / int'(done_words[0]);
+    $display("accumulator: %0d channels, %0d tones, %0d input cycles, %0d integrations", CHANNELS, tones, count,
+             int'(done_words[0]));
 
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;

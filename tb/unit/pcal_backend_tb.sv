@@ -7,8 +7,8 @@ module pcal_backend_tb;
   parameter int CHANNELS = 128;
   parameter string VECTORS = "build/backend/vectors/128";
   localparam int M = $clog2(CHANNELS);
-  localparam int TONES = 80;
 
+  int              tones;
   logic            clk = 1'b0;
   logic            rst_n = 1'b0;
   logic            in_valid = 1'b0;
@@ -49,7 +49,7 @@ module pcal_backend_tb;
   pcal_readout #(.CHANNELS(CHANNELS)) u_readout (
     .clk, .rst_n, .scan_en(1'b0),
     .done, .done_bank, .done_invalid, .done_fault, .done_recentre, .done_updates,
-    .tone_count(8'(TONES)), .integration_frames(24'd4), .latency_cycles(16'd173), .arm(1'b0),
+    .tone_count(8'(tones)), .integration_frames(24'd4), .latency_cycles(16'd173), .arm(1'b0),
     .rd_req, .rd_bank, .rd_slot, .rd_grant, .rd_valid, .rd_re, .rd_im,
     .resp_valid(1'b0), .resp_ready, .resp_data(33'd0),
     .fifo_valid, .fifo_ready, .fifo_data, .fifo_in_reset(1'b0),
@@ -86,8 +86,8 @@ module pcal_backend_tb;
         $display("ERROR: packet %0d update count %0d, expected %0d", sequence_number, word[31:0], report[31:0]);
         errors++;
       end
-    end else if (word_number >= 4 && word_number < 4 + 3 * TONES) begin
-      slot = slot_words[sequence_number * TONES + (word_number - 4) / 3 + 1];
+    end else if (word_number >= 4 && word_number < 4 + 3 * tones) begin
+      slot = slot_words[sequence_number * tones + (word_number - 4) / 3 + 1];
       case ((word_number - 4) % 3)
         0: expected = slot[79:48];
         1: expected = {slot[15:0], slot[95:80]};
@@ -103,13 +103,13 @@ module pcal_backend_tb;
           slots_compared++;
         end
       end
-    end else if (word_number == 4 + 3 * TONES) begin
-      if (!word[32] || word[31:0] != {4'd15, 1'b1, 11'd0, 16'(4 + 3 * TONES)}) begin
+    end else if (word_number == 4 + 3 * tones) begin
+      if (!word[32] || word[31:0] != {4'd15, 1'b1, 11'd0, 16'(4 + 3 * tones)}) begin
         $display("ERROR: packet %0d trailer %08x", sequence_number, word[31:0]);
         errors++;
       end
     end
-    if (word[32] != (word_number == 4 + 3 * TONES)) begin
+    if (word[32] != (word_number == 4 + 3 * tones)) begin
       $display("ERROR: packet %0d last flag on word %0d", sequence_number, word_number);
       errors++;
     end
@@ -145,7 +145,9 @@ module pcal_backend_tb;
     $readmemh({VECTORS, "/acc_done.hex"}, done_words);
     $readmemh({VECTORS, "/acc_slots.hex"}, slot_words);
     count = int'(input_words[0]);
-    $display("backend: %0d input cycles, %0d integrations", count, int'(done_words[0]));
+    tones = int'(slot_words[0]) / int'(done_words[0]);
+    $display("backend: %0d channels, %0d tones, %0d input cycles, %0d integrations", CHANNELS, tones, count,
+             int'(done_words[0]));
 
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;

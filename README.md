@@ -194,8 +194,10 @@ Known weaknesses:
   three, on two different pins, so a round now tries up to six times.
 - `test_misaligned_pps` can meet a grid 1PPS at frame position 37, the gap
   mended in `test_cut_frame`; no seed from 1 to 40 reaches it.
-- The accumulator unit bench's vector generator cannot write vectors at 64
-  channels (it enables 80 tones); the unit benches run at 128 and 256.
+- The unit benches run at 64, 128 and 256 channels. At 64 channels the
+  vectors enable 16 tones, the count that leaves the readout 48 free read
+  cycles a frame (Baoding-PCAL design plan, Memories), and no bench enables more tones
+  there, though the configuration accepts up to 80.
 - `make ci` at 92d7249 failed once in synthesis: the flow's `mem_dump.py`
   could not parse the `mem.json` that Yosys had just written, which parsed
   afterwards. The cause was not found, and the next run passed.
