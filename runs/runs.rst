@@ -147,9 +147,19 @@ means the stage did not produce the figure.
      - 0
      - +0.087
      - 0
-     - 0 router markers (sign-off DRC not run)
+     - 0 (sign-off DRC on its build at 3a87d80)
      - 718,657
      - ``route-10.rst``
+   * - route-11
+     - make signoff from a clean checkout of 888afd3, one uninterrupted command
+     - GDS, extracted, sign-off: SIGNOFF PASS; own check-targets missed (scan_clk alone)
+     - +1.389 (core_clk), +5.002 (fmt_clk), +7.576 (scan_clk)
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 718,657
+     - ``route-11.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

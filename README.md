@@ -10,7 +10,7 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks and full scan.
 
-![Routed layout, run route-10](runs/route-10/layout.png)
+![Routed layout, run route-11](runs/route-11/layout.png)
 
 ## Release 1.0
 
@@ -25,8 +25,8 @@ command was run once more, whole, on route-6's build at that commit.
 
 **The sign-off command ends SIGNOFF PASS** on route-6's build at 7b72773:
 30 checks pass (frozen, levels, faults and record have nothing to judge), and
-runs/signoff.csv was recorded from that run (since route-9 it holds route-9's
-figures). In route-6's own `make signoff`
+runs/signoff.csv was recorded from that run (since route-11 it holds
+route-11's figures). In route-6's own `make signoff`
 the command ended SIGNOFF OPEN, with every check passing but `rebuilt`, which
 stood on a pending row because `views/` still held route-5's models; the
 models that the run wrote were committed after it.
@@ -81,15 +81,18 @@ repeated route-8 byte for byte from placement to the final database, and **its
 sign-off command ended SIGNOFF PASS** (30 checks passed; `runs/signoff.csv` is
 recorded from it). `make signoff` failed on `check-targets` alone, with
 route-8's four misses: `core_clk` insertion and skew (both modes), and
-`scan_clk` into the core tree (`runs/route-9.rst`). No uninterrupted
-`make signoff` of the flow with the clock gate drivers (3a87d80 and later) has
-been run yet; two builds of that flow's repair stage from route-8's routed
-database, in different folders, gave byte-equal databases after the drivers,
-after the repair rounds and at the final stage.
+`scan_clk` into the core tree (`runs/route-9.rst`).
 
-Of the project's own targets, the flow at this commit misses one in route-10:
-`scan_clk` into the core tree, 3.401 ns at ss against 3.0 ns (signoff/pending),
-so `make signoff` ends with `signoff: FAIL on check-targets`.
+Run route-11 was one `make signoff SIGNOFF_ARGS=--record` from an empty
+`build/` in a clean checkout of 888afd3, the flow with the clock gate drivers
+and route-10's views, as one uninterrupted command (5 hours 14 minutes). Its
+databases are byte-equal to route-9's up to detailed routing and to route-10's
+from the clock gate drivers to the final stage. **Its sign-off command ended
+SIGNOFF PASS** (30 checks passed; `runs/signoff.csv` is recorded from it), and
+`make signoff` failed on `check-targets` alone, with one of 33 own targets
+missed: `scan_clk` into the core tree, 3.401 ns at ss against 3.0 ns, which
+stands in signoff/pending after three attempts (`runs/route-11.rst`). Every
+other own check and each fault run passed. The figures below are route-11's.
 
 ## Targets and results
 
@@ -98,22 +101,22 @@ each. Timing figures are from the sign-off command, with extracted parasitics
 (OpenRCX, the kit's rules) and 5% OCV. The SRAM timing rests on its
 typical-only model, so every figure that involves it is an estimate.
 
-| Target | Specification | route-6 (release 1.0) | route-8 (flow of 796cd40) |
+| Target | Specification | route-6 (release 1.0) | route-11 (888afd3) |
 |---|---|---|---|
-| Setup, `func`, ss | slack >= 0 | +1.398 ns (`core_clk`) | +1.391 ns |
-| Setup, `shift`, ss | slack >= 0 | +7.523 ns | +7.548 ns |
-| Hold, both modes, every corner | slack >= 0 | +0.099 ns (`func`, ff), +0.082 ns (`shift`, ff) | +0.087, +0.087 ns |
+| Setup, `func`, ss | slack >= 0 | +1.398 ns (`core_clk`) | +1.389 ns |
+| Setup, `shift`, ss | slack >= 0 | +7.523 ns | +7.554 ns |
+| Hold, both modes, every corner | slack >= 0 | +0.099 ns (`func`, ff), +0.082 ns (`shift`, ff) | +0.087 ns (`func`, ff), +0.079 ns (`shift`, ff) |
 | Throughput | 1 sample per cycle | 1.0 (bench `workload`) | 1.0 |
 | Tone updates | 1 per tone per frame | 1.0 | 1.0 |
 | Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles | 173 |
 | Outline | die 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 2882.82 x 1800.64 um, 5.191e6 um2, 1.601 | the same |
 | Utilization at the floorplan | 46%, cells with scan flip-flops | 46.03% | 46.03% |
-| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.438 `core_clk`, 0.018 `adc_clk`, 0.081 `fmt_clk` | **missed**: 0.628 `core_clk`; 0.020, 0.093 |
-| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.430 `core_clk`, 1.173 `adc_clk`, 2.009 `fmt_clk` | **missed**: 3.618 `core_clk`; 1.173, 1.980 |
-| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.358 to the core tree; 2.663 adc, 2.805 fmt | **missed**: 3.552; 2.661, 2.854 |
+| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.438 `core_clk`, 0.018 `adc_clk`, 0.081 `fmt_clk` | 0.477 `core_clk`, 0.020 `adc_clk`, 0.092 `fmt_clk` |
+| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.430 `core_clk`, 1.173 `adc_clk`, 2.009 `fmt_clk` | 3.468 `core_clk`, 1.173 `adc_clk`, 1.978 `fmt_clk` |
+| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.358 to the core tree; 2.663 adc, 2.805 fmt | **missed**: 3.401 to the core tree; 2.661 adc, 2.851 fmt |
 | Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 108 ps worst | 106 ps |
 | Slew, capacitance and fanout at every pin, every corner | SDC limits | pass, 0 pins over | pass |
-| Hold buffers | < 8% of cell area | 0.22% (157: macro pins 0, I/O 7, scan chains 114, within a domain 36) | 0.25% (178: 0, 8, 123, 47) |
+| Hold buffers | < 8% of cell area | 0.22% (157: macro pins 0, I/O 7, scan chains 114, within a domain 36) | 0.25% (176 cells, 1,762 um2: macro pins 0, I/O 70, scan chains 1,221, within a domain 470 um2) |
 | Static IR drop per rail | <= 3% | 0.44% (7.85 mV) | 0.44% (7.86 mV) |
 | Power on the workload | - | 152.4 mW, of which 54.8 mW SRAM and 26.8 mW clock | 152.5 mW, 54.8 SRAM, 26.8 clock |
 | DRC, LVS, antennas, routing | clean | pass, 0 violations; the SRAM insides are black boxes | pass |
@@ -123,14 +126,10 @@ typical-only model, so every figure that involves it is an estimate.
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20; the two survivors are proved equivalent (`make formal-mutants`) | the same |
 | Synthesized cells | 91,000 | 90,226 | 90,226 |
 
-Route-8's figures come from the sign-off command run on its build at ac40490
-(`runs/route-8.rst`), and its clock figures from the flow's reports, which the
-own target check reads. Route-10's clock figures are in the section above. The
-sign-off command on route-10's build at 3a87d80 ended like route-8's, with 30
-checks passing and `record` failing on `excepted_endpoints` alone (a run
-without `--record`); its other figures are within 10 ps and 0.1 mW of route-8's:
-setup +1.389 / +7.554 ns, hold +0.087 / +0.079 ns (`shift`, a `scan_in` port),
-152.5 mW, 0.437% IR drop (`runs/route-10.rst`).
+Route-11's figures come from the sign-off command in its `make signoff`
+(`runs/route-11.rst`, `runs/route-11/worst_paths.txt`), and its clock figures
+from the flow's reports, which the own target check reads
+(`runs/route-11/targets.txt`).
 
 `runs/route-6/` holds the layout picture, the congestion map, the flow's
 timing and clock reports, the stage-by-stage clock paths of the earliest and
@@ -154,30 +153,25 @@ Closed, with its evidence:
   corner in either mode. The routed repair splits each violating net once,
   and runs a round again in a new session when the router stops with
   DRT-1231 (`runs/route-6.rst`).
+- One uninterrupted `make signoff` from a clean checkout that ends SIGNOFF
+  PASS with every own target met or pending (route-11, at 888afd3).
 - The outline, the utilization and hold in both modes; the target check's
   fault run. `core_clk` insertion delay and skew in route-6 and, with the clock
-  gate drivers, in route-10 (flow reports; missed in route-8 without them).
+  gate drivers, in route-10 and route-11 (flow reports; missed in routes 8 and
+  9 without them).
 - Repeatable builds: two builds of 796cd40 in different folders gave
   byte-equal databases from placement to the final stage, and byte-equal
-  views (`runs/route-8.rst`).
+  views (`runs/route-8.rst`); route-11 repeated route-9 up to detailed routing
+  and route-10 from there to the final stage.
 - The hand-off views, built by `make views` in every `make signoff`; the
-  committed abstract and timing models are route-10's.
+  committed abstract and timing models are route-10's, equal to route-11's.
 - CI runs every step, the formal proofs included, in 8 to 10 minutes (498 s
-  at 5d749e9; 618 s at 92d7249 beside two layout builds; 628 s at 29040ca), and fails when a
+  at 5d749e9; 618 s at 92d7249 beside two layout builds; 628 s at 29040ca; 764 s at 3c5ec1d with 4 jobs beside a layout build), and fails when a
   sign-off step fails.
 
 Open:
 
-- One uninterrupted `make signoff` from a clean checkout that ends SIGNOFF
-  PASS with every own target met or pending. Route-6 was continued from its
-  routed database after the repair script was mended, and its SIGNOFF PASS
-  comes from the second sign-off run. Route-7 ran uninterrupted from a clean
-  checkout of f2b7143 and failed `rebuilt`, because the layout did not repeat.
-  Route-9, uninterrupted from a clean checkout of ac40490, ended SIGNOFF PASS,
-  but its layout misses the two `core_clk` targets. The flow with the clock
-  gate drivers, which meets them, has been built only by continuing route-8's
-  routed build (route-10).
-- `scan_clk` into the core tree, 3.401 ns against 3.0 ns in route-10 (3.358
+- `scan_clk` into the core tree, 3.401 ns against 3.0 ns in route-11 (3.358
   in route-6, best 3.290 in route-5). It shares the core register tree below the mux (about
   1.8 to 2.2 ns); three attempts at a shallower tree missed (runs `cts-2`,
   `cts-4`, `cts-8`).
@@ -259,9 +253,10 @@ OpenROAD threads (`THREADS`). They are meant to repeat exactly at that count.
 Up to placement they did (routes 6 and 7), and the tree stage's mirroring did
 not, so it is left out since 796cd40. Since then two builds repeated each
 other from placement to the hand-off views (route-8). A full build to
-GDS takes about two and a half hours (route-5: 2 hours 26 minutes, of which 39
-minutes of global placement and 52 of detailed routing), and `make signoff`
-about another hour (route-5: 3 hours 31 minutes in all).
+GDS takes about three and three-quarter hours (route-11: 3 hours 45 minutes, of
+which 58 minutes of global placement, 73 of detailed routing and 36 of the
+clock gate drivers), and `make signoff` about another hour and a half
+(route-11: 5 hours 14 minutes in all).
 
 `make ci` empties `build/ci`, builds there and runs its independent steps side
 by side, up to six at once (`CI_JOBS`), each at its own thread count. Its
