@@ -166,7 +166,7 @@ Closed, with its evidence:
 - The hand-off views, built by `make views` in every `make signoff`; the
   committed abstract and timing models are route-10's, equal to route-11's.
 - CI runs every step, the formal proofs included, in 8 to 10 minutes (498 s
-  at 5d749e9; 618 s at 92d7249 beside two layout builds; 628 s at 29040ca; 764 s at 3c5ec1d with 4 jobs beside a layout build), and fails when a
+  at 5d749e9; 618 s at 92d7249 beside two layout builds; 628 s at 29040ca; 764 s at 3c5ec1d with 4 jobs beside a layout build; 573 s at 5bc9708), and fails when a
   sign-off step fails.
 
 Open:
