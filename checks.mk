@@ -5,7 +5,40 @@ CHECKS_DIR ?= build/checks
 CHECK_DB ?= $(DESIGN_BUILD)/3_place.odb
 SCAN_CHAINS ?= $(DESIGN_BUILD)/scan_chains.txt
 
-.PHONY: check-x check-x-fault check-scan check-scan-fault
+.PHONY: check-x check-x-fault check-scan check-scan-fault power-sources power-sources-update \
+  check-power-sources check-power-sources-fault
+
+# Feed points of the IR check: the table that signoff/pcal.toml holds against the one written
+# from a layout database (the floorplan's, or in CI the placed one, whose straps are the same)
+POWER_SOURCES_DB ?= $(DESIGN_BUILD)/2_floorplan.odb
+POWER_SOURCES_TABLE ?= $(CHECKS_DIR)/power_sources/power_sources.toml
+POWER_SOURCES_FAULT ?= $(CHECKS_DIR)/power_sources_fault
+
+power-sources: $(POWER_SOURCES_DB)
+	@mkdir -p $(dir $(POWER_SOURCES_TABLE))
+	POWER_SOURCES_DB=$(POWER_SOURCES_DB) POWER_SOURCES_OUT=$(POWER_SOURCES_TABLE) \
+	  openroad -no_init -threads 1 -exit flow/power_sources.tcl > $(POWER_SOURCES_TABLE).log 2>&1 \
+	  || { cat $(POWER_SOURCES_TABLE).log; exit 1; }
+	@grep "^power_sources:" $(POWER_SOURCES_TABLE).log
+
+# Write the table into signoff/pcal.toml, for a commit after a floorplan change
+power-sources-update: power-sources
+	python3 scripts/power_sources.py update --generated $(POWER_SOURCES_TABLE)
+
+check-power-sources: power-sources
+	@python3 scripts/power_sources.py check --generated $(POWER_SOURCES_TABLE)
+
+# The same check against a copy with a stale table, which must fail
+check-power-sources-fault: power-sources
+	@mkdir -p $(POWER_SOURCES_FAULT)
+	@python3 tests/faults/stale_power_sources.py signoff/pcal.toml $(POWER_SOURCES_FAULT)/pcal.toml
+	@if python3 scripts/power_sources.py check --config $(POWER_SOURCES_FAULT)/pcal.toml \
+	  --generated $(POWER_SOURCES_TABLE) > $(POWER_SOURCES_FAULT)/check.log 2>&1; then \
+	  cat $(POWER_SOURCES_FAULT)/check.log; echo "check-power-sources-fault: PASS, so the check took a stale table"; \
+	  exit 1; \
+	fi
+	@grep "power_sources: FAIL" $(POWER_SOURCES_FAULT)/check.log | head -n 4
+	@echo "check-power-sources-fault: FAIL, as it must"
 
 # Control outputs known after reset, on the RTL, the synthesized netlist and the placed netlist
 check-x: $(DESIGN_BUILD)/synth.v $(CHECK_DB)

@@ -7,7 +7,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff-early
 SIGNOFF_LOGIC_OUT ?= build/signoff-logic
 FAULT_BUILD ?= build/faults/flow_check
 
-.PHONY: ci ci-steps ci-function ci-early ci-logic ci-formal ci-formal-mutants flow-check-fault
+.PHONY: ci ci-steps ci-power-sources ci-function ci-early ci-logic ci-formal ci-formal-mutants flow-check-fault
 
 # Run every step from an empty folder, independent steps side by side.
 # Placement here is not timing-driven (TIMING_DRIVEN=0), because the CI checks judge constraints,
@@ -27,7 +27,12 @@ ci:
 	echo "ci: every step passed"
 
 # The layout chain is named first so that it starts first
-ci-steps: place flow-check flow-check-fault ci-early ci-logic test ci-function ci-formal ci-formal-mutants
+ci-steps: place flow-check flow-check-fault ci-power-sources ci-early ci-logic test ci-function ci-formal ci-formal-mutants
+
+# IR feed points of signoff/pcal.toml against the placed database, and the check's fault run
+ci-power-sources: $(DESIGN_BUILD)/3_place.odb
+	@$(MAKE) --no-print-directory check-power-sources POWER_SOURCES_DB=$(DESIGN_BUILD)/3_place.odb CHECKS_DIR=$(CI_DIR)/checks
+	@$(MAKE) --no-print-directory check-power-sources-fault POWER_SOURCES_DB=$(DESIGN_BUILD)/3_place.odb CHECKS_DIR=$(CI_DIR)/checks
 
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 ci-function:

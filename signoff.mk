@@ -42,6 +42,12 @@ signoff: final cts $(DESIGN_BUILD)/reports/2_floorplan_utilization.txt
 	@echo "signoff: hand-off views of $(DESIGN_BUILD)/final.odb"
 	@$(MAKE) --no-print-directory views || echo "views" >> $(SIGNOFF_MISSES)
 
+	@echo "signoff: IR feed points of signoff/pcal.toml against $(DESIGN_BUILD)/2_floorplan.odb"
+	@$(MAKE) --no-print-directory check-power-sources || echo "check-power-sources" >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory check-power-sources-fault 2>&1 | tee $(LOGS)/signoff_check-power-sources-fault.log || true
+	@grep -q "^check-power-sources-fault: FAIL, as it must" $(LOGS)/signoff_check-power-sources-fault.log \
+	  || echo "check-power-sources-fault" >> $(SIGNOFF_MISSES)
+
 	@echo "signoff: running the sign-off command into $(SIGNOFF_OUT)"
 	@status=0; \
 	signoff run signoff/pcal.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
