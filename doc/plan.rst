@@ -233,26 +233,48 @@ SRAM inputs are driven straight from registers.
 Clock budgets
 ~~~~~~~~~~~~~
 
+Each budget below is split at the test mux of the tree: the path from the pin
+to the mux output, and the tree below the mux, which both clocks of a tree
+share. The figures are at ss with the SDC's ``clkbuf_8`` driver and derates,
+measured on the routed layout of run route-11 (the final clock path reports),
+where not named otherwise.
+
 The ``core_clk`` pin at the southwest corner is about 2.2 mm, along the south
 channel and up the logic band, from the test mux at the centroid of its sinks.
-Its 3.5 ns at ss is split as follows:
+Its 3.5 ns is split as follows:
 
-- trunk and mux about 1.0 ns, two ``clkinv_16`` stages 1100 um apart at about
-  0.3 ns each and the ``mux2_8`` at about 0.4 ns,
-- the tree below the mux about 2.2 ns, to sinks up to about 2.3 mm from it,
-- 0.3 ns of margin.
+- pin, trunk and mux 1.21 ns: the pin 0.11 ns, two ``clkinv_16`` stages about
+  1100 um apart at 0.27 and 0.30 ns, and the ``mux2_8`` at 0.54 ns,
+- the tree below the mux 1.78 to 2.26 ns, to sinks up to about 2.3 mm from it,
+- 0.03 ns of margin to the latest register.
 
 Skew is held to 0.6 ns per domain with the SRAM clock pins counted. The tree
 stage is given 0.5 ns on the placement estimate, which leaves 0.1 ns to
 routing. Each SRAM clock pin gets its own branch, delayed until it arrives 0 to
 0.2 ns ahead of the register mean.
 
-``scan_clk`` has 3.0 ns at ss and reaches each test mux through its own
-branch. The branch to the core mux runs about 0.9 mm from the middle of the
-south edge and takes about 0.5 ns, so the core tree sees ``scan_clk`` at about
-2.7 ns. The branches to the ``adc_clk`` and ``fmt_clk`` muxes are delayed until
-those trees arrive 0.3 ns ahead of the core tree in ``shift``. The lockup
-latches absorb that offset where the chains cross trees.
+``scan_clk`` has 3.0 ns and reaches each test mux through its own branch. To
+the core tree it takes 1.14 ns to the mux output: the pin 0.21 ns with three
+``clkinv_16`` loads, the branch of two ``clkinv_16`` over 990 um from the
+middle of the south edge 0.44 ns, and the mux 0.50 ns. The tree below the mux
+then takes 1.78 to 2.26 ns, 2.03 ns on average over the registers, so
+``scan_clk`` reaches the core registers 2.92 to 3.40 ns after its pin, 3.17 ns
+on average. This budget does not close: the register mean alone is 0.17 ns
+over the limit. With the tree's spread above its mean (0.23 ns), meeting
+3.0 ns needs the mean at 2.77 ns, that is 0.40 ns out of the root or of the
+tree below the mux. The library bounds the root: into the mux's load of about
+0.09 pF the ``mux2_8`` takes 0.48 ns, and a mux built of a ``nand2_4`` and a
+``nand2_8`` would take 0.42 ns (the kit's ss tables, without derates), so
+most of the 0.40 ns would have to come from the register tree, whose six to seven ``clkinv_16`` levels of fanout two take 1.4
+to 1.9 ns to the leaf buffers. The attempts on that tree are in runs cts-21 to
+cts-26; the best, without the tree builder's dummy loads, gave 3.457 ns at
+the tree stage against 3.506 ns for the tree of route-11, and was not routed.
+The miss stands in ``signoff/pending``.
+
+The branches to the ``adc_clk`` and ``fmt_clk`` muxes are delayed until those
+trees arrive 0.3 ns ahead of the core tree's mean in ``shift``, and reach them
+at 2.66 and 2.85 ns. The lockup latches absorb that offset where the chains
+cross trees.
 
 Hold buffers stay under 8% of the standard-cell area, accounted by cause: macro
 pins, chains between trees, I/O, and within a domain.
