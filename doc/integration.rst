@@ -9,21 +9,19 @@ middle of the south edge. Inside the block, signals route on met1 to met4. The
 supplies arrive on met5 straps that cross the block from the west edge to the
 east edge, where your grid feeds them.
 
-The figures below come from run route-6, the release build, and each table
-names it. ``make signoff`` built it from a clean checkout, and the routed
-repair rounds and every stage after them were run again in the same build
-after changes to the repair script. Its outline is 2882.82 x 1800.64 um. The
-floorplan sizes the core from the synthesized netlist as the design plan
-derives it (section Floorplan). The release netlist has slightly less cell
-area than the one the plan was sized from, so the die is one site narrower
-than the plan's 2883.28 um.
+The figures below come from run route-11, and each table names it. It is one
+``make signoff`` from a clean checkout, as one uninterrupted command. Its
+outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
+synthesized netlist as the design plan derives it (section Floorplan). The
+netlist has slightly less cell area than the one the plan was sized from, so
+the die is one site narrower than the plan's 2883.28 um.
 
 Pins
 ----
 
 The position is the centre of each pin along its edge, from the southwest
 corner of the block. Edge, layer and position were printed by
-``scripts/pin_table.tcl`` from the routed database of route-6, and the clock
+``scripts/pin_table.tcl`` from the routed database of route-11, and the clock
 and budget are those of ``constraints/pcal.sdc``. To print the table for
 another build, run::
 
@@ -95,7 +93,7 @@ pin and reaches its tree through a clock mux, which passes ``scan_clk`` in the
 SRAMs. ``scan_clk`` runs at 25 MHz in ``shift`` only and reaches each mux by
 its own branch.
 
-The table gives the insertion delay of each tree in route-6, as the earliest
+The table gives the insertion delay of each tree in route-11, as the earliest
 and the latest rising edge at its sinks, in ns from the clock pin, with the
 mean over its registers in parentheses. The figures come from the clock
 reports of the final layout (``build/pcal/reports/6_final_clock_MODE_CORNER.txt``),
@@ -105,19 +103,23 @@ corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C).
 ================  ====  =========================  =========================  =========================
 Clock (mode)      Tree  ss                         tt                         ff
 ================  ====  =========================  =========================  =========================
-``core_clk``      core  2.992 to 3.430 (3.228)     1.704 to 1.988 (1.851)     1.155 to 1.358 (1.264)
-``adc_clk``       adc   1.155 to 1.173 (1.168)     0.650 to 0.661 (0.658)     0.442 to 0.450 (0.447)
-``fmt_clk``       fmt   1.928 to 2.009 (1.987)     1.102 to 1.149 (1.136)     0.735 to 0.764 (0.756)
-``scan_clk``      core  2.920 to 3.358 (3.157)     1.661 to 1.945 (1.808)     1.127 to 1.330 (1.236)
-``scan_clk``      adc   2.645 to 2.663 (2.658)     1.496 to 1.507 (1.504)     1.017 to 1.025 (1.023)
-``scan_clk``      fmt   2.723 to 2.805 (2.783)     1.567 to 1.614 (1.601)     1.062 to 1.092 (1.083)
+``core_clk``      core  2.991 to 3.468 (3.237)     1.702 to 2.004 (1.858)     1.159 to 1.368 (1.270)
+``adc_clk``       adc   1.153 to 1.173 (1.166)     0.649 to 0.661 (0.657)     0.441 to 0.450 (0.447)
+``fmt_clk``       fmt   1.886 to 1.978 (1.953)     1.079 to 1.137 (1.120)     0.721 to 0.756 (0.745)
+``scan_clk``      core  2.924 to 3.401 (3.170)     1.662 to 1.965 (1.819)     1.133 to 1.342 (1.244)
+``scan_clk``      adc   2.641 to 2.661 (2.654)     1.496 to 1.508 (1.504)     1.017 to 1.026 (1.023)
+``scan_clk``      fmt   2.759 to 2.851 (2.827)     1.595 to 1.653 (1.636)     1.080 to 1.114 (1.104)
 ================  ====  =========================  =========================  =========================
 
-The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.236 ns
-before to 0.001 ns after the register mean at ss. ``scan_clk`` is timed in
-``shift`` and the others in ``func``. In route-6 the insertion delay of
-``scan_clk`` to the core tree at ss is 3.358 ns, over the specification's
-limit of 3.0 ns. Every other tree is within its limit.
+The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.246 ns
+to 0.030 ns before the register mean at ss. ``scan_clk`` is timed in
+``shift`` and the others in ``func``. The core tree's mean counts 37 dummy
+loads of the tree builder (``bufinv_8`` and ``bufinv_16``) with its 8,800
+registers, since the clock reports take them for sinks; the earliest and
+latest edges at ss are those of an SRAM pin and a register. In route-11 the
+insertion delay of ``scan_clk`` to the core tree at ss is 3.401 ns, over the
+specification's limit of 3.0 ns (design plan, Clock budgets). Every other
+tree is within its limit.
 
 When you balance ``core_clk`` and ``fmt_clk`` at the top, take the insertion
 delay from the timing model of the corner. The model times each tree from an
@@ -168,13 +170,15 @@ The supply pins ``VPWR`` and ``VGND`` are met5 straps 1.6 um wide that run
 across the whole block and end on its west and east edges. The straps of each
 net repeat every 27.2 um, and the two nets alternate 13.6 um apart. The
 ``VGND`` straps lie at y = 24.48 + 27.2 k um and the ``VPWR`` straps at
-y = 38.08 + 27.2 k um from the south edge. In route-6 there are 65 straps of
+y = 38.08 + 27.2 k um from the south edge. In route-11 there are 65 straps of
 each net, ``VGND`` from y = 24.48 to 1765.28 um and ``VPWR`` from 38.08 to
 1778.88 um, which ``scripts/pin_table.tcl`` also reports.
 
 Connect every strap at both ends. The block was signed off with an ideal
-supply at both ends of every strap, so the drop of your grid up to the strap
-ends adds to the block's own drop on the same rail.
+supply at both ends of every strap, 0.8 um inside the west and east edges (130
+feed points on each net, written from the floorplan database by
+``flow/power_sources.tcl``), so the drop of your grid up to the strap ends
+adds to the block's own drop on the same rail.
 
 The specification allows a static drop of 3% of 1.8 V (54 mV) on each rail.
 Because the drops of the top and the block add, the block takes 1% (18 mV) of
@@ -182,11 +186,11 @@ it, from its strap ends to its cells, and leaves 2% (36 mV) to the top, from
 its supply to the strap ends of every instance.
 
 ============================  =====================================
-Figure (route-6)              Value
+Figure (route-11)             Value
 ============================  =====================================
-Static drop on ``VPWR``       0.44% (7.85 mV)
+Static drop on ``VPWR``       0.44% (7.86 mV)
 Static drop on ``VGND``       0.43% (7.74 mV)
-Power on the workload         152.4 mW, 54.8 mW of it in the SRAMs
+Power on the workload         152.5 mW, 54.8 mW of it in the SRAMs
 Supply current                about 85 mA from 1.8 V
 ============================  =====================================
 
@@ -246,7 +250,7 @@ Chain  Registers  Lockup latches  Trees, in order     Shift cycles
 7      1212       1               core, fmt           1212
 =====  =========  ==============  ==================  ============
 
-The table is from route-6. The registers and latches are those of the stitch
+The table is from route-11. The registers and latches are those of the stitch
 report, and the shift cycles were measured by the scan flush through every
 chain (``make check-scan``). Chain 0 begins with the four falling-edge first
 stages of the elastic buffer's pointer synchronizer, so it shifts in one cycle
@@ -255,10 +259,10 @@ Because the chains are stitched by placement, their order changes with every
 layout. The order of a build is in ``build/pcal/scan_chains.txt``, one line
 for each register or latch, with its chain, position, instance, tree and edge.
 
-The hold margin at the scan inputs is thin. In route-6 the worst hold slack
-of ``shift`` at ff is 0.082 ns in the sign-off run, on the path from
+The hold margin at the scan inputs is thin. In route-11 the worst hold slack
+of ``shift`` at ff is 0.079 ns in the sign-off run, on the path from
 ``scan_in[4]`` to the first register of chain 4, and the flow's timing report
-gives 0.084 ns on the same path. Keep every scan input stable until the
+gives 0.087 ns as the worst of the mode. Keep every scan input stable until the
 ``scan_clk`` edge has reached the block's registers, as the budget's minimum
 of 0.0 ns requires.
 
@@ -294,16 +298,16 @@ area leaves out the macros, taps, end caps, fill and decap cells.
 the share.
 
 ==============================  =====  ==========
-Cause (route-6)                 Cells  Area (um2)
+Cause (route-11)                Cells  Area (um2)
 ==============================  =====  ==========
 Macro pins                      0      0
-Scan chains                     114    1141
+Scan chains                     122    1221
 I/O                             7      70
-Within a domain                 36     360
-Total                           157    1572
+Within a domain                 47     470
+Total                           176    1762
 ==============================  =====  ==========
 
-The total is 0.22% of the 714,962 um2 of standard cells, the same in both
+The total is 0.25% of the 718,657 um2 of standard cells, the same in both
 modes. The scan chains row counts every hold buffer before a scan input,
 between trees or within one, so it is an upper bound on the buffers caused by
 chains between trees.

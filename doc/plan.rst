@@ -282,31 +282,32 @@ pins, chains between trees, I/O, and within a domain.
 Measured figures
 ----------------
 
-The table holds the figures of the release build, run route-6, against the
-plan. Its netlist has 627,651 um2 of cells with the scan flip-flops, 257 um2
-less than the one the plan was sized from, so its die is one site narrower.
-Clock figures are at ss with the SDC's derates, on extracted parasitics except
-the skew at the tree stage, which rests on the placement estimate. Setup is at
-ss and hold at ff, from the flow's timing reports of the final layout.
+The table holds the figures of run route-11 against the plan. Its netlist has
+627,651 um2 of cells with the scan flip-flops, 257 um2 less than the one the
+plan was sized from, so its die is one site narrower. Clock figures are at ss
+with the SDC's derates, on extracted parasitics except the skew at the tree
+stage, which rests on the placement estimate. Setup is at ss and hold at ff,
+from the sign-off command's timing of the final layout, and the clock budgets
+are those of section Clock budgets.
 
 ===============================================  =============================  ==============================
-Figure                                           Plan                           route-6
+Figure                                           Plan                           route-11
 ===============================================  =============================  ==============================
 Synthesized cells                                91,000                         90,226
 Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um
 Utilization, with the scan flip-flops            46%                            46.03%
-``core_clk``, pin to mux output                  1.0 ns                         1.20 ns
-``core_clk``, tree below the mux                 2.2 ns                         1.79 to 2.23 ns
-``core_clk`` insertion                           3.2 ns                         2.99 to 3.43 ns
-``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.456 / 0.438 ns
-SRAM clock pins against the register mean        0 to 0.2 ns early              0.236 early to 0.001 ns late
-``scan_clk`` insertion to the core tree          2.7 ns                         3.36 ns
-``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.81 ns
-``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.17 and 2.01 ns
-Setup slack, ``func`` / ``shift``                0 or more                      1.399 / 7.566 ns
-Hold slack, ``func`` / ``shift``                 0 or more                      0.099 / 0.084 ns
-Static drop, worst rail                          1% (18 mV)                     0.44% (7.85 mV)
-Power on the workload                            about 100 mW                   152.4 mW
-Hold buffers, share of standard-cell area        under 8%                       0.22%
+``core_clk``, pin to mux output                  1.2 ns                         1.21 ns
+``core_clk``, tree below the mux                 2.3 ns                         1.78 to 2.26 ns
+``core_clk`` insertion                           3.5 ns                         2.99 to 3.47 ns
+``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.457 / 0.477 ns
+SRAM clock pins against the register mean        0 to 0.2 ns early              0.246 to 0.030 ns early
+``scan_clk`` insertion to the core tree          3.0 ns                         3.40 ns
+``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.85 ns
+``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.17 and 1.98 ns
+Setup slack, ``func`` / ``shift``                0 or more                      1.389 / 7.554 ns
+Hold slack, ``func`` / ``shift``                 0 or more                      0.087 / 0.079 ns
+Static drop, worst rail                          1% (18 mV)                     0.44% (7.86 mV)
+Power on the workload                            about 100 mW                   152.5 mW
+Hold buffers, share of standard-cell area        under 8%                       0.25%
 ===============================================  =============================  ==============================
 

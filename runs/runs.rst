@@ -173,4 +173,11 @@ Attempts at the clock tree stage alone, on route-3's placement and then on the
 new outline, are recorded in ``cts-1.rst`` to ``cts-20.rst``, each with the
 stage-by-stage paths of its earliest and latest sinks in a folder of the same
 name. Their figures are on the placement estimate at ss, judged by
-``scripts/check_targets.py --stage 4_cts``.
+``scripts/check_targets.py --stage 4_cts``. The structural attempt at
+``scan_clk`` into the core tree, on route-11's placement, is recorded in
+``cts-21.rst`` to ``cts-26.rst``, each folder with the change to
+``flow/clock_tree.tcl`` as ``clock_tree.diff``; none met the budget and none
+was routed.
+
+The feed points of the IR check are recorded in ``power-sources-1.rst``, and
+the account of release 1.0 and of routes 6 to 11 in ``history.rst``.
