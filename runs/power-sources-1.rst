@@ -38,8 +38,8 @@ Rail                     route-11, old table         route-11, new table
 =======================  ==========================  ==========================
 
 Both stay inside the block's 1% (18 mV) share of the 3% limit. The drop is
-0.24 to 0.28 mV larger with the feed at the die edge: the east ends now sit
-43 um further from the cells of the east strip. The average current that the
-IR log reports (3.03e-05 A on ``VPWR``, against 2.96e-05 A in route-11's full
-run) also differs, since the run alone made its own activity; this was not
-looked into further.
+0.24 to 0.28 mV larger, but the two runs do not differ in the feed points
+alone: the run alone made its own activity, and the average current in its IR
+log is 2.4% higher (3.03e-05 A on ``VPWR``, against 2.96e-05 A in route-11's
+full run), about the size of the change. This was not looked into further;
+the release run gives the figure with the activity of a full run.
