@@ -9,9 +9,9 @@ middle of the south edge. Inside the block, signals route on met1 to met4. The
 supplies arrive on met5 straps that cross the block from the west edge to the
 east edge, where your grid feeds them.
 
-The figures below come from run route-11, and each table names it. It is one
-``make signoff`` from a clean checkout, as one uninterrupted command. Its
-outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
+The figures below come from run route-12, the release run of release 1.1,
+and each table names it. It is one ``make signoff`` from a clean checkout, as
+one uninterrupted command. Its outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
 synthesized netlist as the design plan derives it (section Floorplan). The
 netlist has slightly less cell area than the one the plan was sized from, so
 the die is one site narrower than the plan's 2883.28 um.
@@ -21,7 +21,7 @@ Pins
 
 The position is the centre of each pin along its edge, from the southwest
 corner of the block. Edge, layer and position were printed by
-``scripts/pin_table.tcl`` from the routed database of route-11, and the clock
+``scripts/pin_table.tcl`` from the routed database of route-12, and the clock
 and budget are those of ``constraints/pcal.sdc``. To print the table for
 another build, run::
 
@@ -93,7 +93,7 @@ pin and reaches its tree through a clock mux, which passes ``scan_clk`` in the
 SRAMs. ``scan_clk`` runs at 25 MHz in ``shift`` only and reaches each mux by
 its own branch.
 
-The table gives the insertion delay of each tree in route-11, as the earliest
+The table gives the insertion delay of each tree in route-12, as the earliest
 and the latest rising edge at its sinks, in ns from the clock pin, with the
 mean over its registers in parentheses. The figures come from the clock
 reports of the final layout (``build/pcal/reports/6_final_clock_MODE_CORNER.txt``),
@@ -116,7 +116,7 @@ to 0.030 ns before the register mean at ss. ``scan_clk`` is timed in
 ``shift`` and the others in ``func``. The core tree's mean counts 37 dummy
 loads of the tree builder (``bufinv_8`` and ``bufinv_16``) with its 8,800
 registers, since the clock reports take them for sinks; the earliest and
-latest edges at ss are those of an SRAM pin and a register. In route-11 the
+latest edges at ss are those of an SRAM pin and a register. In route-12 the
 insertion delay of ``scan_clk`` to the core tree at ss is 3.401 ns, over the
 specification's limit of 3.0 ns (design plan, Clock budgets). Every other
 tree is within its limit.
@@ -170,7 +170,7 @@ The supply pins ``VPWR`` and ``VGND`` are met5 straps 1.6 um wide that run
 across the whole block and end on its west and east edges. The straps of each
 net repeat every 27.2 um, and the two nets alternate 13.6 um apart. The
 ``VGND`` straps lie at y = 24.48 + 27.2 k um and the ``VPWR`` straps at
-y = 38.08 + 27.2 k um from the south edge. In route-11 there are 65 straps of
+y = 38.08 + 27.2 k um from the south edge. In route-12 there are 65 straps of
 each net, ``VGND`` from y = 24.48 to 1765.28 um and ``VPWR`` from 38.08 to
 1778.88 um, which ``scripts/pin_table.tcl`` also reports.
 
@@ -186,10 +186,10 @@ it, from its strap ends to its cells, and leaves 2% (36 mV) to the top, from
 its supply to the strap ends of every instance.
 
 ============================  =====================================
-Figure (route-11)             Value
+Figure (route-12)             Value
 ============================  =====================================
-Static drop on ``VPWR``       0.44% (7.86 mV)
-Static drop on ``VGND``       0.43% (7.74 mV)
+Static drop on ``VPWR``       0.45% (8.10 mV)
+Static drop on ``VGND``       0.45% (8.02 mV)
 Power on the workload         152.5 mW, 54.8 mW of it in the SRAMs
 Supply current                about 85 mA from 1.8 V
 ============================  =====================================
@@ -250,7 +250,7 @@ Chain  Registers  Lockup latches  Trees, in order     Shift cycles
 7      1212       1               core, fmt           1212
 =====  =========  ==============  ==================  ============
 
-The table is from route-11. The registers and latches are those of the stitch
+The table is from route-12. The registers and latches are those of the stitch
 report, and the shift cycles were measured by the scan flush through every
 chain (``make check-scan``). Chain 0 begins with the four falling-edge first
 stages of the elastic buffer's pointer synchronizer, so it shifts in one cycle
@@ -259,7 +259,7 @@ Because the chains are stitched by placement, their order changes with every
 layout. The order of a build is in ``build/pcal/scan_chains.txt``, one line
 for each register or latch, with its chain, position, instance, tree and edge.
 
-The hold margin at the scan inputs is thin. In route-11 the worst hold slack
+The hold margin at the scan inputs is thin. In route-12 the worst hold slack
 of ``shift`` at ff is 0.079 ns in the sign-off run, on the path from
 ``scan_in[4]`` to the first register of chain 4, and the flow's timing report
 gives 0.087 ns as the worst of the mode. Keep every scan input stable until the
@@ -298,7 +298,7 @@ area leaves out the macros, taps, end caps, fill and decap cells.
 the share.
 
 ==============================  =====  ==========
-Cause (route-11)                Cells  Area (um2)
+Cause (route-12)                Cells  Area (um2)
 ==============================  =====  ==========
 Macro pins                      0      0
 Scan chains                     122    1221

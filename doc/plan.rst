@@ -236,7 +236,8 @@ Clock budgets
 Each budget below is split at the test mux of the tree: the path from the pin
 to the mux output, and the tree below the mux, which both clocks of a tree
 share. The figures are at ss with the SDC's ``clkbuf_8`` driver and derates,
-measured on the routed layout of run route-11 (the final clock path reports),
+measured on the routed layout of run route-12, the release run, whose clock
+reports equal route-11's (the final clock path reports),
 where not named otherwise.
 
 The ``core_clk`` pin at the southwest corner is about 2.2 mm, along the south
@@ -282,16 +283,17 @@ pins, chains between trees, I/O, and within a domain.
 Measured figures
 ----------------
 
-The table holds the figures of run route-11 against the plan. Its netlist has
-627,651 um2 of cells with the scan flip-flops, 257 um2 less than the one the
-plan was sized from, so its die is one site narrower. Clock figures are at ss
+The table holds the figures of run route-12, the release run of release 1.1,
+against the plan. Its netlist has 627,651 um2 of cells with the scan
+flip-flops, 257 um2 less than the one the plan was sized from, so its die is
+one site narrower. Clock figures are at ss
 with the SDC's derates, on extracted parasitics except the skew at the tree
 stage, which rests on the placement estimate. Setup is at ss and hold at ff,
 from the sign-off command's timing of the final layout, and the clock budgets
 are those of section Clock budgets.
 
 ===============================================  =============================  ==============================
-Figure                                           Plan                           route-11
+Figure                                           Plan                           route-12
 ===============================================  =============================  ==============================
 Synthesized cells                                91,000                         90,226
 Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um
@@ -306,7 +308,7 @@ SRAM clock pins against the register mean        0 to 0.2 ns early              
 ``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.17 and 1.98 ns
 Setup slack, ``func`` / ``shift``                0 or more                      1.389 / 7.554 ns
 Hold slack, ``func`` / ``shift``                 0 or more                      0.087 / 0.079 ns
-Static drop, worst rail                          1% (18 mV)                     0.44% (7.86 mV)
+Static drop, worst rail                          1% (18 mV)                     0.45% (8.10 mV)
 Power on the workload                            about 100 mW                   152.5 mW
 Hold buffers, share of standard-cell area        under 8%                       0.25%
 ===============================================  =============================  ==============================

@@ -38,8 +38,10 @@ Rail                     route-11, old table         route-11, new table
 =======================  ==========================  ==========================
 
 Both stay inside the block's 1% (18 mV) share of the 3% limit. The drop is
-0.24 to 0.28 mV larger, but the two runs do not differ in the feed points
-alone: the run alone made its own activity, and the average current in its IR
-log is 2.4% higher (3.03e-05 A on ``VPWR``, against 2.96e-05 A in route-11's
-full run), about the size of the change. This was not looked into further;
-the release run gives the figure with the activity of a full run.
+0.24 to 0.28 mV larger. The release run route-12, whose layout equals
+route-11's and whose ``ir`` check ran with the activity of its full run, gives
+the same 8.10 and 8.02 mV (``route-12.rst``), so the change comes with the
+feed points and not with the activity; the average current in the IR log
+moved with them (3.03e-05 A on ``VPWR``, against 2.96e-05 A in route-11). Why
+feeding at the die edge and the northmost strap raises the drop was not
+looked into.

@@ -160,6 +160,16 @@ means the stage did not produce the figure.
      - 0
      - 718,657
      - ``route-11.rst``
+   * - route-12
+     - make signoff from a clean checkout of 3b3d830 (release 1.1), one uninterrupted command
+     - GDS, extracted, sign-off: SIGNOFF PASS; own check-targets missed (scan_clk alone); layout equal to route-11's
+     - +1.389 (core_clk), +5.002 (fmt_clk), +7.576 (scan_clk)
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 718,657
+     - ``route-12.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

@@ -10,34 +10,38 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks and full scan.
 
-![Routed layout, run route-11](runs/route-11/layout.png)
+![Routed layout, run route-12](runs/route-12/layout.png)
 
 ## Release 1.1
 
-Release 1.1 is prepared at commit 3b3d830, which corrects the IR check's feed
-points and leaves the layout flow of route-11 unchanged. Its figures are to
-come from one `make signoff` of that commit from an empty `build/`; until that
-run is recorded, the figures below are those of run route-11 (888afd3), one
-such run of the same layout flow, and the IR drop is route-11's with the feed
-points then committed (the corrected ones give 0.45% on both rails,
-`runs/power-sources-1.rst`).
+Release 1.1 is commit 3b3d830. Its figures come from run route-12: one
+`make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a clean checkout
+of that commit, at 8 OpenROAD threads, as one uninterrupted command
+(2 hours 54 minutes). **Its sign-off command ended SIGNOFF PASS** (30 checks
+passed; frozen, levels, faults and record had nothing to judge), and
+`make signoff` failed on the own target check alone, with one of 33 targets
+missed. Every other own check and each fault run passed. The run repeated
+route-11 (888afd3) byte for byte from the floorplan to the final database,
+except the global routing database, from which it built the same detailed
+routing; its abstract and timing models equal the committed ones
+(`runs/route-12.rst`).
 
-One own target stands in `signoff/pending`: `scan_clk` into the core tree,
-3.401 ns at ss against 3.0 ns. A fourth, structural attempt at the clock tree
-(runs cts-21 to cts-26) did not meet the budget and was not routed, so the
-release run uses `--record` alone, not `--release`. Release 1.0 (f2b7143) did
-not repeat its layout from a clean checkout; its account and that of routes 6
-to 11 are in `runs/history.rst`.
+The run used `--record` alone, not `--release`, because one own target stands
+in `signoff/pending`: `scan_clk` into the core tree, 3.401 ns at ss against
+3.0 ns. A fourth, structural attempt at the clock tree (runs cts-21 to cts-26)
+did not meet the budget and was not routed. Release 1.0 (f2b7143) did not
+repeat its layout from a clean checkout; its account and that of routes 6 to
+11 are in `runs/history.rst`.
 
 ## Targets and results
 
-Figures are route-11's (`runs/route-11.rst`). Timing figures are from the
+Figures are route-12's (`runs/route-12.rst`). Timing figures are from the
 sign-off command, with extracted parasitics (OpenRCX, the kit's rules) and 5%
 OCV; clock figures are from the flow's reports, which the own target check
-reads (`runs/route-11/targets.txt`). The SRAM timing rests on its typical-only
+reads (`runs/route-12/targets.txt`). The SRAM timing rests on its typical-only
 model, so every figure that involves it is an estimate.
 
-| Target | Specification | route-11 |
+| Target | Specification | route-12 |
 |---|---|---|
 | Setup, `func`, ss | slack >= 0 | +1.389 ns |
 | Setup, `shift`, ss | slack >= 0 | +7.554 ns |
@@ -51,8 +55,9 @@ model, so every figure that involves it is an estimate.
 | Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.468 `core_clk`, 1.173 `adc_clk`, 1.978 `fmt_clk` |
 | Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.401 to the core tree; 2.661 adc, 2.851 fmt |
 | Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 106 ps worst |
+| Slew, capacitance and fanout at every pin, every corner | SDC limits | pass (`electrical` 19 of 19 items) |
 | Hold buffers | < 8% of cell area | 0.25% (176 cells, 1,762 um2: macro pins 0, I/O 70, scan chains 1,221, within a domain 470 um2) |
-| Static IR drop per rail | <= 3% | 0.44% `VPWR` (7.86 mV), 0.43% `VGND` (7.74 mV) |
+| Static IR drop per rail | <= 3% | 0.45% `VPWR` (8.10 mV), 0.45% `VGND` (8.02 mV) |
 | Power on the workload | - | 152.5 mW, of which 54.8 mW SRAM and 26.8 mW clock |
 | DRC, LVS, antennas, routing | clean | pass (`drc` 3 of 3, `lvs` 10 of 10, `antenna` 1 of 1, `routing` 6 of 6 items), 0 DRC and 0 router violations; the SRAM insides are black boxes |
 | RTL to final netlist (`rtl`), equivalence | proved | pass (`rtl` 6 of 6, `equiv` 6 of 6 items) |
@@ -84,7 +89,8 @@ instances, with the release's pins, clocks, power and scan chains.
 Closed, with its evidence:
 
 - One uninterrupted `make signoff` from a clean checkout that ends SIGNOFF
-  PASS, with every own target met but the one pending (route-11).
+  PASS, with every own target met but the one pending (route-12, as route-11
+  before it).
 - Review findings 21 (reset handshakes, `runs/reset-handshake.rst`, with a
   k-induction proof of the FIFO handshake in `make formal`) and 24 (events of
   dropped frames, `runs/dropped-frame-events.rst`).
@@ -92,10 +98,11 @@ Closed, with its evidence:
   step after routing adds (`flow/clock_trim.tcl`, `runs/route-10.rst`).
 - The IR check's feed points equal the floorplan's straps, and `make signoff`
   and CI fail when they do not (`runs/power-sources-1.rst`).
-- Repeatable builds at 8 threads: route-11 repeated route-9 and route-10,
-  database for database (`runs/route-11.rst`).
+- Repeatable builds at 8 threads: route-12 repeated route-11 byte for byte
+  but for the global routing database (`runs/route-12.rst`), and route-11
+  repeated route-9 and route-10 (`runs/route-11.rst`).
 - CI runs every step, the formal proofs included, in about 5 to 10 minutes,
-  and fails when a step fails (323 s at 3b3d830).
+  and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91).
 
 Open:
 
@@ -114,7 +121,7 @@ Known weaknesses:
   the tree builder's dummy loads of the masters `bufinv_8` and `bufinv_16` for
   buffers, so it counts 37 of them as core registers: in the clock reports
   (8,837 registers where the design has 8,800) and in the means that the tree
-  stage balances the gates and SRAM pins to (found in run cts-24). In route-11
+  stage balances the gates and SRAM pins to (found in run cts-24). In route-12
   the earliest and latest sinks that the targets judge are an SRAM pin and a
   register.
 - The routed repair's `repair_design` times new nets on wire-load models and
@@ -163,8 +170,9 @@ needs for its sign-off. The sky130hd kit and its SRAM macros are read from
 Build results go to `build/`, which may be a link to a cache folder. A stage is
 rerun when the content of its inputs changes. The layout stages run with 8
 OpenROAD threads (`THREADS`) and repeat exactly at that count. A full
-`make signoff` took 5 hours 14 minutes in route-11 (3 hours 45 minutes to
-GDS, of which 58 minutes of global placement and 73 of detailed routing).
+`make signoff` took 2 hours 54 minutes in route-12 (2 hours
+to GDS, of which 32 minutes of global placement, 40 of detailed routing and 20
+of the clock gate drivers; 25 minutes of sign-off command).
 
 `make ci` empties `build/ci`, builds there and runs its independent steps side
 by side, up to six at once (`CI_JOBS`). Its placement is not timing-driven
