@@ -102,7 +102,7 @@ Closed, with its evidence:
   but for the global routing database (`runs/route-12.rst`), and route-11
   repeated route-9 and route-10 (`runs/route-11.rst`).
 - CI runs every step, the formal proofs included, in about 5 to 10 minutes,
-  and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91).
+  and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91, 388 s at 77dea7e).
 
 Open:
 
