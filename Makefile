@@ -54,11 +54,14 @@ $(VIEWS) &: $(SUMS)/views.sum
 	tclsh flow/sram_views.tcl $(VIEWS_DIR)
 
 # Synthesis
+# The flow's make runs serially (-j1). Its rule for 1_2_yosys.v and 1_2_yosys.sdc names both
+# targets without grouping them, so under a parallel make, such as make ci's, both ran Yosys at
+# once in one results folder, and one read the mem.json that the other was rewriting.
 synth_inputs := $(RTL) constraints/pcal.sdc flow/config.mk flow/synth_keep.tcl $(VIEWS)
 $(SUMS)/synth.sum: $(VIEWS)
 $(DESIGN_BUILD)/synth.v: $(SUMS)/synth.sum
 	@mkdir -p $(LOGS)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	  WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(SYNTH_THREADS) \
 	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VERILOG_FILES="$(abspath $(RTL))" \
 	  clean_synth synth 2>&1 | tee $(LOGS)/1_synth.log

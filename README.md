@@ -102,7 +102,12 @@ Closed, with its evidence:
   but for the global routing database (`runs/route-12.rst`), and route-11
   repeated route-9 and route-10 (`runs/route-11.rst`).
 - CI runs every step, the formal proofs included, in about 5 to 10 minutes,
-  and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91, 388 s at 77dea7e).
+  and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91, 388 s at
+  77dea7e, 394 s with the change below).
+- `make ci` failed in synthesis at 92d7249 and 83ba84b (`mem_dump.py` could
+  not parse `mem.json`): under `make ci`'s job slots the flow's make ran
+  Yosys twice at once in one results folder. The flow's make now runs with
+  `-j1` (`runs/ci-synth-1.rst`).
 
 Open:
 
@@ -134,9 +139,6 @@ Known weaknesses:
   readout 48 free read cycles a frame (Baoding-PCAL design plan, Memories);
   no bench enables more tones there, though the configuration accepts up to
   80.
-- `make ci` at 92d7249 failed once in synthesis: the flow's `mem_dump.py`
-  could not parse the `mem.json` that Yosys had just written, which parsed
-  afterwards. The cause was not found, and the next run passed.
 - The equivalence proof of surviving mutant 95 rests on the tag reaching the
   accumulator changing only at a frame start, which the FFT and the tone
   selector meet by reading, not by proof.
