@@ -9,24 +9,31 @@ UNIT_DIR := build/unit
 UNIT_JOBS := 4
 UNIT_TIMEOUT := 1200
 UNIT_CHANNELS := 64 128 256
+UNIT_TONES := 64-32 64-56
 UNIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 UNIT_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 UNIT_KIT := $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v $(UNIT_SRAM_MODEL)
 
 # Benches and their runs
 # A bench with a CHANNELS parameter runs at every channel count in <bench>/<channels>, any
-# other bench once in <bench>. Each bench's own declarations say which vectors it reads.
+# other bench once in <bench>. A bench that reads the tone slot vectors also runs at each
+# <channels>-<tones> of UNIT_TONES in <bench>/<channels>-<tones>. Each bench's own
+# declarations say which vectors it reads.
 unit_benches_with = $(sort $(basename $(notdir $(shell grep -lE '$(1)' tb/unit/*_tb.sv))))
 UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
 UNIT_SIZED := $(call unit_benches_with,^\s*parameter\s+int\s+CHANNELS\b)
 UNIT_BACKEND := $(call unit_benches_with,^\s*parameter\s+string\s+VECTORS\b)
+UNIT_TONED := $(call unit_benches_with,(acc|ro)_slots\.hex)
 UNIT_DSP := $(call unit_benches_with,"vectors=%s")
-UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(if $(filter $(bench),$(UNIT_SIZED)),$(addprefix $(bench)/,$(UNIT_CHANNELS)),$(bench)))
+unit_sizes_of = $(UNIT_CHANNELS) $(if $(filter $(1),$(UNIT_TONED)),$(UNIT_TONES))
+UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(if $(filter $(bench),$(UNIT_SIZED)),$(addprefix $(bench)/,$(call unit_sizes_of,$(bench))),$(bench)))
 UNIT_VERDICTS := $(UNIT_RUNS:%=$(UNIT_DIR)/%/verdict)
 
 unit_bench = $(firstword $(subst /, ,$(1)))
-unit_channels = $(or $(word 2,$(subst /, ,$(1))),128)
-unit_name = $(if $(word 2,$(subst /, ,$(1))),$(call unit_bench,$(1)) at $(call unit_channels,$(1)) channels,$(1))
+unit_size = $(or $(word 2,$(subst /, ,$(1))),128)
+unit_channels = $(firstword $(subst -, ,$(call unit_size,$(1))))
+size_text = $(firstword $(subst -, ,$(1))) channels$(if $(word 2,$(subst -, ,$(1))), and $(word 2,$(subst -, ,$(1))) tones)
+unit_name = $(if $(word 2,$(subst /, ,$(1))),$(call unit_bench,$(1)) at $(call size_text,$(call unit_size,$(1))),$(1))
 unit_runs_of = $(filter $(1) $(1)/%,$(UNIT_RUNS))
 
 # Verilator options
@@ -37,7 +44,7 @@ UNIT_VERILATOR := verilator --binary --timing -j 1 --timescale 1ns/1ps \
 UNIT_SOURCES := $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v $(UNIT_DIR)/sram_quiet.v
 
 unit_parameters = $(if $(filter $(call unit_bench,$(1)),$(UNIT_SIZED)),-GCHANNELS=$(call unit_channels,$(1))) \
-  $(if $(filter $(call unit_bench,$(1)),$(UNIT_BACKEND)),-GVECTORS='"$(abspath $(UNIT_DIR)/vectors/backend/$(call unit_channels,$(1)))"')
+  $(if $(filter $(call unit_bench,$(1)),$(UNIT_BACKEND)),-GVECTORS='"$(abspath $(UNIT_DIR)/vectors/backend/$(call unit_size,$(1)))"')
 unit_plusargs = $(if $(filter $(call unit_bench,$(1)),$(UNIT_DSP)),+vectors=$(abspath $(UNIT_DIR)/vectors/dsp))
 
 # Run every bench, then count the verdicts
@@ -85,14 +92,15 @@ $(UNIT_DIR)/vectors/dsp.done: tb/unit/gen_dsp_vectors.py
 	@touch $@
 
 $(UNIT_DIR)/vectors/backend/%.done: tb/unit/gen_backend_vectors.py
-	@echo "unit: writing back-end vectors for $* channels"
+	@echo "unit: writing back-end vectors for $(call size_text,$*)"
 	@rm -rf $(UNIT_DIR)/vectors/backend/$*
 	@mkdir -p $(@D)
-	@python3 $< --channels $* --out $(@D) > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; exit 1; }
+	@python3 $< --channels $(firstword $(subst -, ,$*)) $(addprefix --tones ,$(word 2,$(subst -, ,$*))) --out $(@D) \
+	  > $(@D)/$*.log 2>&1 || { cat $(@D)/$*.log; exit 1; }
 	@touch $@
 
 $(foreach bench,$(UNIT_DSP),$(foreach run,$(call unit_runs_of,$(bench)),$(eval $(UNIT_DIR)/$(run)/verdict: $(UNIT_DIR)/vectors/dsp.done)))
-$(foreach bench,$(UNIT_BACKEND),$(foreach run,$(call unit_runs_of,$(bench)),$(eval $(UNIT_DIR)/$(run)/verdict: $(UNIT_DIR)/vectors/backend/$(call unit_channels,$(run)).done)))
+$(foreach bench,$(UNIT_BACKEND),$(foreach run,$(call unit_runs_of,$(bench)),$(eval $(UNIT_DIR)/$(run)/verdict: $(UNIT_DIR)/vectors/backend/$(call unit_size,$(run)).done)))
 
 # Build and run one bench
 # The recipe always succeeds and leaves PASS or the reason for a failure in the verdict file.

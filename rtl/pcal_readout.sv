@@ -349,6 +349,12 @@ module pcal_readout #(
         default: begin
         end
       endcase
+
+      // Count a packet whose trailer has not yet left the write register.
+      // An overrun trailer was counted when its packet was closed.
+      if (fifo_valid && output_result && fifo_data[32] && !fifo_data[26]) begin
+        drop_count = drop_count + 2'd1;
+      end
     end
   end
 

@@ -54,6 +54,16 @@ def tone_limit(channels):
     return min(80, channels - 48)
 
 
+# Place a set tone count as a comb from bin 0 when every tone can stand at
+# least two bins apart, as tones do in service. A larger count cannot, and its
+# bins are drawn at random like the default ones.
+def comb_bins(channels, tones):
+    if 2 * tones > channels:
+        return None
+    spacing = channels // tones
+    return set(range(0, spacing * tones, spacing))
+
+
 def random_part(rng, width):
     top = 1 << (width - 1)
     choice = rng.random()
@@ -65,12 +75,16 @@ def random_part(rng, width):
 
 
 # Tone selector frames with restarts, gaps and cut frames
-def selector_vectors(rng, channels, out):
+def selector_vectors(rng, channels, tones, comb, out):
     m = channels.bit_length() - 1
     width = 15 + m
     # Enable the first bins in emission order, which the cut frames repeat
     early = {bitrev(index, m) for index in range(7)}
-    enabled = early | set(rng.sample(sorted(set(range(channels)) - early), tone_limit(channels) - len(early)))
+    if comb:
+        enabled = comb
+        assert early <= enabled, "the comb misses a bin that the cut frames repeat"
+    else:
+        enabled = early | set(rng.sample(sorted(set(range(channels)) - early), tones - len(early)))
     table = []
     for k in range(channels):
         increment = rng.getrandbits(31)
@@ -90,8 +104,12 @@ def selector_vectors(rng, channels, out):
     inputs = []
     for f, (tag, length) in enumerate(frames):
         for index in range(length):
+            # Hold the last tag through a gap, as the FFT does. The unused draw
+            # keeps every later value as it was.
             if f in (2, 19) and rng.random() < 0.2:
-                inputs.append((0, rng.randrange(channels), rng.getrandbits(10), 0, 0))
+                gap_index = rng.randrange(channels)
+                rng.getrandbits(10)
+                inputs.append((0, gap_index, inputs[-1][2], 0, 0))
             re = random_part(rng, width)
             im = random_part(rng, width)
             inputs.append((1, index, tag, re, im))
@@ -132,11 +150,13 @@ def selector_vectors(rng, channels, out):
 
 # Accumulator integrations in both banks, with flags, cut and missing frames, cut
 # last frames and events handed back by the FFT
-def accumulator_vectors(rng, channels, out):
+def accumulator_vectors(rng, channels, tones, comb, shortest, out):
     m = channels.bit_length() - 1
     width = 16 + m
-    tones = tone_limit(channels)
-    enabled = sorted(set(range(6)) | set(rng.sample(range(6, channels), tones - 6)))
+    if comb:
+        enabled = sorted(bitrev(k, m) for k in comb)
+    else:
+        enabled = sorted(set(range(6)) | set(rng.sample(range(6, channels), tones - 6)))
 
     # List the frames as (tag, length), one integration after another
     schedule = []
@@ -146,20 +166,31 @@ def accumulator_vectors(rng, channels, out):
             schedule.append((rng.getrandbits(1) * TAG_RESTART | extra, channels))
 
     def integration(bank, count, extra=None, cut_frame=None, cut_last=None, drop=()):
-        for f in range(count):
+        # Lengthen to the shortest integration in whole frames, with plain
+        # frames before the last, so that the frame numbers of the calls below
+        # keep their place
+        shortened = len(drop) + len(cut_frame or {}) + int(cut_last is not None)
+        frames = max(count, shortest + shortened)
+        for n in range(frames):
+            if n == frames - 1:
+                f = count - 1
+            elif n < count - 1:
+                f = n
+            else:
+                f = None
             if f in drop:
                 continue
             tag = TAG_INTEGRATE | (TAG_BANK if bank else 0)
-            if f == 0:
+            if n == 0:
                 tag |= TAG_FIRST
-            if f == count - 1:
+            if n == frames - 1:
                 tag |= TAG_LAST
             if extra and f in extra:
                 tag |= extra[f]
             length = channels
             if cut_frame is not None and f in cut_frame:
                 length = cut_frame[f]
-            if cut_last is not None and f == count - 1:
+            if cut_last is not None and n == frames - 1:
                 length = cut_last
             schedule.append((tag, length))
 
@@ -317,8 +348,7 @@ def accumulator_vectors(rng, channels, out):
 
 
 # Readout events, responses, ready phases, FIFO resets and arms
-def readout_vectors(rng, channels, out):
-    tones = tone_limit(channels)
+def readout_vectors(rng, channels, tones, out):
     events = []
     responses = []
     ready_phases = []
@@ -401,16 +431,35 @@ def readout_vectors(rng, channels, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--channels", type=int, default=128)
+    parser.add_argument("--tones", type=int)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, default=Path("build/backend/vectors"))
     args = parser.parse_args()
-    out = args.out / str(args.channels)
+
+    # Keep the default vectors as they were. A set tone count gets its own
+    # folder, and its integrations are at least the shortest that the
+    # configuration accepts, which the readout must cover.
+    if args.tones is None:
+        tones = tone_limit(args.channels)
+        comb = None
+        shortest = 0
+        out = args.out / str(args.channels)
+    else:
+        tones = args.tones
+        # The cut frames of the selector vectors need seven enabled bins
+        assert 7 <= tones <= min(80, args.channels), f"{tones} tones at {args.channels} channels"
+        comb = comb_bins(args.channels, tones)
+        shortest = 512 // args.channels
+        out = args.out / f"{args.channels}-{tones}"
     out.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
-    print(f"writing vectors for {args.channels} channels into {out}")
-    selector_vectors(rng, args.channels, out)
-    accumulator_vectors(rng, args.channels, out)
-    readout_vectors(rng, args.channels, out)
+    placement = "a comb" if comb else "random bins"
+    print(f"writing vectors for {args.channels} channels and {tones} tones on {placement} into {out}")
+    if shortest:
+        print(f"  integrations of at least {shortest} whole frames")
+    selector_vectors(rng, args.channels, tones, comb, out)
+    accumulator_vectors(rng, args.channels, tones, comb, shortest, out)
+    readout_vectors(rng, args.channels, tones, out)
 
 
 if __name__ == "__main__":

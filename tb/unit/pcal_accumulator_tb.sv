@@ -176,9 +176,10 @@ module pcal_accumulator_tb;
         end
       end
 
-      // Request the next slot about two cycles in three
+      // Request the next slot about two cycles in three. Where fewer than 16 cycles of a frame
+      // are free, request in every cycle, as the readout does, or the bank is not read in time.
       if (job_event.size() > 0 && !(rd_req && rd_grant && next_slot == 0)) begin
-        rd_req <= ($urandom_range(2) != 0);
+        rd_req <= (CHANNELS - tones < 16) || ($urandom_range(2) != 0);
         rd_bank <= job_bank[0][0];
         rd_slot <= 7'(next_slot);
       end else begin

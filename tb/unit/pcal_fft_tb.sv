@@ -29,6 +29,11 @@ module pcal_fft_tb;
   int               index_checks = 0;
   int               valid_bins = 0;
   int               handed_back_bins = 0;
+  logic             tag_settled;
+  logic [9:0]       previous_tag;
+  int               tag_cycles = 0;
+  int               tag_changes = 0;
+  int               tag_starts = 0;
 
   pcal_fft #(
     .CHANNELS (CHANNELS)
@@ -49,6 +54,19 @@ module pcal_fft_tb;
 
   always #6250ps clk = ~clk;
 
+  // Arm the tag check at the first valid bin after reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_settled <= 1'b0;
+    end else if (out_valid) begin
+      tag_settled <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    previous_tag <= out_tag;
+  end
+
   // Compare one output cycle against the expected word
   task automatic check(int cycle);
     logic [95:0] word;
@@ -64,6 +82,23 @@ module pcal_fft_tb;
                  word[84], word[72 +: M]);
       end
     end
+
+    // Check that the tag changes only with a valid bin of index 0. This is the
+    // rule that the accumulator's mutant proof assumes at its input.
+    if (tag_settled) begin
+      tag_cycles++;
+      if (out_tag !== previous_tag) begin
+        tag_changes++;
+        if (out_valid === 1'b1 && out_index === '0) begin
+          tag_starts++;
+        end else begin
+          errors++;
+          $display("cycle %0d: tag %h after %h at valid %b index %0d, outside a frame start", cycle,
+                   out_tag, previous_tag, out_valid, out_index);
+        end
+      end
+    end
+
     if (word[89]) begin
       bin_checks++;
       if (word[64 +: 2] != 2'b00) begin
@@ -111,7 +146,12 @@ module pcal_fft_tb;
     $display("pcal_fft_tb: %0d bins and %0d index cycles checked, %0d valid bins seen, %0d errors",
              bin_checks, index_checks, valid_bins, errors);
     $display("pcal_fft_tb: %0d bins checked with events handed back (tag bits 9:8)", handed_back_bins);
-    if (errors == 0 && bin_checks > 0 && bin_checks == valid_bins && handed_back_bins > 0) begin
+    $display("pcal_fft_tb: tag rule checked in %0d cycles, %0d tag changes, %0d of them at a frame start",
+             tag_cycles, tag_changes, tag_starts);
+    if (tag_starts == 0) begin
+      $display("pcal_fft_tb: no tag change at a frame start, so the tag rule was not exercised");
+    end
+    if (errors == 0 && bin_checks > 0 && bin_checks == valid_bins && handed_back_bins > 0 && tag_starts > 0) begin
       $display("PASS");
     end else begin
       $display("FAIL");

@@ -74,6 +74,41 @@ module pcal_tone_selector_tb;
     end
   end
 
+  // Arm the tag check at the first valid bin after reset
+  logic       tag_settled;
+  logic [9:0] previous_tag;
+  int         tag_cycles = 0;
+  int         tag_changes = 0;
+  int         tag_starts = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_settled <= 1'b0;
+    end else if (out_valid) begin
+      tag_settled <= 1'b1;
+    end
+  end
+
+  // Check that the tag changes only with a valid bin of index 0. This is the
+  // rule that the accumulator's mutant proof assumes at its input, which this
+  // output feeds.
+  always @(posedge clk) begin
+    previous_tag <= out_tag;
+    if (rst_n && tag_settled) begin
+      tag_cycles++;
+      if (out_tag !== previous_tag) begin
+        tag_changes++;
+        if (out_valid === 1'b1 && out_index === '0) begin
+          tag_starts++;
+        end else begin
+          $display("ERROR: cycle %0d tag %03x after %03x at valid %b index %0d, outside a frame start",
+                   cycle - 1, out_tag, previous_tag, out_valid, out_index);
+          errors++;
+        end
+      end
+    end
+  end
+
   // Check every emitted bin against the model
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
@@ -169,6 +204,12 @@ module pcal_tone_selector_tb;
       errors++;
     end
     $display("selector: %0d bins checked, %0d of them enabled", checked, enabled_checked);
+    $display("selector: tag rule checked in %0d cycles, %0d tag changes, %0d of them at a frame start",
+             tag_cycles, tag_changes, tag_starts);
+    if (tag_starts == 0) begin
+      $display("ERROR: no tag change at a frame start, so the tag rule was not exercised");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS pcal_tone_selector_tb");
     end else begin
