@@ -340,10 +340,11 @@ module pcal_readout #(
         HEADER, TONES, TRAILER: begin
           state_next = BOUNDARY;
           flush = 1'b1;
-          if (word_count != 10'd0) begin
-            drop_count = drop_count + 2'd1;
-          end else begin
+          // An overrun trailer's packet was counted when it was closed
+          if (word_count == 10'd0) begin
             pending_next = 1'b1;
+          end else if (!((state == TRAILER) && trailer_overrun)) begin
+            drop_count = drop_count + 2'd1;
           end
         end
         default: begin

@@ -401,6 +401,50 @@ def readout_vectors(rng, channels, tones, out):
         responses.append((burst + k, (1 << 28) | (2 << 24) | k, rng.getrandbits(32)))
     responses.sort(key=lambda r: r[0])
 
+    # Directed FIFO resets with a trailer at the write register
+    # These come after the last response, so that no response takes FIFO
+    # space, and draw no random number before the event words below, so that
+    # the traffic above stays as it was. Ready mode 2 holds the stream, and
+    # mode 3 lets exactly one word leave the full FIFO and then holds it.
+    # A packet of four tones is 16 words before its trailer, which is the
+    # FIFO depth.
+    cycle += 1200
+
+    # Hold a plain trailer in the write register behind a full FIFO
+    ready_phases.append((cycle, 2))
+    event(cycle + 50, 4)
+    resets.append((cycle + 250, 12))
+    ready_phases.append((cycle + 300, 0))
+    event(cycle + 600, 2)
+    cycle += 1200
+
+    # Let the same trailer enter the FIFO one word later
+    ready_phases.append((cycle, 2))
+    event(cycle + 50, 4)
+    ready_phases.append((cycle + 250, 3))
+    resets.append((cycle + 300, 12))
+    ready_phases.append((cycle + 350, 0))
+    event(cycle + 650, 2)
+    cycle += 1200
+
+    # Close a held packet by overrun, then move its trailer into the write register
+    ready_phases.append((cycle, 2))
+    event(cycle + 50, tones)
+    event(cycle + 610, 2)
+    ready_phases.append((cycle + 630, 3))
+    resets.append((cycle + 670, 12))
+    ready_phases.append((cycle + 720, 0))
+    event(cycle + 1300, 2)
+    cycle += 1900
+
+    # Reset while that overrun trailer still waits behind a tone word
+    ready_phases.append((cycle, 2))
+    event(cycle + 50, tones)
+    event(cycle + 610, 2)
+    resets.append((cycle + 670, 12))
+    ready_phases.append((cycle + 720, 0))
+    event(cycle + 1300, 2)
+
     sequence = 0
     arm_index = 0
     event_words = []

@@ -97,6 +97,16 @@ module pcal_readout_tb;
   int reset_left = 0;
   int resets_seen = 0;
 
+  // Write side of the FIFO, to tell what waits in the write register at a reset
+  logic writer_result = 1'b0;
+  logic trailer_last = 1'b0;
+  logic trailer_in_fifo = 1'b0;
+  logic was_in_reset = 1'b0;
+  int   held_trailer_resets = 0;
+  int   held_overrun_resets = 0;
+  int   entered_trailer_resets = 0;
+  int   waiting_overrun_resets = 0;
+  string reset_note = "";
 
   // Response source
   int response_index = 1;
@@ -168,9 +178,11 @@ module pcal_readout_tb;
             expected_dropped = 255;
           end
           if (int'(data[23:16]) != expected_dropped) begin
-            $display("ERROR: event %0d header dropped %0d, expected %0d", found, data[23:16], expected_dropped);
+            $display("ERROR: event %0d header dropped %0d, expected %0d%s", found, data[23:16], expected_dropped,
+                     reset_note);
             errors++;
           end
+          reset_note = "";
           if (data[23:16] > dropped_max) begin
             dropped_max = data[23:16];
           end
@@ -252,7 +264,38 @@ module pcal_readout_tb;
       // Take a word into the FIFO
       if (fifo_valid && fifo_ready) begin
         sink.push_back(fifo_data);
+        if (!writer_result && !fifo_data[32]) begin
+          writer_result = (fifo_data[31:28] == 4'd2);
+        end
+        trailer_last = writer_result && fifo_data[32];
+        if (fifo_data[32]) begin
+          writer_result = 1'b0;
+        end
       end
+
+      // Classify the first reset cycle that the readout sees by what waits in the write register
+      if (fifo_in_reset && !was_in_reset) begin
+        if (fifo_valid && writer_result && fifo_data[32] && fifo_data[26]) begin
+          held_overrun_resets++;
+          reset_note = " after a FIFO reset with an overrun trailer in the write register";
+          $display("readout: cycle %0d, FIFO reset with an overrun trailer in the write register", cycle);
+        end else if (fifo_valid && writer_result && fifo_data[32]) begin
+          held_trailer_resets++;
+          reset_note = " after a FIFO reset with a trailer in the write register";
+          $display("readout: cycle %0d, FIFO reset with a trailer in the write register", cycle);
+        end else if (dut.state == 3'd5 && dut.trailer_overrun) begin
+          waiting_overrun_resets++;
+          reset_note = " after a FIFO reset with an overrun trailer waiting in the readout";
+          $display("readout: cycle %0d, FIFO reset with an overrun trailer waiting in the readout", cycle);
+        end else if (trailer_in_fifo) begin
+          entered_trailer_resets++;
+          reset_note = " after a FIFO reset with a trailer last in the FIFO";
+          $display("readout: cycle %0d, FIFO reset with a trailer last in the FIFO", cycle);
+        end
+        writer_result = 1'b0;
+        trailer_last = 1'b0;
+      end
+      was_in_reset = fifo_in_reset;
 
       // Drain towards the stream
       while (ready_index <= int'(ready_words[0]) && cycle >= int'(ready_words[ready_index][39:8])) begin
@@ -263,6 +306,10 @@ module pcal_readout_tb;
       case (ready_mode)
         0: drain = ($urandom_range(99) < 78);
         1: drain = ($urandom_range(99) < 60);
+        3: begin
+          drain = 1'b1;
+          ready_mode = 2;
+        end
         default: drain = 1'b0;
       endcase
       if (drain && sink.size() > 0 && !fifo_in_reset) begin
@@ -282,6 +329,7 @@ module pcal_readout_tb;
         reset_left = int'(reset_words[reset_index][15:0]);
         reset_index++;
         resets_seen++;
+        trailer_in_fifo = (sink.size() > 0) && trailer_last;
         foreach (sink[i]) begin
           if (sink[i][32] && sink[i][31:28] == 4'd15 && sink[i][27]) begin
             lost_complete++;
@@ -411,6 +459,14 @@ module pcal_readout_tb;
              complete_packets, overrun_trailers, overrun_pulses, dropped_max);
     $display("readout: %0d responses seen, %0d lost in FIFO resets, %0d priority checks", responses_seen,
              responses_lost, priority_checks);
+    $display("readout: FIFO resets with a trailer in the write register %0d, an overrun trailer there %0d, a trailer last in the FIFO %0d",
+             held_trailer_resets, held_overrun_resets, entered_trailer_resets);
+    $display("readout: FIFO resets with an overrun trailer waiting in the readout %0d", waiting_overrun_resets);
+    if (held_trailer_resets == 0 || held_overrun_resets == 0 || entered_trailer_resets == 0 ||
+        waiting_overrun_resets == 0) begin
+      $display("ERROR: a FIFO reset case with a trailer was not reached");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS pcal_readout_tb");
     end else begin
