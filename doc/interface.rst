@@ -247,6 +247,16 @@ leaves at one word per ``fmt_clk`` cycle while ``m_axis_tready`` is high. The
 shortest integration, ``512 / CHANNELS`` frames (6.4 us), covers the longest
 packet of 245 words (3.9 us) and the drain of the last frame.
 
+With ``T`` tones enabled, every frame leaves at least ``CHANNELS - T`` free
+read cycles, and the reads of a bank must end before the next integration
+ends. With ``m_axis_tready`` high, every packet is complete when
+``(INTEGRATION_FRAMES - 1) * (CHANNELS - T)`` is at least ``T``. At the
+shortest integration this holds for up to 80 tones at 128 and 256 channels,
+and for up to 56 tones at 64 channels, where the table has only 64 bins.
+With more tones at 64 channels a packet can be abandoned as described below.
+From 48 tones at 64 channels the free read cycles, not the stream, set the
+pace of the packet.
+
 If the next integration finishes while the readout of the previous one is
 still running (``m_axis_tready`` held low), the readout of the older bank is
 abandoned. Its packet is closed with a trailer whose ``overrun`` bit is set,

@@ -29,7 +29,10 @@ routing; its abstract and timing models equal the committed ones
 The run used `--record` alone, not `--release`, because one own target stands
 in `signoff/pending`: `scan_clk` into the core tree, 3.401 ns at ss against
 3.0 ns. A fourth, structural attempt at the clock tree (runs cts-21 to cts-26)
-did not meet the budget and was not routed. Release 1.0 (f2b7143) did not
+did not meet the budget and was not routed. After release 1.1 the readout's
+count of dropped integrations at a result FIFO reset was corrected in the RTL
+(5e288d3 and 47a29cf, `runs/readout-fifo-reset.rst`), so release 1.1's layout
+holds the readout before that change. Release 1.0 (f2b7143) did not
 repeat its layout from a clean checkout; its account and that of routes 6 to
 11 are in `runs/history.rst`.
 
@@ -135,13 +138,23 @@ Known weaknesses:
   taking the named nets up, one more on each try, up to six tries.
 - `test_misaligned_pps` can meet a grid 1PPS at frame position 37, the gap
   mended in `test_cut_frame`; no seed from 1 to 40 reaches it.
-- At 64 channels the unit benches enable 16 tones, the count that leaves the
-  readout 48 free read cycles a frame (Baoding-PCAL design plan, Memories);
-  no bench enables more tones there, though the configuration accepts up to
-  80.
-- The equivalence proof of surviving mutant 95 rests on the tag reaching the
-  accumulator changing only at a frame start, which the FFT and the tone
-  selector meet by reading, not by proof.
+- At 64 channels the accumulator, readout and back-end benches run with 16,
+  32 and 56 tones, 56 being the most whose readout the shortest integration
+  always covers (Baoding-PCAL interface, Result readout). No bench enables 57
+  to 64 tones there, where a readout can be abandoned. The 16-tone runs keep
+  integrations of 4 to 6 frames, below the 8 that the configuration accepts
+  at 64 channels, and the back-end bench does not check header word 1.
+- A response whose first word waits in the readout's write register when the
+  result FIFO closes at an `fmt_rst_n` is lost, where the interface document
+  says that it is sent after the reset. This was found by reading the RTL;
+  no bench reaches it (`runs/readout-fifo-reset.rst`).
+- The equivalence proof of surviving mutant 95 assumes that, once a valid bin
+  has arrived after reset, the tag at the accumulator's input changes only
+  with a valid bin of index 0. The FFT and tone selector unit benches check
+  this on their outputs at 64, 128 and 256 channels, and fail when they see
+  no tag change at a frame start, but it is not proven. The tone selector
+  bench takes its input from vectors that hold the tag as the FFT does, and
+  neither bench resets in mid-traffic.
 
 The RTL was frozen at c1eb89f and changed twice since, each time for a review
 finding, with the reason in the commit and in `runs/` (be068b9 for finding 21,
