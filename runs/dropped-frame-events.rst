@@ -69,6 +69,48 @@ own. Seeds 1 to 40 pass (39 before, 3749 checks at seed 24), and the twelve
 configured runs pass. ``test_misaligned_pps`` has a similar gap at position
 37, which no seed from 1 to 40 reaches; it is not mended.
 
+The same gap in ``test_misaligned_pps`` is now mended. Its helper placed the
+misaligned 1PPS 8 to 135 samples ahead and 16 samples clear of the grid
+pulses, but did not ask whether a grid pulse was still due before it or still
+in progress. At position 37 a grid pulse is due whenever the chosen
+integration starts 256 samples before one. At positions 1 to 3 the guard
+already skips a grid pulse in the same frame, and one a frame earlier is due
+only when the pick falls up to 6 samples before it. The grid pulse was
+then the next one at the pin, and the test recorded it as the misaligned
+pulse. At seeds 1 to 40 the test picks at frame position 107, 58 samples
+ahead at position 37 and 22 to 24 at positions 1 to 3, and the next grid
+pulse comes 219 or more samples after the placed one. The helper now lets a
+pulse in progress end before it picks, and lets a grid pulse still due pass
+and picks again. The ARM with the first 1PPS at position 37 places no pulse
+of its own. It stops the grid and lets a pulse in progress end before the
+ARM, and starts the new grid at least 9 samples ahead, so the gap cannot
+occur there. Three copies of the testbench made the gap happen by changing
+the fraction of the integration at which the helper picks: two integrations
+later at position 37, just ahead of a grid pulse at positions 1 to 3, and 2
+samples after a grid pulse at position 37.
+
+=============================================  =============  ===================
+Run                                            Before         After
+=============================================  =============  ===================
+``misaligned_pps``, seeds 1 to 40              40 pass        40 pass, same logs
+``misaligned_pps,cut_frame``, seeds 1 to 40    40 pass        40 pass, same logs
+Copy with a grid pulse due, position 37        0 of 80 pass   80 pass
+Copy with a grid pulse due, positions 1 to 3   0 of 80 pass   80 pass
+Copy with a grid pulse in progress             0 of 80 pass   80 pass
+Top bench, every configured run                12 of 12 pass  12 of 12 pass
+=============================================  =============  ===================
+
+The seed runs of the committed testbench print the same lines before and
+after the change, apart from the simulator's run time. Each copy ran both
+test lists at seeds 1 to 40. Before the change every run failed on the
+stimulus check, at seed 8 of the first copy with::
+
+    57656.2 ns  ERROR  the misaligned 1PPS was not the next pulse
+
+The copy at positions 1 to 3 also failed "no result packet covered the 1PPS
+at frame position 1", because the test had recorded the grid pulse, which
+falls on a frame boundary, as the misaligned one.
+
 The two surviving control mutants of the ``mutants`` run are
 ``u_accumulator.s5_start`` stuck at 1 as the condition that loads
 ``run_bank`` (95), and ``u_readout.slots_sent[7]`` inverted in the branch

@@ -1798,11 +1798,23 @@ module pcal_tb;
     int pulses;
     forever begin
       wait_inside_integration(fraction);
+
+      // Let a pulse in progress end first. It is logged only once it has reached the pin register.
+      wait (!pps_busy);
       index = pin_index + 8;
       index = index + ((longint'(position) - (index - own_shift) % channels) + channels) % channels;
-      if ((index - own_shift) % grid_period >= 16 && grid_period - (index - own_shift) % grid_period >= guard)
+      if ((index - own_shift) % grid_period < 16 || grid_period - (index - own_shift) % grid_period < guard) begin
+        #(real'(channels) * core_period);
+        continue;
+      end
+
+      // Let a grid pulse still due before that sample pass, then pick again. It would reach the pin ahead
+      // of the placed pulse.
+      if (!grid_on || grid_next > index)
         break;
-      #(real'(channels) * core_period);
+      note($sformatf("waiting for the grid 1PPS at sample %0d, ahead of the 1PPS at sample %0d", grid_next, index));
+      while (grid_on && grid_next <= index)
+        @(adc_edge);
     end
     pulses = pps_log_index.size();
     pps_queue.push_back(index);

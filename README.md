@@ -136,8 +136,9 @@ Known weaknesses:
   can leave weak buffers that the next round must split again.
 - The cause of the DRT-1231 stop was not found; the repair works round it by
   taking the named nets up, one more on each try, up to six tries.
-- `test_misaligned_pps` can meet a grid 1PPS at frame position 37, the gap
-  mended in `test_cut_frame`; no seed from 1 to 40 reaches it.
+- No seed from 1 to 40 makes `test_misaligned_pps` wait for a grid 1PPS
+  before it places its own pulse; that branch ran only in modified copies of
+  the testbench (`runs/dropped-frame-events.rst`).
 - At 64 channels the accumulator, readout and back-end benches run with 16,
   32 and 56 tones, 56 being the most whose readout the shortest integration
   always covers (Baoding-PCAL interface, Result readout). No bench enables 57
@@ -156,9 +157,10 @@ Known weaknesses:
   bench takes its input from vectors that hold the tag as the FFT does, and
   neither bench resets in mid-traffic.
 
-The RTL was frozen at c1eb89f and changed twice since, each time for a review
-finding, with the reason in the commit and in `runs/` (be068b9 for finding 21,
-dc7dbdb for finding 24).
+The RTL was frozen at c1eb89f and changed four times since, each with the
+reason in the commit and in `runs/`: be068b9 for review finding 21, dc7dbdb
+for review finding 24, and 5e288d3 and 47a29cf for the readout's count of
+dropped integrations at a result FIFO reset, found by the unit benches.
 
 ## Using the repository
 
