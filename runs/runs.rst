@@ -170,6 +170,16 @@ means the stage did not produce the figure.
      - 0
      - 718,657
      - ``route-12.rst``
+   * - route-13
+     - make signoff from a clean checkout of 47a29cf (the readout's dropped-count change), one command; sign-off command again at 255eead with its views
+     - GDS, extracted, sign-off: SIGNOFF FAIL on one hold item (shift, ff, scan_in[1], -0.005 ns) and, at 47a29cf, on rebuilt; own check-targets missed (scan_clk alone)
+     - +1.111 (core_clk), +5.131 (fmt_clk), +7.567 (scan_clk)
+     - 0
+     - +0.080 (sign-off: -0.005)
+     - 0
+     - 0
+     - 725,949
+     - ``route-13.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

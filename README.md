@@ -10,64 +10,62 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks and full scan.
 
-![Routed layout, run route-12](runs/route-12/layout.png)
+![Routed layout, run route-13](runs/route-13/layout.png)
 
-## Release 1.1
+## Status
 
-Release 1.1 is commit 3b3d830. Its figures come from run route-12: one
-`make signoff SIGNOFF_ARGS=--record` from an empty `build/` in a clean checkout
-of that commit, at 8 OpenROAD threads, as one uninterrupted command
-(2 hours 54 minutes). **Its sign-off command ended SIGNOFF PASS** (30 checks
-passed; frozen, levels, faults and record had nothing to judge), and
-`make signoff` failed on the own target check alone, with one of 33 targets
-missed. Every other own check and each fault run passed. The run repeated
-route-11 (888afd3) byte for byte from the floorplan to the final database,
-except the global routing database, from which it built the same detailed
-routing; its abstract and timing models equal the committed ones
-(`runs/route-12.rst`).
+The last release is release 1.1, commit 3b3d830. Its run route-12, one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout, ended **SIGNOFF
+PASS** from the sign-off command, with one own target missed (`scan_clk` into
+the core tree, pending); its account is in `runs/route-12.rst`, and that of
+release 1.0 and routes 6 to 11 in `runs/history.rst`.
 
-The run used `--record` alone, not `--release`, because one own target stands
-in `signoff/pending`: `scan_clk` into the core tree, 3.401 ns at ss against
-3.0 ns. A fourth, structural attempt at the clock tree (runs cts-21 to cts-26)
-did not meet the budget and was not routed. After release 1.1 the readout's
-count of dropped integrations at a result FIFO reset was corrected in the RTL
-(5e288d3 and 47a29cf, `runs/readout-fifo-reset.rst`), so release 1.1's layout
-holds the readout before that change. Release 1.0 (f2b7143) did not
-repeat its layout from a clean checkout; its account and that of routes 6 to
-11 are in `runs/history.rst`.
+After release 1.1 the unit benches found two faults in the readout's count of
+dropped integrations at a result FIFO reset, and the RTL was corrected
+(5e288d3 and 47a29cf, `runs/readout-fifo-reset.rst`). Release 1.1's layout
+holds the readout before that change. Run route-13 laid out 47a29cf by one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout, and its views are
+committed (255eead). **The sign-off command on route-13's build ended SIGNOFF
+FAIL on one hold item**: `scan_in[1]` to a scan input in `shift` at ff misses
+by 4.6 ps, while the flow's own report gives +0.080 ns. The miss stands in
+`signoff/pending` and needs an ECO on the routed database, which has not been
+done. The design at this commit is therefore not signed off, and no release
+has been made of it.
 
 ## Targets and results
 
-Figures are route-12's (`runs/route-12.rst`). Timing figures are from the
-sign-off command, with extracted parasitics (OpenRCX, the kit's rules) and 5%
-OCV; clock figures are from the flow's reports, which the own target check
-reads (`runs/route-12/targets.txt`). The SRAM timing rests on its typical-only
-model, so every figure that involves it is an estimate.
+Figures are route-13's (`runs/route-13.rst`), the layout of 47a29cf. Timing
+figures are from the sign-off command run at 255eead on route-13's build,
+with extracted parasitics (OpenRCX, the kit's rules) and 5% OCV; clock
+figures are from the flow's reports, which the own target check reads
+(`runs/route-13/targets.txt`). The SRAM timing rests on its typical-only
+model, so every figure that involves it is an estimate. Release 1.1's
+figures (route-12) are in `runs/route-12.rst`.
 
-| Target | Specification | route-12 |
+| Target | Specification | route-13 |
 |---|---|---|
-| Setup, `func`, ss | slack >= 0 | +1.389 ns |
-| Setup, `shift`, ss | slack >= 0 | +7.554 ns |
-| Hold, both modes, every corner | slack >= 0 | +0.087 ns (`func`, ff), +0.079 ns (`shift`, ff) |
+| Setup, `func`, ss | slack >= 0 | +1.110 ns |
+| Setup, `shift`, ss | slack >= 0 | +7.742 ns |
+| Hold, both modes, every corner | slack >= 0 | **missed**: -0.005 ns (`shift`, ff, one scan input, pending); +0.085 ns (`func`, ff) |
 | Throughput | 1 sample per cycle | 1.0 (bench `workload`) |
 | Tone updates | 1 per tone per frame | 1.0 |
 | Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles |
 | Outline | die 5.09e6 to 5.30e6 um2, aspect 1.58 to 1.62 | 2882.82 x 1800.64 um, 5.191e+06 um2, 1.601 |
 | Utilization at the floorplan | 46%, cells with scan flip-flops | 46.03% |
-| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.477 `core_clk`, 0.020 `adc_clk`, 0.092 `fmt_clk` |
-| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.468 `core_clk`, 1.173 `adc_clk`, 1.978 `fmt_clk` |
-| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.401 to the core tree; 2.661 adc, 2.851 fmt |
-| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 106 ps worst |
+| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.425 `core_clk`, 0.018 `adc_clk`, 0.085 `fmt_clk` |
+| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.466 `core_clk`, 1.209 `adc_clk`, 1.986 `fmt_clk` |
+| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.364 to the core tree; 2.458 adc, 2.796 fmt |
+| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 111 ps worst |
 | Slew, capacitance and fanout at every pin, every corner | SDC limits | pass (`electrical` 19 of 19 items) |
-| Hold buffers | < 8% of cell area | 0.25% (176 cells, 1,762 um2: macro pins 0, I/O 70, scan chains 1,221, within a domain 470 um2) |
-| Static IR drop per rail | <= 3% | 0.45% `VPWR` (8.10 mV), 0.45% `VGND` (8.02 mV) |
-| Power on the workload | - | 152.5 mW, of which 54.8 mW SRAM and 26.8 mW clock |
+| Hold buffers | < 8% of cell area | 0.36% (261 cells, 2,613 um2: macro pins 0, I/O 20, scan chains 1,872, within a domain 721 um2) |
+| Static IR drop per rail | <= 3% | 0.45% `VPWR` (8.14 mV), 0.45% `VGND` (8.04 mV) |
+| Power on the workload | - | 153.3 mW, of which 54.8 mW SRAM and 26.9 mW clock |
 | DRC, LVS, antennas, routing | clean | pass (`drc` 3 of 3, `lvs` 10 of 10, `antenna` 1 of 1, `routing` 6 of 6 items), 0 DRC and 0 router violations; the SRAM insides are black boxes |
 | RTL to final netlist (`rtl`), equivalence | proved | pass (`rtl` 6 of 6, `equiv` 6 of 6 items) |
 | Testbench (`bench`) and gate-level runs (`gatesim`) | every run passes | pass (`bench` 18 of 18, `gatesim` 24 of 24 items) |
-| Line and branch coverage | >= 90% | 99.90% and 99.91% |
+| Line and branch coverage | >= 90% | 99.90% and 99.83% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100% of 30, 90% of 20 control; the two control survivors are proved equivalent (`make formal-mutants`) |
-| Synthesized cells | 91,000 | 90,226 |
+| Synthesized cells | 91,000 | 90,233 |
 
 ## Hand-off views
 
@@ -91,9 +89,9 @@ instances, with the release's pins, clocks, power and scan chains.
 
 Closed, with its evidence:
 
-- One uninterrupted `make signoff` from a clean checkout that ends SIGNOFF
-  PASS, with every own target met but the one pending (route-12, as route-11
-  before it).
+- Release 1.1: one uninterrupted `make signoff` from a clean checkout that
+  ends SIGNOFF PASS, with every own target met but the one pending (route-12,
+  as route-11 before it).
 - Review findings 21 (reset handshakes, `runs/reset-handshake.rst`, with a
   k-induction proof of the FIFO handshake in `make formal`) and 24 (events of
   dropped frames, `runs/dropped-frame-events.rst`).
@@ -106,7 +104,8 @@ Closed, with its evidence:
   repeated route-9 and route-10 (`runs/route-11.rst`).
 - CI runs every step, the formal proofs included, in about 5 to 10 minutes,
   and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91, 388 s at
-  77dea7e, 394 s with the change below).
+  77dea7e, 394 s with the change below, 504 s at 3a31b4d at low priority
+  beside a layout run).
 - `make ci` failed in synthesis at 92d7249 and 83ba84b (`mem_dump.py` could
   not parse `mem.json`): under `make ci`'s job slots the flow's make ran
   Yosys twice at once in one results folder. The flow's make now runs with
@@ -114,7 +113,14 @@ Closed, with its evidence:
 
 Open:
 
-- `scan_clk` into the core tree, 3.401 ns against 3.0 ns. The core registers
+- Hold in `shift` at ff from `scan_in[1]`, -0.005 ns at sign-off in
+  route-13 (`runs/route-13.rst`), to be mended by an ECO on the routed
+  database. Until then the layout of 47a29cf is not signed off.
+- `doc/plan.rst` and `doc/integration.rst` still carry release 1.1's figures
+  (route-12); route-13's are in `runs/route-13.rst` and its reports, and the
+  committed views are route-13's.
+- `scan_clk` into the core tree, 3.364 ns against 3.0 ns in route-13 (3.401
+  in route-12). The core registers
   arrive 3.17 ns after `scan_clk` on average, so the mean alone is over the
   limit: pin, branch and mux take 1.14 ns and the register tree below the mux
   1.78 to 2.26 ns (Baoding-PCAL design plan, Clock budgets). Three earlier
@@ -128,10 +134,10 @@ Known weaknesses:
 - The clock tree walk of the flow (`flow/clock_measure.tcl`) does not take
   the tree builder's dummy loads of the masters `bufinv_8` and `bufinv_16` for
   buffers, so it counts 37 of them as core registers: in the clock reports
-  (8,837 registers where the design has 8,800) and in the means that the tree
-  stage balances the gates and SRAM pins to (found in run cts-24). In route-12
-  the earliest and latest sinks that the targets judge are an SRAM pin and a
-  register.
+  (8,837 registers where the design has 8,800 in route-12, 8,838 in
+  route-13) and in the means that the tree stage balances the gates and SRAM
+  pins to (found in run cts-24). The earliest and latest sinks that the
+  targets judge are an SRAM pin and a register in route-12.
 - The routed repair's `repair_design` times new nets on wire-load models and
   can leave weak buffers that the next round must split again.
 - The cause of the DRT-1231 stop was not found; the repair works round it by
