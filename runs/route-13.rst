@@ -29,6 +29,7 @@ Repair rounds on the routed database          42
 Final stage, GDS, extraction and reports      24
 Hand-off views                                6
 Sign-off command                              38
+Own checks and their fault runs               13
 ============================================  ==========
 
 During global placement the machine also ran testbench seeds and unit
@@ -76,7 +77,9 @@ falls 4.6 ps short of the hold time and the 50 ps of uncertainty
 (``route-13/hold_shift_ff.txt``). The flow's own report of the same database
 gives +0.080 ns as the worst hold of ``shift`` at ff, and route-12 had
 +0.079 ns at sign-off on the same kind of path, so this margin was already
-thin. The miss stands in ``signoff/pending``; one delay cell in front of that
+thin. The miss stands in ``signoff/pending``, and the ``slack`` check run
+alone at b4908a6 on the same build reports it as open (``SIGNOFF PARTIAL
+pcal (not signed off): 0 passed; open: slack``). One delay cell in front of that
 scan input, placed and routed by an ECO on the routed database, is the next
 step, and was not done in this session.
 
@@ -108,8 +111,8 @@ change to ``misaligned_pps`` (``dropped-frame-events.rst``).
 Own checks
 ----------
 
-``make signoff`` went on with the own checks after the command. By the time
-this record was written they had printed::
+``make signoff`` went on with the own checks after the command, which
+printed::
 
    power_sources: PASS, the table in signoff/pcal.toml equals build/checks/power_sources/power_sources.toml
    check-power-sources-fault: FAIL, as it must
@@ -118,8 +121,17 @@ this record was written they had printed::
 
 and ``check-targets`` missed 1 of 33 targets, ``scan_clk`` into the core tree
 (3.364 against 3.0 ns at ss, ``route-13/targets.txt``), which stands in
-``signoff/pending``. The fault run of ``check-model``, ``check-scan``,
-``check-x`` and their fault runs were still running.
+``signoff/pending``. The remaining checks printed::
+
+   check-model-fault: PASS, the check passed the clean copy and refused all 2 faults
+   check-scan: PASS
+   check-x: PASS
+   check-scan-fault: FAIL, as it must
+   check-x-fault: FAIL, as it must
+
+``make signoff`` ended at 02:05 with exit 2, on the sign-off command and
+``check-targets``, after 4 hours 26 minutes; the sign-off command at 255eead
+ran beside its own checks.
 
 ``route-13/`` holds the layout picture, the flow's timing and clock reports,
 the stage-by-stage clock paths at the tree stage and after routing, the clock
