@@ -105,7 +105,7 @@ Closed, with its evidence:
 - CI runs every step, the formal proofs included, in about 5 to 10 minutes,
   and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91, 388 s at
   77dea7e, 394 s with the change below, 504 s at 3a31b4d at low priority
-  beside a layout run).
+  beside a layout run, 367 s at 9f7d67c).
 - `make ci` failed in synthesis at 92d7249 and 83ba84b (`mem_dump.py` could
   not parse `mem.json`): under `make ci`'s job slots the flow's make ran
   Yosys twice at once in one results folder. The flow's make now runs with
@@ -120,10 +120,10 @@ Open:
   (route-12); route-13's are in `runs/route-13.rst` and its reports, and the
   committed views are route-13's.
 - `scan_clk` into the core tree, 3.364 ns against 3.0 ns in route-13 (3.401
-  in route-12). The core registers
-  arrive 3.17 ns after `scan_clk` on average, so the mean alone is over the
-  limit: pin, branch and mux take 1.14 ns and the register tree below the mux
-  1.78 to 2.26 ns (Baoding-PCAL design plan, Clock budgets). Three earlier
+  in route-12). In route-12 the core registers arrived 3.17 ns after
+  `scan_clk` on average, so the mean alone was over the limit: pin, branch
+  and mux took 1.14 ns and the register tree below the mux 1.78 to 2.26 ns
+  (Baoding-PCAL design plan, Clock budgets). Three earlier
   attempts (runs cts-2, cts-4, cts-8) and a structural one of six variants
   (runs cts-21 to cts-26) missed.
 - Words accepted in the three `fmt_clk` edges before `s_axis_tready` closes
