@@ -10,7 +10,7 @@ route: $(DESIGN_BUILD)/5_2_route.odb
 eco: $(DESIGN_BUILD)/5_3_eco.odb
 final: $(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/final.v $(DESIGN_BUILD)/final.gds $(DESIGN_BUILD)/final.png \
   $(foreach corner,slow typical fast,$(DESIGN_BUILD)/6_final_$(corner).spef) \
-  $(foreach mode,func shift,$(DESIGN_BUILD)/reports/6_final_timing_$(mode).txt) \
+  $(foreach mode,func shift,$(foreach corner,slow typical fast,$(DESIGN_BUILD)/reports/6_final_timing_$(mode)_$(corner).txt)) \
   $(foreach mode,func shift,$(foreach corner,slow typical fast,$(DESIGN_BUILD)/reports/6_final_clock_$(mode)_$(corner).txt)) \
   $(foreach mode,func shift,$(DESIGN_BUILD)/reports/6_final_clock_paths_$(mode)_slow.txt)
 
@@ -73,13 +73,18 @@ $(DESIGN_BUILD)/reports/4_cts_timing_%.txt: $(SUMS)/cts_report.sum
 	SIGNOFF_MODE=$* TIMING_STAGE=4_cts TIMING_PARASITICS=placement $(STAGE_ENV) $(OPENROAD) flow/report_timing.tcl \
 	  2>&1 | tee $(LOGS)/4_cts_timing_$*.log
 
+# The final layout is timed one corner a session, as sign-off does, since each corner's port
+# budgets count from the register nearest that corner's mean arrival
 final_report_inputs := flow/report_timing.tcl $(FLOW_COMMON) $(DESIGN_BUILD)/6_final.odb \
-  $(foreach corner,slow fast,$(DESIGN_BUILD)/6_final_$(corner).spef)
-$(SUMS)/final_report.sum: $(DESIGN_BUILD)/6_final.odb $(foreach corner,slow fast,$(DESIGN_BUILD)/6_final_$(corner).spef)
-$(DESIGN_BUILD)/reports/6_final_timing_%.txt: $(SUMS)/final_report.sum
-	@mkdir -p $(@D) $(LOGS)
-	SIGNOFF_MODE=$* TIMING_STAGE=6_final TIMING_PARASITICS=6_final $(STAGE_ENV) $(OPENROAD) flow/report_timing.tcl \
-	  2>&1 | tee $(LOGS)/6_final_timing_$*.log
+  $(foreach corner,slow typical fast,$(DESIGN_BUILD)/6_final_$(corner).spef)
+$(SUMS)/final_report.sum: $(DESIGN_BUILD)/6_final.odb $(foreach corner,slow typical fast,$(DESIGN_BUILD)/6_final_$(corner).spef)
+define final_report
+$(DESIGN_BUILD)/reports/6_final_timing_$(1)_$(2).txt: $(SUMS)/final_report.sum
+	@mkdir -p $$(@D) $(LOGS)
+	FLOW_CORNERS=$(2) SIGNOFF_MODE=$(1) TIMING_STAGE=6_final TIMING_PARASITICS=6_final $(STAGE_ENV) $(OPENROAD) \
+	  flow/report_timing.tcl 2>&1 | tee $(LOGS)/6_final_timing_$(1)_$(2).log
+endef
+$(foreach mode,func shift,$(foreach corner,slow typical fast,$(eval $(call final_report,$(mode),$(corner)))))
 
 # Clock tree figures: latency and skew at ss, and the clock pin slew at every corner
 cts_clock_inputs := flow/report_clock.tcl flow/clock_measure.tcl $(FLOW_COMMON) $(DESIGN_BUILD)/4_cts.odb

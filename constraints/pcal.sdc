@@ -85,6 +85,36 @@ set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl
 
+# Port reference register
+# at_mean_arrival takes the register nearest the mean arrival at every corner of the session.
+# Sign-off reads one corner a session, while a layout session holds two, so a layout script
+# names the corner in pcal_reference_corner (the fast one, where port hold binds) and gets the
+# register that sign-off takes at that corner.
+proc port_reference {clock} {
+  if {![info exists ::pcal_reference_corner]} {
+    return [at_mean_arrival $clock]
+  }
+  set corner $::pcal_reference_corner
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    return [at_mean_arrival $clock]
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    set offset [expr {abs([dict get $rising $name $corner] - $mean)}]
+    lappend ranked [list $offset [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "port_reference: no register of $name is clocked on the rising edge at $corner"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  puts [format "port_reference: %s at %s from %s, %.1f ps from the mean" $name $corner $label [expr {$offset * 1e12}]]
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Sample bus on adc_clk
 # The bus is source-synchronous, so its budget counts from the adc_clk edge at the pin.
 if {$pcal_functional} {
@@ -95,14 +125,14 @@ if {$pcal_functional} {
 
 # 1PPS on core_clk
 if {$pcal_functional} {
-  set core_reference [at_mean_arrival core_clk]
+  set core_reference [port_reference core_clk]
   set_input_delay {*}$core_reference -max 6.0 [get_ports pps_in]
   set_input_delay {*}$core_reference -min 0.0 [get_ports pps_in]
 }
 
 # Stream pair on fmt_clk
 if {$pcal_functional} {
-  set fmt_reference [at_mean_arrival fmt_clk]
+  set fmt_reference [port_reference fmt_clk]
   set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
   set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
   set_input_delay {*}$fmt_reference -max 7.0 $stream_inputs
@@ -113,7 +143,7 @@ if {$pcal_functional} {
 
 # Scan ports on scan_clk
 if {$pcal_scanning} {
-  set scan_reference [at_mean_arrival scan_clk]
+  set scan_reference [port_reference scan_clk]
   set scan_inputs [get_ports {scan_in[*] scan_en}]
   set_input_delay {*}$scan_reference -max 10.0 $scan_inputs
   set_input_delay {*}$scan_reference -min 0.0 $scan_inputs

@@ -10,7 +10,8 @@ proc output_iterm {inst} {
 }
 
 # Follow a clock net down through buffers, inverters and clock gates, passing over antenna diodes.
-# The tree builder's dummy loads are inverters without a load, so they end no path.
+# The tree builder's dummy loads (bufinv) are inverters without a load, so they end no path.
+# Route-13 counted them as registers before bufinv was in the list (8,838 for 8,800).
 # Returns a dict of database objects: the sink pins that end the tree, the clock gates,
 # the buffers and every net, the root net first.
 proc clock_tree {root_net} {
@@ -28,7 +29,7 @@ proc clock_tree {root_net} {
         continue
       } elseif {[regexp {__sdlclkp_} $master]} {
         dict lappend tree gates $inst
-      } elseif {[regexp {__(clkbuf|buf|clkinv|clkinvlp|inv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master]} {
+      } elseif {[regexp {__(clkbuf|buf|bufinv|clkinv|clkinvlp|inv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master]} {
         dict lappend tree buffers $inst
       } else {
         dict lappend tree sinks $iterm

@@ -15,9 +15,7 @@ set ::clock_tree_built 1
 set trim_input $::env(TRIM_INPUT)
 set trim_output $::env(TRIM_OUTPUT)
 set slew_limit 0.30
-open_stage $trim_input.odb
-read_spef -corner slow $build_dir/${trim_input}_slow.spef
-read_spef -corner fast $build_dir/${trim_input}_fast.spef
+open_stage $trim_input.odb [stage_spef $trim_input]
 file mkdir $build_dir/reports
 
 # Time the design once, so that every slew and arrival read below is current

@@ -5,8 +5,7 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 # Read the SDC again with the tree built, so that clocks are propagated and the port
 # budgets count from the mean register arrival
 set ::clock_tree_built 1
-open_stage 4_1_cts.odb
-estimate_parasitics -placement
+open_stage 4_1_cts.odb placement
 
 set block [ord::get_db_block]
 

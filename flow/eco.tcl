@@ -4,12 +4,10 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 set ::clock_tree_built 1
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
-open_stage $eco_input.odb
-file mkdir $build_dir/reports
 
 # Time the routed wires of both corners
-read_spef -corner slow $build_dir/${eco_input}_slow.spef
-read_spef -corner fast $build_dir/${eco_input}_fast.spef
+open_stage $eco_input.odb [stage_spef $eco_input]
+file mkdir $build_dir/reports
 
 proc violation_count {} {
   set count 0
@@ -32,9 +30,10 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts "eco: $violations slew and capacitance violations"
 
 # Note the figures for the stage's loop, which stops once a round finds nothing or gains nothing.
-# Hold is repaired to 0.08 ns and taken as met from 0.06 ns. Route-3 showed 0.053 ns here and
-# 0.010 ns at sign-off in shift at ff, on a scan_in port whose budget follows the mean arrival
-# of scan_clk, which this merged mode places differently.
+# Hold is repaired to 0.08 ns and taken as met from 0.06 ns, port paths included. With the port
+# references taken as sign-off takes them, this session gave the worst scan_in path of route-13
+# within 1 ps of sign-off (-0.004 ns). The margin is for what follows the last timed round: the
+# final stage's fill and antenna diodes, and sign-off's own extraction.
 set hold_margin 0.08
 set clean [expr {$violations == 0 && $setup >= 0.0 && $hold >= 0.06}]
 set status [open $build_dir/reports/$eco_output.status w]

@@ -2,7 +2,8 @@
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 set ::clock_tree_built 1
-open_stage 4_cts.odb
+# Port references come from the placement estimate, the last one before the routes exist
+open_stage 4_cts.odb placement
 file mkdir $build_dir/reports
 
 # Route signals on met1 to met4, leaving met5 to the grid.

@@ -7,9 +7,9 @@ set source_dir $::env(HANDOFF_SOURCE)
 set handoff_dir $::env(HANDOFF_DIR)
 puts "handoff_sdc: mode $mode from $source_dir/final.odb"
 
-# Read the final layout with the parasitics of both sign-off corners.
-# The port budgets count from the register nearest the mean clock arrival, and with the same
-# corners loaded the written SDC names the same register as sign-off does.
+# Read the final layout with the parasitics of both corners.
+# The port budgets count from the register nearest the mean clock arrival at the fast corner,
+# which is the register that sign-off takes in its session of that corner.
 read_db $source_dir/final.odb
 read_spef -corner slow $source_dir/6_final_slow.spef
 read_spef -corner fast $source_dir/6_final_fast.spef

@@ -5,25 +5,28 @@ source $::env(PROJECT_DIR)/flow/load.tcl
 set stage $::env(TIMING_STAGE)
 set mode $::env(SIGNOFF_MODE)
 set parasitics $::env(TIMING_PARASITICS)
-puts "report_timing: $stage, mode $mode, parasitics $parasitics"
-
-set ::clock_tree_built 1
-read_db $build_dir/$stage.odb
-load_constraints $mode
+puts "report_timing: $stage, mode $mode, corners $flow_corners, parasitics $parasitics"
 
 # Take the extracted SPEF of each corner where they exist, else the router's or placer's estimate
-if {[file exists $build_dir/${parasitics}_slow.spef]} {
-  read_spef -corner slow $build_dir/${parasitics}_slow.spef
-  read_spef -corner fast $build_dir/${parasitics}_fast.spef
+set ::clock_tree_built 1
+read_db $build_dir/$stage.odb
+if {[file exists $build_dir/${parasitics}_[lindex $flow_corners 0].spef]} {
+  load_constraints $mode [stage_spef $parasitics]
 } else {
-  estimate_parasitics -$parasitics
+  load_constraints $mode $parasitics
 }
+
+# Time setup at the slow corner and hold at the fast one, or both at the session's one corner
+set setup_corner [expr {"slow" in $flow_corners ? "slow" : [lindex $flow_corners 0]}]
+set hold_corner [expr {"fast" in $flow_corners ? "fast" : [lindex $flow_corners 0]}]
+set name_suffix [expr {[llength $flow_corners] == 1 ? "_[lindex $flow_corners 0]" : ""}]
+set corner_text [expr {[llength $flow_corners] == 1 ? ", corner [lindex $flow_corners 0]" : ""}]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 file mkdir $build_dir/reports
-set summary_path $build_dir/reports/${stage}_timing_$mode.txt
-set paths_path $build_dir/reports/${stage}_paths_$mode.txt
+set summary_path $build_dir/reports/${stage}_timing_$mode$name_suffix.txt
+set paths_path $build_dir/reports/${stage}_paths_$mode$name_suffix.txt
 
 # Worst and total negative slack by capturing clock: setup at ss, hold at ff.
 # Recovery and removal, clock gating and latch checks and set_max_delay bounds are counted apart,
@@ -132,10 +135,10 @@ dict for {cause figures} $causes {
   set hold_area [expr {$hold_area + $total}]
 }
 
-set setup [slack_by_group max slow]
-set hold [slack_by_group min fast]
+set setup [slack_by_group max $setup_corner]
+set hold [slack_by_group min $hold_corner]
 set summary [open $summary_path w]
-puts $summary "Timing of pcal at $stage, mode $mode, parasitics $parasitics"
+puts $summary "Timing of pcal at $stage, mode $mode$corner_text, parasitics $parasitics"
 puts $summary ""
 puts $summary [format "%-26s %9s %10s %12s   %9s %10s %12s" "path group" "setup WNS" "TNS" "failing" "hold WNS" "TNS" "failing"]
 foreach group [lsort [dict keys [dict merge $setup $hold]]] {
@@ -157,13 +160,19 @@ dict for {cause figures} $causes {
   lassign $figures count total
   puts $summary [format "  hold buffers at %-16s %5d cells %8.0f um2" $cause $count $total]
 }
-puts $summary "Setup at ss (slow), hold at ff (fast), in ns, with propagated clocks, the SDC's uncertainty and derates."
+puts $summary "Setup at $setup_corner, hold at $hold_corner, in ns, with propagated clocks, the SDC's uncertainty and derates."
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts $summary "Ports of $clock count from $pin."
+  }
+}
 close $summary
 
 # Write the worst paths of each group in full
-report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 \
+report_checks -path_delay max -corner $setup_corner -group_path_count 3 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $paths_path
-report_checks -path_delay min -corner fast -group_path_count 3 -endpoint_path_count 1 \
+report_checks -path_delay min -corner $hold_corner -group_path_count 3 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $paths_path
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths_path
 

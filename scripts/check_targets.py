@@ -19,8 +19,8 @@ SRAM_CLOCK_PINS = 18
 # The final layout is judged at every corner on extracted parasitics. The tree stage is reported
 # at ss only, on the placement estimate, and shows how the tree stands before routing.
 STAGES = {
-    "6_final": {"corners": ("slow", "typical", "fast"), "title": "on the final layout"},
-    "4_cts": {"corners": ("slow",), "title": "after the clock tree"},
+    "6_final": {"corners": ("slow", "typical", "fast"), "title": "on the final layout", "timing": "_fast"},
+    "4_cts": {"corners": ("slow",), "title": "after the clock tree", "timing": ""},
 }
 TREES = {
     "func": {"core": "core_clk", "adc": "adc_clk", "fmt": "fmt_clk"},
@@ -110,7 +110,7 @@ def read_clock_report(path, stage, mode, corner):
 def read_timing_report(path, stage, mode):
     """Hold-buffer account of one stage's database"""
     lines = read_lines(path)
-    header = match_one(lines, r"^Timing of pcal at (\S+), mode (\w+), parasitics (\S+)$", "title", path)
+    header = match_one(lines, r"^Timing of pcal at (\S+), mode (\w+)(?:, corner \w+)?, parasitics (\S+)$", "title", path)
     if header.group(1) != stage or header.group(2) != mode:
         raise Unread(f"{path.name} holds {header.group(1)}, mode {header.group(2)}")
     total = match_one(lines, rf"^standard cells {NUMBER} um2, hold buffers (\d+) cells, {NUMBER} um2 \({NUMBER}%\)$",
@@ -274,7 +274,7 @@ def main():
     # Hold buffers by cause against the standard-cell area
     limit = f"<= {HOLD_BUDGET:.0f}% of cells"
     for mode in TREES:
-        account = section(read_timing_report, reports / f"{stage}_timing_{mode}.txt", stage, mode)
+        account = section(read_timing_report, reports / f"{stage}_timing_{mode}{STAGES[stage]['timing']}.txt", stage, mode)
         if isinstance(account, str):
             rows.append(row("hold buffers", mode, limit=limit, note=account))
             continue

@@ -15,7 +15,7 @@ parser.add_argument("--judge", default="scripts/check_targets.py")
 arguments = parser.parse_args()
 source = pathlib.Path(arguments.reports)
 work = pathlib.Path(arguments.work)
-INPUTS = ["2_floorplan_utilization.txt", "6_final_timing_func.txt", "6_final_timing_shift.txt",
+INPUTS = ["2_floorplan_utilization.txt", "6_final_timing_func_fast.txt", "6_final_timing_shift_fast.txt",
           "4_cts_timing_func.txt", "4_cts_timing_shift.txt", "4_cts_clock_func_slow.txt", "4_cts_clock_shift_slow.txt"] + [
     f"6_final_clock_{mode}_{corner}.txt" for mode in ("func", "shift") for corner in ("slow", "typical", "fast")]
 
@@ -100,7 +100,7 @@ FIGURE_FAULTS = [
      ("clock slew", "shift", "fast", "-")),
     ("utilization", "2_floorplan_utilization.txt", set_utilization(46.5), set_utilization(44.5),
      ("utilization", "-", "-", "-")),
-    ("hold buffers", "6_final_timing_shift.txt", set_hold_share(7.5), set_hold_share(9.0),
+    ("hold buffers", "6_final_timing_shift_fast.txt", set_hold_share(7.5), set_hold_share(9.0),
      ("hold buffers", "shift", "-", "-")),
     ("tree insertion", "4_cts_clock_shift_slow.txt", set_latest("core", 2.9), set_latest("core", 3.1),
      ("insertion", "shift", "slow", "core"), "4_cts"),
@@ -114,7 +114,7 @@ MISSING_FAULTS = [
      ("clock slew", "func", "typical", "-"), "0 clock-path slew lines"),
     ("missing SRAM pins", "6_final_clock_shift_slow.txt", drop_line(r"^core\s+\w+\s+SRAM pins.*\n"),
      ("skew", "shift", "slow", "core"), "0 'core SRAM pins' lines"),
-    ("missing report", "6_final_timing_func.txt", None,
+    ("missing report", "6_final_timing_func_fast.txt", None,
      ("hold buffers", "func", "-", "-"), "missing"),
     ("routed parasitics at the tree stage", "4_cts_clock_func_slow.txt", set_parasitics("build/pcal/6_final_slow.spef"),
      ("skew", "func", "slow", "adc"), "not on the placement estimate", "4_cts"),
