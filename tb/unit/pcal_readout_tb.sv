@@ -46,8 +46,8 @@ module pcal_readout_tb;
   logic [159:0] event_words [0:63];
   logic [95:0]  slot_words [0:8191];
   logic [95:0]  response_words [0:255];
-  logic [39:0]  ready_words [0:15];
-  logic [47:0]  reset_words [0:15];
+  logic [39:0]  ready_words [0:31];
+  logic [47:0]  reset_words [0:31];
   logic [31:0]  arm_words [0:15];
   int           slot_base [64];
 
@@ -55,6 +55,7 @@ module pcal_readout_tb;
   int errors = 0;
   int event_count;
   int end_cycle;
+  int tail_cycle;
 
   // Decode an event word
   function automatic int event_cycle(int n);
@@ -99,6 +100,8 @@ module pcal_readout_tb;
 
   // Write side of the FIFO, to tell what waits in the write register at a reset
   logic writer_result = 1'b0;
+  logic writer_open = 1'b0;
+  logic [32:0] writer_last_word = '0;
   logic trailer_last = 1'b0;
   logic trailer_in_fifo = 1'b0;
   logic was_in_reset = 1'b0;
@@ -106,6 +109,9 @@ module pcal_readout_tb;
   int   held_overrun_resets = 0;
   int   entered_trailer_resets = 0;
   int   waiting_overrun_resets = 0;
+  int   held_response_resets = 0;
+  int   held_last_resets = 0;
+  int   entered_response_resets = 0;
   string reset_note = "";
 
   // Response source
@@ -115,7 +121,16 @@ module pcal_readout_tb;
   int response_epoch [$];
   logic [31:0] response_first [$];
   logic [31:0] response_second [$];
+  int          gap_response = 0;
+  int          gap_cycle = 0;
 
+  // Responses that a FIFO reset must not lose, or must lose
+  logic [31:0] held_response = '0;
+  logic        held_response_due = 1'b0;
+  logic        checking_held = 1'b0;
+  int          held_responses_sent = 0;
+  logic [31:0] entered_response = '0;
+  logic        entered_response_due = 1'b0;
 
   // Packet checker state
   int     packet_kind = 0;
@@ -143,6 +158,12 @@ module pcal_readout_tb;
       if (data[31:28] == 4'd1) begin
         // Match the response against the oldest taken one, skipping those lost in a reset
         while (response_first.size() > 0 && response_first[0] != data && response_epoch[0] < resets_seen) begin
+          if (held_response_due && response_first[0] == held_response) begin
+            $display("ERROR: response %08x lost in the FIFO reset that found its first word in the write register",
+                     held_response);
+            errors++;
+            held_response_due = 1'b0;
+          end
           void'(response_first.pop_front());
           void'(response_second.pop_front());
           void'(response_epoch.pop_front());
@@ -152,6 +173,12 @@ module pcal_readout_tb;
           $display("ERROR: response word %08x unexpected in cycle %0d", data, cycle);
           errors++;
         end else begin
+          if (entered_response_due && data == entered_response) begin
+            $display("ERROR: response %08x sent after the FIFO reset that found its first word in the FIFO in cycle %0d",
+                     data, cycle);
+            errors++;
+          end
+          checking_held = held_response_due && (data == held_response);
           response_check = response_second[0];
           void'(response_first.pop_front());
           void'(response_second.pop_front());
@@ -206,6 +233,12 @@ module pcal_readout_tb;
       if (data != response_check || !last) begin
         $display("ERROR: response data %08x last %0d, expected %08x", data, last, response_check);
         errors++;
+      end else if (checking_held) begin
+        held_responses_sent++;
+      end
+      if (checking_held) begin
+        held_response_due = 1'b0;
+        checking_held = 1'b0;
       end
       responses_seen++;
       packet_kind = 0;
@@ -271,6 +304,8 @@ module pcal_readout_tb;
         if (fifo_data[32]) begin
           writer_result = 1'b0;
         end
+        writer_open = !fifo_data[32];
+        writer_last_word = fifo_data;
       end
 
       // Classify the first reset cycle that the readout sees by what waits in the write register
@@ -292,7 +327,25 @@ module pcal_readout_tb;
           reset_note = " after a FIFO reset with a trailer last in the FIFO";
           $display("readout: cycle %0d, FIFO reset with a trailer last in the FIFO", cycle);
         end
+        if (fifo_valid && !writer_open && !fifo_data[32] && fifo_data[31:28] == 4'd1) begin
+          held_response_resets++;
+          held_response = fifo_data[31:0];
+          held_response_due = 1'b1;
+          $display("readout: cycle %0d, FIFO reset with the first word of response %08x in the write register", cycle,
+                   held_response);
+        end else if (fifo_valid && writer_open && !writer_result && fifo_data[32] && dut.state == 3'd1) begin
+          held_last_resets++;
+          $display("readout: cycle %0d, FIFO reset with a response's last word in the write register and the next response waiting",
+                   cycle);
+        end else if (!fifo_valid && writer_open && !writer_result) begin
+          entered_response_resets++;
+          entered_response = writer_last_word[31:0];
+          entered_response_due = 1'b1;
+          $display("readout: cycle %0d, FIFO reset with the first word of response %08x last in the FIFO", cycle,
+                   entered_response);
+        end
         writer_result = 1'b0;
+        writer_open = 1'b0;
         trailer_last = 1'b0;
       end
       was_in_reset = fifo_in_reset;
@@ -338,6 +391,10 @@ module pcal_readout_tb;
         if (packet_kind == 2) begin
           pending_drops++;
         end
+        if (packet_kind == 1) begin
+          responses_lost++;
+          checking_held = 1'b0;
+        end
         sink.delete();
         packet_kind = 0;
       end
@@ -359,7 +416,8 @@ module pcal_readout_tb;
       end
 
       // Present the next response word, held until taken
-      resp_valid <= (response_index <= int'(response_words[0])) && (cycle >= int'(response_words[response_index][95:64]));
+      resp_valid <= (response_index <= int'(response_words[0])) && (cycle >= int'(response_words[response_index][95:64])) &&
+                    !(response_word == 1 && response_index == gap_response && cycle < gap_cycle);
       resp_data <= (response_word == 0) ? {1'b0, response_words[response_index][63:32]}
                                         : {1'b1, response_words[response_index][31:0]};
 
@@ -413,6 +471,31 @@ module pcal_readout_tb;
     end
   end
 
+  // Append directed traffic to the vectors
+  task automatic add_ready(int at, int mode);
+    int n;
+    n = int'(ready_words[0]) + 1;
+    ready_words[0] = 40'(n);
+    ready_words[n] = {32'(at), 8'(mode)};
+  endtask
+
+  task automatic add_reset(int at, int length);
+    int n;
+    n = int'(reset_words[0]) + 1;
+    reset_words[0] = 48'(n);
+    reset_words[n] = {32'(at), 16'(length)};
+  endtask
+
+  // Number the added responses in their first word, so that each is told apart
+  task automatic add_responses(int at, int count);
+    int n;
+    for (int k = 0; k < count; k++) begin
+      n = int'(response_words[0]) + 1;
+      response_words[0] = 96'(n);
+      response_words[n] = {32'(at), 4'd1, 4'd3, 8'd0, 16'(n), 16'(n), ~16'(n)};
+    end
+  endtask
+
   initial begin
     int base;
     $readmemh({VECTORS, "/ro_events.hex"}, event_words);
@@ -427,7 +510,34 @@ module pcal_readout_tb;
       slot_base[n] = base;
       base += event_tones(n);
     end
-    end_cycle = event_cycle(event_count - 1) + 3000;
+
+    // Directed FIFO resets with a response at the write register
+    // These follow the vectors, with the stream held. Eight responses fill
+    // the FIFO, so the first word of a ninth waits in the write register.
+    tail_cycle = event_cycle(event_count - 1) + 3000;
+
+    // Hold a response's first word in the write register behind a full FIFO
+    add_ready(tail_cycle, 2);
+    add_responses(tail_cycle + 20, 9);
+    add_reset(tail_cycle + 120, 12);
+    add_ready(tail_cycle + 200, 0);
+
+    // Let that first word enter the FIFO, so that the last word waits with the next response behind it
+    add_ready(tail_cycle + 600, 2);
+    add_responses(tail_cycle + 620, 10);
+    add_ready(tail_cycle + 720, 3);
+    add_reset(tail_cycle + 760, 12);
+    add_ready(tail_cycle + 820, 0);
+
+    // Reset while a response's first word is in the FIFO and its last word is not yet offered
+    add_ready(tail_cycle + 1200, 2);
+    add_responses(tail_cycle + 1220, 1);
+    gap_response = int'(response_words[0]);
+    gap_cycle = tail_cycle + 1500;
+    add_reset(tail_cycle + 1300, 12);
+    add_ready(tail_cycle + 1400, 0);
+    add_responses(tail_cycle + 1700, 1);
+    end_cycle = tail_cycle + 2700;
     $display("readout: %0d integrations, %0d responses, %0d FIFO resets", event_count, int'(response_words[0]),
              int'(reset_words[0]));
 
@@ -465,6 +575,17 @@ module pcal_readout_tb;
     if (held_trailer_resets == 0 || held_overrun_resets == 0 || entered_trailer_resets == 0 ||
         waiting_overrun_resets == 0) begin
       $display("ERROR: a FIFO reset case with a trailer was not reached");
+      errors++;
+    end
+    if (held_response_due) begin
+      $display("ERROR: response %08x not sent after the FIFO reset that found its first word in the write register",
+               held_response);
+      errors++;
+    end
+    $display("readout: FIFO resets with a response's first word in the write register %0d (%0d sent after it), its last word there %0d, its first word last in the FIFO %0d",
+             held_response_resets, held_responses_sent, held_last_resets, entered_response_resets);
+    if (held_response_resets == 0 || held_last_resets == 0 || entered_response_resets == 0) begin
+      $display("ERROR: a FIFO reset case with a response was not reached");
       errors++;
     end
     if (errors == 0) begin
