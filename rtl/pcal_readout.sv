@@ -235,6 +235,14 @@ module pcal_readout #(
   assign in_packet = (state == HEADER) | (state == TONES) | (state == TRAILER);
   assign unstarted = pending | ((state == HEADER) & (word_count == 10'd0) & ~commit);
 
+  // Keep a response whose first word waits in the write register at a FIFO
+  // reset, because the command side has already given that word up. A
+  // response has two words, so in RESPONSE after its first commit the
+  // register holds its first word.
+  logic keep_response;
+
+  assign keep_response = (state == RESPONSE) & response_started & fifo_valid;
+
   always_comb begin
     state_next = state;
     pending_next = pending;
@@ -335,7 +343,9 @@ module pcal_readout #(
     if (fifo_in_reset) begin
       case (state)
         RESPONSE: begin
-          state_next = response_started ? DISCARD : BOUNDARY;
+          if (!keep_response) begin
+            state_next = response_started ? DISCARD : BOUNDARY;
+          end
         end
         HEADER, TONES, TRAILER: begin
           state_next = BOUNDARY;
@@ -464,7 +474,7 @@ module pcal_readout #(
     if (!rst_n) begin
       fifo_valid <= 1'b0;
     end else if (fifo_in_reset) begin
-      fifo_valid <= 1'b0;
+      fifo_valid <= keep_response;
     end else if (commit) begin
       fifo_valid <= 1'b1;
     end else if (fifo_ready) begin
