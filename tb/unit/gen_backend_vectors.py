@@ -158,8 +158,10 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
     else:
         enabled = sorted(set(range(6)) | set(rng.sample(range(6, channels), tones - 6)))
 
-    # List the frames as (tag, length), one integration after another
+    # List the frames as (tag, length), one integration after another, and
+    # each integration's INTEGRATION_FRAMES
     schedule = []
+    settings = []
 
     def idle(count, extra=0):
         for _ in range(count):
@@ -193,6 +195,7 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
             if cut_last is not None and n == frames - 1:
                 length = cut_last
             schedule.append((tag, length))
+        settings.append(dict(frames=frames))
 
     idle(2)
     integration(0, 5)
@@ -345,6 +348,8 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
             slots.append((re << 48) | im)
     write_hex(out / "acc_slots.hex", slots, 24)
     write_hex(out / "acc_first.hex", first_events, 8)
+    assert len(settings) == len(done_events), (len(settings), len(done_events))
+    write_hex(out / "acc_readout.hex", [s["frames"] & MASK24 for s in settings], 8)
 
 
 # Readout events, responses, ready phases, FIFO resets and arms

@@ -39,6 +39,7 @@ module pcal_backend_tb;
   logic [32:0]     fifo_data;
   logic            overrun;
   logic            idle;
+  logic [23:0]     frames_setting = '0;
 
   pcal_accumulator #(.CHANNELS(CHANNELS)) u_accumulator (
     .clk, .rst_n, .scan_en(1'b0), .in_valid, .in_enabled, .in_slot, .in_re, .in_im, .in_index, .in_tag,
@@ -49,7 +50,7 @@ module pcal_backend_tb;
   pcal_readout #(.CHANNELS(CHANNELS)) u_readout (
     .clk, .rst_n, .scan_en(1'b0),
     .done, .done_bank, .done_invalid, .done_fault, .done_recentre, .done_updates,
-    .tone_count(8'(tones)), .integration_frames(24'd4), .latency_cycles(16'd173), .arm(1'b0),
+    .tone_count(8'(tones)), .integration_frames(frames_setting), .latency_cycles(16'd173), .arm(1'b0),
     .rd_req, .rd_bank, .rd_slot, .rd_grant, .rd_valid, .rd_re, .rd_im,
     .resp_valid(1'b0), .resp_ready, .resp_data(33'd0),
     .fifo_valid, .fifo_ready, .fifo_data, .fifo_in_reset(1'b0),
@@ -61,6 +62,7 @@ module pcal_backend_tb;
   logic [95:0] input_words [0:32767];
   logic [79:0] done_words [0:63];
   logic [95:0] slot_words [0:8191];
+  logic [31:0] readout_words [0:63];
 
   int errors = 0;
   int packets = 0;
@@ -73,12 +75,20 @@ module pcal_backend_tb;
   task automatic check_word(input logic [32:0] word);
     logic [95:0] slot;
     logic [79:0] report;
+    logic [31:0] setting;
     logic [31:0] expected;
     report = done_words[sequence_number + 1];
+    setting = readout_words[sequence_number + 1];
     if (word_number == 0) begin
       if (word[31:28] != 4'd2 || word[7:0] != 8'(sequence_number) || word[27] != report[40]
           || word[26] != report[36] || word[25] != report[32] || word[23:16] != 8'd0) begin
         $display("ERROR: packet %0d header %08x", sequence_number, word[31:0]);
+        errors++;
+      end
+    end else if (word_number == 1) begin
+      if (word[31:0] != {8'd0, setting[23:0]}) begin
+        $display("ERROR: packet %0d frame count word %08x, expected %08x", sequence_number, word[31:0],
+                 {8'd0, setting[23:0]});
         errors++;
       end
     end else if (word_number == 2) begin
@@ -141,9 +151,11 @@ module pcal_backend_tb;
 
   initial begin
     int count;
+    int setting_index;
     $readmemh({VECTORS, "/acc_input.hex"}, input_words);
     $readmemh({VECTORS, "/acc_done.hex"}, done_words);
     $readmemh({VECTORS, "/acc_slots.hex"}, slot_words);
+    $readmemh({VECTORS, "/acc_readout.hex"}, readout_words);
     count = int'(input_words[0]);
     tones = int'(slot_words[0]) / int'(done_words[0]);
     $display("backend: %0d channels, %0d tones, %0d input cycles, %0d integrations", CHANNELS, tones, count,
@@ -153,9 +165,16 @@ module pcal_backend_tb;
     rst_n <= 1'b1;
     @(posedge clk);
 
+    // Present each integration's frame count from the cycle that closes it, as the
+    // frame control holds it for the readout
+    setting_index = 1;
     for (int n = 1; n <= count; n++) begin
       logic [95:0] word;
       word = input_words[n];
+      if (setting_index <= int'(readout_words[0]) && n - 1 == int'(done_words[setting_index][79:48]) - 6) begin
+        frames_setting <= readout_words[setting_index][23:0];
+        setting_index++;
+      end
       in_valid <= word[92];
       in_enabled <= word[88];
       in_slot <= word[86:80];
