@@ -10,6 +10,7 @@ UNIT_JOBS := 4
 UNIT_TIMEOUT := 1200
 UNIT_CHANNELS := 64 128 256
 UNIT_TONES := 64-32 64-56
+UNIT_OVERRUN_TONES := 64-60 64-64
 UNIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 UNIT_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 UNIT_KIT := $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v $(UNIT_SRAM_MODEL)
@@ -19,13 +20,19 @@ UNIT_KIT := $(UNIT_CELLS)/primitives.v $(UNIT_CELLS)/sky130_fd_sc_hd.v $(UNIT_SR
 # other bench once in <bench>. A bench that reads the tone slot vectors also runs at each
 # <channels>-<tones> of UNIT_TONES in <bench>/<channels>-<tones>. Each bench's own
 # declarations say which vectors it reads.
+# Above 56 tones at 64 channels the shortest integration can abandon a readout. The sizes
+# of UNIT_OVERRUN_TONES therefore run only the benches that expect it, the back-end bench
+# (it reads each packet's allowed outcome from acc_readout.hex) and the readout bench. The
+# accumulator bench reads every bank to its end and does not run them.
 unit_benches_with = $(sort $(basename $(notdir $(shell grep -lE '$(1)' tb/unit/*_tb.sv))))
 UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
 UNIT_SIZED := $(call unit_benches_with,^\s*parameter\s+int\s+CHANNELS\b)
 UNIT_BACKEND := $(call unit_benches_with,^\s*parameter\s+string\s+VECTORS\b)
 UNIT_TONED := $(call unit_benches_with,(acc|ro)_slots\.hex)
+UNIT_OVERRUN := $(call unit_benches_with,(acc_readout|ro_slots)\.hex)
 UNIT_DSP := $(call unit_benches_with,"vectors=%s")
-unit_sizes_of = $(UNIT_CHANNELS) $(if $(filter $(1),$(UNIT_TONED)),$(UNIT_TONES))
+unit_sizes_of = $(UNIT_CHANNELS) $(if $(filter $(1),$(UNIT_TONED)),$(UNIT_TONES)) \
+  $(if $(filter $(1),$(UNIT_OVERRUN)),$(UNIT_OVERRUN_TONES))
 UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(if $(filter $(bench),$(UNIT_SIZED)),$(addprefix $(bench)/,$(call unit_sizes_of,$(bench))),$(bench)))
 UNIT_VERDICTS := $(UNIT_RUNS:%=$(UNIT_DIR)/%/verdict)
 

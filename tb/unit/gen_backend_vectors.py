@@ -21,6 +21,10 @@ TAG_RECENTRE = 1 << 7
 TAG_BACK_FAULT = 1 << 8
 TAG_BACK_RECENTRE = 1 << 9
 
+READOUT_COMPLETE = 0
+READOUT_ABANDONED = 1
+READOUT_EITHER = 2
+
 
 def bitrev(value, bits):
     result = 0
@@ -159,7 +163,7 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
         enabled = sorted(set(range(6)) | set(rng.sample(range(6, channels), tones - 6)))
 
     # List the frames as (tag, length), one integration after another, and
-    # each integration's INTEGRATION_FRAMES
+    # each integration's INTEGRATION_FRAMES and whole frames
     schedule = []
     settings = []
 
@@ -173,6 +177,7 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
         # keep their place
         shortened = len(drop) + len(cut_frame or {}) + int(cut_last is not None)
         frames = max(count, shortest + shortened)
+        whole = 0
         for n in range(frames):
             if n == frames - 1:
                 f = count - 1
@@ -195,7 +200,8 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
             if cut_last is not None and n == frames - 1:
                 length = cut_last
             schedule.append((tag, length))
-        settings.append(dict(frames=frames))
+            whole += int(length == channels)
+        settings.append(dict(frames=frames, whole=whole))
 
     idle(2)
     integration(0, 5)
@@ -335,6 +341,35 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
             print(f"  accumulator: {flag} cut end by a continuing frame closes integration {case['closed']['done']}"
                   f" and reports integration {case['opened']['done']} invalid")
 
+    # Sort each readout by what the interface allows. A packet must complete
+    # when no integration follows, or when the next one leaves it at least
+    # (whole frames - 1) * (CHANNELS - T) free read cycles. It must be abandoned
+    # when fewer than T cycles between its done and the next, widened by the
+    # pipeline depth, leave the read port free of accumulation, which reads in
+    # every enabled bin of an integrating frame but the first.
+    assert len(settings) == len(done_events), (len(settings), len(done_events))
+    margin = 16
+    busy = [valid and is_enabled and bool(tag & TAG_INTEGRATE) and not tag & TAG_FIRST
+            for valid, is_enabled, slot, index, tag, re, im in inputs]
+    outcomes = []
+    for n, d in enumerate(done_events):
+        if n + 1 == len(done_events):
+            outcomes.append(READOUT_COMPLETE)
+            continue
+        following = done_events[n + 1]["cycle"]
+        free = sum(1 for cycle in range(max(0, d["cycle"] - margin), following + margin)
+                   if cycle >= len(busy) or not busy[cycle])
+        covered = (settings[n + 1]["whole"] - 1) * (channels - tones) >= tones
+        assert not (covered and free < tones), (n, free)
+        if covered:
+            outcomes.append(READOUT_COMPLETE)
+        elif free < tones:
+            outcomes.append(READOUT_ABANDONED)
+        else:
+            outcomes.append(READOUT_EITHER)
+    print(f"  readout: {outcomes.count(READOUT_COMPLETE)} must complete, {outcomes.count(READOUT_ABANDONED)} must be"
+          f" abandoned, {outcomes.count(READOUT_EITHER)} may be either")
+
     write_hex(out / "acc_input.hex",
               [(v << 92) | (e << 88) | (s << 80) | (i << 72) | (t << 56) | ((re & MASK24) << 32) | (im & MASK24)
                for v, e, s, i, t, re, im in inputs], 24)
@@ -348,8 +383,7 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
             slots.append((re << 48) | im)
     write_hex(out / "acc_slots.hex", slots, 24)
     write_hex(out / "acc_first.hex", first_events, 8)
-    assert len(settings) == len(done_events), (len(settings), len(done_events))
-    write_hex(out / "acc_readout.hex", [s["frames"] & MASK24 for s in settings], 8)
+    write_hex(out / "acc_readout.hex", [(o << 28) | (s["frames"] & MASK24) for o, s in zip(outcomes, settings)], 8)
 
 
 # Readout events, responses, ready phases, FIFO resets and arms

@@ -8,6 +8,9 @@ module pcal_backend_tb;
   parameter string VECTORS = "build/backend/vectors/128";
   localparam int M = $clog2(CHANNELS);
 
+  localparam int READOUT_COMPLETE = 0;
+  localparam int READOUT_ABANDONED = 1;
+
   int              tones;
   logic            clk = 1'b0;
   logic            rst_n = 1'b0;
@@ -69,6 +72,13 @@ module pcal_backend_tb;
   int slots_compared = 0;
   int word_number = 0;
   int sequence_number = 0;
+  int complete_packets = 0;
+  int abandoned_packets = 0;
+  int dropped_since_header = 0;
+  int overrun_pulses = 0;
+  int done_seen = 0;
+  int cycles_since_done = 0;
+  int trailers_written = 0;
   logic [32:0] sink [$];
 
   // Check each result packet against the model of its integration
@@ -77,14 +87,48 @@ module pcal_backend_tb;
     logic [79:0] report;
     logic [31:0] setting;
     logic [31:0] expected;
+    bit          complete;
     report = done_words[sequence_number + 1];
     setting = readout_words[sequence_number + 1];
-    if (word_number == 0) begin
-      if (word[31:28] != 4'd2 || word[7:0] != 8'(sequence_number) || word[27] != report[40]
-          || word[26] != report[36] || word[25] != report[32] || word[23:16] != 8'd0) begin
-        $display("ERROR: packet %0d header %08x", sequence_number, word[31:0]);
+    if (word[32]) begin
+      // Close the packet as complete or abandoned
+      complete = (word_number == 4 + 3 * tones);
+      if (word[31:0] != {4'd15, complete, !complete, 1'b0, 9'd0, 16'(word_number)}) begin
+        $display("ERROR: packet %0d trailer %08x after %0d words", sequence_number, word[31:0], word_number);
         errors++;
       end
+      if (complete && int'(setting[31:28]) == READOUT_ABANDONED) begin
+        $display("ERROR: packet %0d complete, but its bank has fewer free read cycles than tones", sequence_number);
+        errors++;
+      end
+      if (!complete && int'(setting[31:28]) == READOUT_COMPLETE) begin
+        $display("ERROR: packet %0d abandoned after %0d words, but the interface requires it complete",
+                 sequence_number, word_number);
+        errors++;
+      end
+      if (complete) begin
+        complete_packets++;
+        $display("backend: packet %0d checked, invalid %0d", sequence_number, report[40]);
+      end else begin
+        abandoned_packets++;
+        dropped_since_header++;
+        $display("backend: packet %0d checked, invalid %0d, abandoned after %0d words", sequence_number, report[40],
+                 word_number);
+      end
+      packets++;
+      sequence_number++;
+      word_number = 0;
+      return;
+    end
+
+    if (word_number == 0) begin
+      if (word[31:28] != 4'd2 || word[7:0] != 8'(sequence_number) || word[27] != report[40]
+          || word[26] != report[36] || word[25] != report[32] || word[23:16] != 8'(dropped_since_header)) begin
+        $display("ERROR: packet %0d header %08x, %0d dropped since the last header", sequence_number, word[31:0],
+                 dropped_since_header);
+        errors++;
+      end
+      dropped_since_header = 0;
     end else if (word_number == 1) begin
       if (word[31:0] != {8'd0, setting[23:0]}) begin
         $display("ERROR: packet %0d frame count word %08x, expected %08x", sequence_number, word[31:0],
@@ -113,38 +157,46 @@ module pcal_backend_tb;
           slots_compared++;
         end
       end
-    end else if (word_number == 4 + 3 * tones) begin
-      if (!word[32] || word[31:0] != {4'd15, 1'b1, 11'd0, 16'(4 + 3 * tones)}) begin
-        $display("ERROR: packet %0d trailer %08x", sequence_number, word[31:0]);
-        errors++;
-      end
-    end
-    if (word[32] != (word_number == 4 + 3 * tones)) begin
-      $display("ERROR: packet %0d last flag on word %0d", sequence_number, word_number);
+    end else if (word_number >= 4 + 3 * tones) begin
+      $display("ERROR: packet %0d last flag missing on word %0d", sequence_number, word_number);
       errors++;
     end
     word_number++;
-    if (word[32]) begin
-      $display("backend: packet %0d checked, invalid %0d", sequence_number, report[40]);
-      packets++;
-      sequence_number++;
-      word_number = 0;
-    end
   endtask
 
   // Model the result FIFO and a stream taking about 0.78 words per cycle
   always @(posedge clk) begin
     if (rst_n) begin
+      if (done) begin
+        done_seen++;
+        cycles_since_done = 0;
+      end else begin
+        cycles_since_done++;
+      end
+
+      // Close a packet by overrun only once the next integration has finished
       if (fifo_valid && fifo_ready) begin
         sink.push_back(fifo_data);
+        if (fifo_data[32]) begin
+          if (fifo_data[26] && done_seen < trailers_written + 2) begin
+            $display("ERROR: packet %0d closed by overrun after %0d done pulses", trailers_written, done_seen);
+            errors++;
+          end
+          trailers_written++;
+        end
       end
       if (sink.size() > 0 && $urandom_range(99) < 78) begin
         check_word(sink.pop_front());
       end
       fifo_ready <= (sink.size() < 16);
+
+      // Expect the overrun event just after the done that abandons a packet
       if (overrun) begin
-        $display("ERROR: overrun");
-        errors++;
+        overrun_pulses++;
+        if (cycles_since_done > 4) begin
+          $display("ERROR: overrun %0d cycles after the last done", cycles_since_done);
+          errors++;
+        end
       end
     end
   end
@@ -191,7 +243,12 @@ module pcal_backend_tb;
       $display("ERROR: %0d packets of %0d, idle %0d, busy %0d", packets, int'(done_words[0]), idle, busy);
       errors++;
     end
-    $display("backend: %0d packets, %0d slots compared", packets, slots_compared);
+    if (overrun_pulses != abandoned_packets) begin
+      $display("ERROR: %0d overrun events for %0d abandoned packets", overrun_pulses, abandoned_packets);
+      errors++;
+    end
+    $display("backend: %0d packets, %0d complete, %0d abandoned, %0d overrun events, %0d slots compared", packets,
+             complete_packets, abandoned_packets, overrun_pulses, slots_compared);
     if (errors == 0) begin
       $display("PASS pcal_backend_tb");
     end else begin
