@@ -145,12 +145,16 @@ Known weaknesses:
 - No seed from 1 to 40 makes `test_misaligned_pps` wait for a grid 1PPS
   before it places its own pulse; that branch ran only in modified copies of
   the testbench (`runs/dropped-frame-events.rst`).
-- At 64 channels the accumulator, readout and back-end benches run with 16,
-  32 and 56 tones, 56 being the most whose readout the shortest integration
-  always covers (Baoding-PCAL interface, Result readout). No bench enables 57
-  to 64 tones there, where a readout can be abandoned. The 16-tone runs keep
+- At 64 channels the accumulator bench runs with 16, 32 and 56 tones, 56
+  being the most whose readout the shortest integration always covers
+  (Baoding-PCAL interface, Result readout). It reads every bank to its end,
+  so only the readout and back-end benches run with 60 and 64 tones, where a
+  readout can be abandoned. There the back-end vectors fix the outcome of
+  few packets (two must be abandoned at 64 tones, none at 60), and every
+  other packet is accepted complete or abandoned, each in its own format
+  (`runs/backend-header-and-overrun.rst`). The 16-tone runs keep
   integrations of 4 to 6 frames, below the 8 that the configuration accepts
-  at 64 channels, and the back-end bench does not check header word 1.
+  at 64 channels.
 - A response whose first word waits in the readout's write register when the
   result FIFO closes at an `fmt_rst_n` is lost, where the interface document
   says that it is sent after the reset. This was found by reading the RTL;
