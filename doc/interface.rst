@@ -250,7 +250,11 @@ packet of 245 words (3.9 us) and the drain of the last frame.
 With ``T`` tones enabled, every frame leaves at least ``CHANNELS - T`` free
 read cycles, and the reads of a bank must end before the next integration
 ends. With ``m_axis_tready`` high, every packet is complete when
-``(INTEGRATION_FRAMES - 1) * (CHANNELS - T)`` is at least ``T``. At the
+``(INTEGRATION_FRAMES - 1) * (CHANNELS - T)`` is at least ``T``. The bound
+counts ``CHANNELS - T`` free cycles in every frame. The first frame of the
+next integration reads no old words (Accumulator read slot) and leaves more,
+so a packet can also complete where the bound does not hold, unless that
+frame is missing. At the
 shortest integration this holds for up to 80 tones at 128 and 256 channels,
 and for up to 56 tones at 64 channels, where the table has only 64 bins.
 With more tones at 64 channels a packet can be abandoned as described below.
@@ -410,7 +414,9 @@ Memory ports
 Accumulator read slot
    In each cycle the accumulators' read port serves either accumulation (the
    emitted bin is enabled) or the readout (the emitted bin is not enabled).
-   Accumulation always wins, and the readout waits.
+   Accumulation always wins, and the readout waits. The first frame of an
+   integration writes each product without reading the old word, so its
+   enabled bins leave the read port to the readout as well.
 
 Table writes against a draining integration
    A table write is refused until the block is idle, which is after the last
