@@ -155,10 +155,6 @@ Known weaknesses:
   (`runs/backend-header-and-overrun.rst`). The 16-tone runs keep
   integrations of 4 to 6 frames, below the 8 that the configuration accepts
   at 64 channels.
-- A response whose first word waits in the readout's write register when the
-  result FIFO closes at an `fmt_rst_n` is lost, where the interface document
-  says that it is sent after the reset. This was found by reading the RTL;
-  no bench reaches it (`runs/readout-fifo-reset.rst`).
 - The equivalence proof of surviving mutant 95 assumes that, once a valid bin
   has arrived after reset, the tag at the accumulator's input changes only
   with a valid bin of index 0. The FFT and tone selector unit benches check
@@ -167,10 +163,12 @@ Known weaknesses:
   bench takes its input from vectors that hold the tag as the FFT does, and
   neither bench resets in mid-traffic.
 
-The RTL was frozen at c1eb89f and changed four times since, each with the
+The RTL was frozen at c1eb89f and changed five times since, each with the
 reason in the commit and in `runs/`: be068b9 for review finding 21, dc7dbdb
-for review finding 24, and 5e288d3 and 47a29cf for the readout's count of
-dropped integrations at a result FIFO reset, found by the unit benches.
+for review finding 24, 5e288d3 and 47a29cf for the readout's count of
+dropped integrations at a result FIFO reset, found by the unit benches, and
+94f7b5a, which sends a response whose first word waits in the readout's write
+register when the result FIFO closes, as the interface document says.
 
 ## Using the repository
 
