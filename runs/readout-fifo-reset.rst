@@ -48,7 +48,7 @@ was counted when it was closed (commits 5e288d3 and 47a29cf).
 
 When the FIFO closes in ``RESPONSE`` after the response's first commit, with
 the register's valid flag still set, the readout now keeps that flag through
-the reset and stays in ``RESPONSE`` (commit 94f7b5a). The word enters the
+the reset and stays in ``RESPONSE`` (commit 6411eb9). The word enters the
 FIFO once it reopens, and the second word follows. A response has two words,
 so in that state the register holds the first one. The readout discards the
 rest of a response only when its first word has left the register. Nothing
@@ -67,7 +67,7 @@ was not reached. Each cell gives the result at 64, 128 and 256 channels and
 at 64 channels with 32 and 56 tones.
 
 ======================================================  ==================  ==================  ==================  ==================
-Directed case                                           RTL before 5e288d3  5e288d3             47a29cf             94f7b5a
+Directed case                                           RTL before 5e288d3  5e288d3             47a29cf             6411eb9
 ======================================================  ==================  ==================  ==================  ==================
 Plain trailer in the write register, counted once       fails (dropped 0)   passes              passes              passes
 Plain trailer just entered the FIFO, not counted        passes              passes              passes              passes
@@ -89,10 +89,10 @@ fails the second at 64 channels and 32 tones (``event 24 header dropped 12,
 expected 0``), so each part of the condition has a case that needs it.
 
 The response change has three terms in its condition and two uses of it.
-Copies of 94f7b5a with one part removed each fail at every size:
+Copies of 6411eb9 with one part removed each fail at every size:
 
 ======================================================  ======================================================
-Part removed from 94f7b5a                               First error, the same case at every size
+Part removed from 6411eb9                               First error, the same case at every size
 ======================================================  ======================================================
 ``state == RESPONSE``                                   plain trailer in the write register, kept and sent
                                                         after the reset (``packet starts with f8000010``),
@@ -112,7 +112,7 @@ use loses the other one cycle into the reset as well, and the whole response
 is lost.
 
 ======================================================  ======================  ======================
-Check at 94f7b5a                                        Result                  Time
+Check at 6411eb9                                        Result                  Time
 ======================================================  ======================  ======================
 ``make unit``                                           30 of 30 pass           111 s
 ``signoff run --only lock,design,bench,coverage,        PARTIAL, all five pass  3 min 25 s
@@ -137,4 +137,4 @@ the case that is now kept. The state is left in, because the readout
 must still drop a response whose source pauses between its words, and the
 readout bench's third response case reaches it.
 
-The layout was rebuilt from 47a29cf in run route-13, which predates 94f7b5a.
+The layout was rebuilt from 47a29cf in run route-13, which predates 6411eb9.

@@ -167,7 +167,7 @@ The RTL was frozen at c1eb89f and changed five times since, each with the
 reason in the commit and in `runs/`: be068b9 for review finding 21, dc7dbdb
 for review finding 24, 5e288d3 and 47a29cf for the readout's count of
 dropped integrations at a result FIFO reset, found by the unit benches, and
-94f7b5a, which sends a response whose first word waits in the readout's write
+6411eb9, which sends a response whose first word waits in the readout's write
 register when the result FIFO closes, as the interface document says.
 
 ## Using the repository
