@@ -5,8 +5,8 @@ the final database into `build/pcal/handoff/` (`flow/handoff_abstract.tcl` and
 `scripts/abstract_lef.py` for the abstract, `flow/timing_model.tcl` and
 `scripts/merge_timing_model.py` for the timing models), and `make views-commit`
 copies them here. The sign-off `rebuilt` check holds them equal to the ones
-just built. The copies here come from run route-13, one `make signoff` from a clean
-checkout of 47a29cf.
+just built. The copies here come from run route-14, the layout of 6411eb9, built from a
+clean checkout with an empty `build/`.
 
 | File | Contents |
 |---|---|
