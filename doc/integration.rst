@@ -9,9 +9,10 @@ middle of the south edge. Inside the block, signals route on met1 to met4. The
 supplies arrive on met5 straps that cross the block from the west edge to the
 east edge, where your grid feeds them.
 
-The figures below come from run route-12, the release run of release 1.1,
-and each table names it. It is one ``make signoff`` from a clean checkout, as
-one uninterrupted command. Its outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
+The figures below come from run route-14, the release run of release 1.2,
+and each table names it. Its layout was built from a clean checkout with an
+empty ``build/``, and ``make signoff`` then ran on that build from a clean
+checkout of the release commit. Its outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
 synthesized netlist as the design plan derives it (section Floorplan). The
 netlist has slightly less cell area than the one the plan was sized from, so
 the die is one site narrower than the plan's 2883.28 um.
@@ -21,7 +22,7 @@ Pins
 
 The position is the centre of each pin along its edge, from the southwest
 corner of the block. Edge, layer and position were printed by
-``scripts/pin_table.tcl`` from the routed database of route-12, and the clock
+``scripts/pin_table.tcl`` from the routed database of route-14, and the clock
 and budget are those of ``constraints/pcal.sdc``. To print the table for
 another build, run::
 
@@ -93,7 +94,7 @@ pin and reaches its tree through a clock mux, which passes ``scan_clk`` in the
 SRAMs. ``scan_clk`` runs at 25 MHz in ``shift`` only and reaches each mux by
 its own branch.
 
-The table gives the insertion delay of each tree in route-12, as the earliest
+The table gives the insertion delay of each tree in route-14, as the earliest
 and the latest rising edge at its sinks, in ns from the clock pin, with the
 mean over its registers in parentheses. The figures come from the clock
 reports of the final layout (``build/pcal/reports/6_final_clock_MODE_CORNER.txt``),
@@ -103,21 +104,20 @@ corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C).
 ================  ====  =========================  =========================  =========================
 Clock (mode)      Tree  ss                         tt                         ff
 ================  ====  =========================  =========================  =========================
-``core_clk``      core  2.991 to 3.468 (3.237)     1.702 to 2.004 (1.858)     1.159 to 1.368 (1.270)
-``adc_clk``       adc   1.153 to 1.173 (1.166)     0.649 to 0.661 (0.657)     0.441 to 0.450 (0.447)
-``fmt_clk``       fmt   1.886 to 1.978 (1.953)     1.079 to 1.137 (1.120)     0.721 to 0.756 (0.745)
-``scan_clk``      core  2.924 to 3.401 (3.170)     1.662 to 1.965 (1.819)     1.133 to 1.342 (1.244)
-``scan_clk``      adc   2.641 to 2.661 (2.654)     1.496 to 1.508 (1.504)     1.017 to 1.026 (1.023)
-``scan_clk``      fmt   2.759 to 2.851 (2.827)     1.595 to 1.653 (1.636)     1.080 to 1.114 (1.104)
+``core_clk``      core  3.045 to 3.469 (3.248)     1.713 to 2.009 (1.860)     1.144 to 1.373 (1.271)
+``adc_clk``       adc   1.186 to 1.202 (1.194)     0.667 to 0.678 (0.672)     0.454 to 0.462 (0.458)
+``fmt_clk``       fmt   1.868 to 2.007 (1.972)     1.062 to 1.148 (1.127)     0.702 to 0.762 (0.749)
+``scan_clk``      core  2.999 to 3.422 (3.202)     1.688 to 1.983 (1.834)     1.126 to 1.355 (1.253)
+``scan_clk``      adc   2.649 to 2.664 (2.656)     1.500 to 1.510 (1.505)     1.021 to 1.029 (1.025)
+``scan_clk``      fmt   2.842 to 2.981 (2.946)     1.621 to 1.707 (1.686)     1.093 to 1.153 (1.140)
 ================  ====  =========================  =========================  =========================
 
-The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.246 ns
-to 0.030 ns before the register mean at ss. ``scan_clk`` is timed in
-``shift`` and the others in ``func``. The core tree's mean counts 37 dummy
-loads of the tree builder (``bufinv_8`` and ``bufinv_16``) with its 8,800
-registers, since the clock reports take them for sinks; the earliest and
-latest edges at ss are those of an SRAM pin and a register. In route-12 the
-insertion delay of ``scan_clk`` to the core tree at ss is 3.401 ns, over the
+The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.191 ns
+before to 0.046 ns after the register mean at ss. ``scan_clk`` is timed in
+``shift`` and the others in ``func``. The means are over the registers alone
+(8,800 in the core tree, 157 and 742 in the others), and the earliest and
+latest edges at ss are both those of registers. In route-14 the insertion
+delay of ``scan_clk`` to the core tree at ss is 3.422 ns, over the
 specification's limit of 3.0 ns (design plan, Clock budgets). Every other
 tree is within its limit.
 
@@ -170,7 +170,7 @@ The supply pins ``VPWR`` and ``VGND`` are met5 straps 1.6 um wide that run
 across the whole block and end on its west and east edges. The straps of each
 net repeat every 27.2 um, and the two nets alternate 13.6 um apart. The
 ``VGND`` straps lie at y = 24.48 + 27.2 k um and the ``VPWR`` straps at
-y = 38.08 + 27.2 k um from the south edge. In route-12 there are 65 straps of
+y = 38.08 + 27.2 k um from the south edge. In route-14 there are 65 straps of
 each net, ``VGND`` from y = 24.48 to 1765.28 um and ``VPWR`` from 38.08 to
 1778.88 um, which ``scripts/pin_table.tcl`` also reports.
 
@@ -186,11 +186,11 @@ it, from its strap ends to its cells, and leaves 2% (36 mV) to the top, from
 its supply to the strap ends of every instance.
 
 ============================  =====================================
-Figure (route-12)             Value
+Figure (route-14)             Value
 ============================  =====================================
 Static drop on ``VPWR``       0.45% (8.10 mV)
 Static drop on ``VGND``       0.45% (8.02 mV)
-Power on the workload         152.5 mW, 54.8 mW of it in the SRAMs
+Power on the workload         153.6 mW, 54.8 mW of it in the SRAMs
 Supply current                about 85 mA from 1.8 V
 ============================  =====================================
 
@@ -250,7 +250,7 @@ Chain  Registers  Lockup latches  Trees, in order     Shift cycles
 7      1212       1               core, fmt           1212
 =====  =========  ==============  ==================  ============
 
-The table is from route-12. The registers and latches are those of the stitch
+The table is from route-14. The registers and latches are those of the stitch
 report, and the shift cycles were measured by the scan flush through every
 chain (``make check-scan``). Chain 0 begins with the four falling-edge first
 stages of the elastic buffer's pointer synchronizer, so it shifts in one cycle
@@ -259,12 +259,14 @@ Because the chains are stitched by placement, their order changes with every
 layout. The order of a build is in ``build/pcal/scan_chains.txt``, one line
 for each register or latch, with its chain, position, instance, tree and edge.
 
-The hold margin at the scan inputs is thin. In route-12 the worst hold slack
-of ``shift`` at ff is 0.079 ns in the sign-off run, on the path from
-``scan_in[4]`` to the first register of chain 4, and the flow's timing report
-gives 0.087 ns as the worst of the mode. Keep every scan input stable until the
-``scan_clk`` edge has reached the block's registers, as the budget's minimum
-of 0.0 ns requires.
+The scan inputs count their budget from the register nearest the mean
+arrival of ``scan_clk`` at each corner, and their hold depends on how far each
+chain's first register lies from that arrival. In route-14 the worst hold
+slack from a scan input at ff is 0.20 ns in the flow's report, on the path
+from a scan input to the first register of chain 6, and the worst hold of
+``shift`` is 0.082 ns at sign-off, inside the chains. Keep every scan input
+stable until the ``scan_clk`` edge has reached the block's registers, as the
+budget's minimum of 0.0 ns requires.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -294,20 +296,20 @@ one that ends on an SRAM input as macro pins, one that ends on a scan input
 (``SCD``) as scan chains, and any other as within a domain. The standard-cell
 area leaves out the macros, taps, end caps, fill and decap cells.
 ``scripts/check_targets.py`` reads the account from
-``build/pcal/reports/6_final_timing_func.txt`` and ``_shift.txt`` and judges
-the share.
+``build/pcal/reports/6_final_timing_func_fast.txt`` and
+``6_final_timing_shift_fast.txt`` and judges the share.
 
 ==============================  =====  ==========
-Cause (route-12)                Cells  Area (um2)
+Cause (route-14)                Cells  Area (um2)
 ==============================  =====  ==========
 Macro pins                      0      0
-Scan chains                     122    1221
+Scan chains                     182    1822
 I/O                             7      70
-Within a domain                 47     470
-Total                           176    1762
+Within a domain                 62     621
+Total                           251    2512
 ==============================  =====  ==========
 
-The total is 0.25% of the 718,657 um2 of standard cells, the same in both
+The total is 0.35% of the 720,694 um2 of standard cells, the same in both
 modes. The scan chains row counts every hold buffer before a scan input,
 between trees or within one, so it is an upper bound on the buffers caused by
 chains between trees.

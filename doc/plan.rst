@@ -236,17 +236,16 @@ Clock budgets
 Each budget below is split at the test mux of the tree: the path from the pin
 to the mux output, and the tree below the mux, which both clocks of a tree
 share. The figures are at ss with the SDC's ``clkbuf_8`` driver and derates,
-measured on the routed layout of run route-12, the release run, whose clock
-reports equal route-11's (the final clock path reports),
-where not named otherwise.
+measured on the routed layout of run route-14, the release run of release
+1.2 (the final clock path reports), where not named otherwise.
 
 The ``core_clk`` pin at the southwest corner is about 2.2 mm, along the south
 channel and up the logic band, from the test mux at the centroid of its sinks.
 Its 3.5 ns is split as follows:
 
-- pin, trunk and mux 1.21 ns: the pin 0.11 ns, two ``clkinv_16`` stages about
-  1100 um apart at 0.27 and 0.30 ns, and the ``mux2_8`` at 0.54 ns,
-- the tree below the mux 1.78 to 2.26 ns, to sinks up to about 2.3 mm from it,
+- pin, trunk and mux 1.22 ns: the pin 0.11 ns, two ``clkinv_16`` stages about
+  1100 um apart at 0.27 and 0.28 ns, and the ``mux2_8`` at 0.57 ns,
+- the tree below the mux 1.82 to 2.25 ns, to sinks up to about 2.3 mm from it,
 - 0.03 ns of margin to the latest register.
 
 Skew is held to 0.6 ns per domain with the SRAM clock pins counted. The tree
@@ -255,27 +254,27 @@ routing. Each SRAM clock pin gets its own branch, delayed until it arrives 0 to
 0.2 ns ahead of the register mean.
 
 ``scan_clk`` has 3.0 ns and reaches each test mux through its own branch. To
-the core tree it takes 1.14 ns to the mux output: the pin 0.21 ns with three
-``clkinv_16`` loads, the branch of two ``clkinv_16`` over 990 um from the
-middle of the south edge 0.44 ns, and the mux 0.50 ns. The tree below the mux
-then takes 1.78 to 2.26 ns, 2.03 ns on average over the registers, so
-``scan_clk`` reaches the core registers 2.92 to 3.40 ns after its pin, 3.17 ns
-on average. This budget does not close: the register mean alone is 0.17 ns
-over the limit. With the tree's spread above its mean (0.23 ns), meeting
-3.0 ns needs the mean at 2.77 ns, that is 0.40 ns out of the root or of the
+the core tree it takes 1.18 ns to the mux output: the pin 0.21 ns with three
+``clkinv_16`` loads, the branch of two ``clkinv_16`` over 1010 um from the
+middle of the south edge 0.43 ns, and the mux 0.55 ns. The tree below the mux
+then takes 1.82 to 2.25 ns, 2.03 ns on average over the registers, so
+``scan_clk`` reaches the core registers 3.00 to 3.42 ns after its pin, 3.20 ns
+on average. This budget does not close: the register mean alone is 0.20 ns
+over the limit. With the tree's spread above its mean (0.22 ns), meeting
+3.0 ns needs the mean at 2.78 ns, that is 0.42 ns out of the root or of the
 tree below the mux. The library bounds the root: into the mux's load of about
 0.09 pF the ``mux2_8`` takes 0.48 ns, and a mux built of a ``nand2_4`` and a
 ``nand2_8`` would take 0.42 ns (the kit's ss tables, without derates), so
-most of the 0.40 ns would have to come from the register tree, whose six to seven ``clkinv_16`` levels of fanout two take 1.4
+most of the 0.42 ns would have to come from the register tree, whose six to seven ``clkinv_16`` levels of fanout two take 1.4
 to 1.9 ns to the leaf buffers. The attempts on that tree are in runs cts-21 to
 cts-26; the best, without the tree builder's dummy loads, gave 3.457 ns at
 the tree stage against 3.506 ns for the tree of route-11, and was not routed.
 The miss stands in ``signoff/pending``.
 
 The branches to the ``adc_clk`` and ``fmt_clk`` muxes are delayed until those
-trees arrive 0.3 ns ahead of the core tree's mean in ``shift``, and reach them
-at 2.66 and 2.85 ns. The lockup latches absorb that offset where the chains
-cross trees.
+trees arrive 0.3 ns ahead of the core tree's mean in ``shift``. In route-14
+they reach them at 2.66 and 2.98 ns. The lockup latches absorb that offset
+where the chains cross trees.
 
 Hold buffers stay under 8% of the standard-cell area, accounted by cause: macro
 pins, chains between trees, I/O, and within a domain.
@@ -283,9 +282,9 @@ pins, chains between trees, I/O, and within a domain.
 Measured figures
 ----------------
 
-The table holds the figures of run route-12, the release run of release 1.1,
-against the plan. Its netlist has 627,651 um2 of cells with the scan
-flip-flops, 257 um2 less than the one the plan was sized from, so its die is
+The table holds the figures of run route-14, the release run of release 1.2,
+against the plan. Its netlist has 627,785 um2 of cells with the scan
+flip-flops, 123 um2 less than the one the plan was sized from, so its die is
 one site narrower. Clock figures are at ss
 with the SDC's derates, on extracted parasitics except the skew at the tree
 stage, which rests on the placement estimate. Setup is at ss and hold at ff,
@@ -293,23 +292,23 @@ from the sign-off command's timing of the final layout, and the clock budgets
 are those of section Clock budgets.
 
 ===============================================  =============================  ==============================
-Figure                                           Plan                           route-12
+Figure                                           Plan                           route-14
 ===============================================  =============================  ==============================
-Synthesized cells                                91,000                         90,226
+Synthesized cells                                91,000                         90,234
 Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um
-Utilization, with the scan flip-flops            46%                            46.03%
-``core_clk``, pin to mux output                  1.2 ns                         1.21 ns
-``core_clk``, tree below the mux                 2.3 ns                         1.78 to 2.26 ns
-``core_clk`` insertion                           3.5 ns                         2.99 to 3.47 ns
-``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.457 / 0.477 ns
-SRAM clock pins against the register mean        0 to 0.2 ns early              0.246 to 0.030 ns early
-``scan_clk`` insertion to the core tree          3.0 ns                         3.40 ns
-``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.85 ns
-``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.17 and 1.98 ns
-Setup slack, ``func`` / ``shift``                0 or more                      1.389 / 7.554 ns
-Hold slack, ``func`` / ``shift``                 0 or more                      0.087 / 0.079 ns
+Utilization, with the scan flip-flops            46%                            46.04%
+``core_clk``, pin to mux output                  1.2 ns                         1.22 ns
+``core_clk``, tree below the mux                 2.3 ns                         1.82 to 2.25 ns
+``core_clk`` insertion                           3.5 ns                         3.05 to 3.47 ns
+``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.367 / 0.424 ns
+SRAM clock pins against the register mean        0 to 0.2 ns early              0.191 early to 0.046 ns late
+``scan_clk`` insertion to the core tree          3.0 ns                         3.42 ns
+``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.98 ns
+``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.20 and 2.01 ns
+Setup slack, ``func`` / ``shift``                0 or more                      1.013 / 7.637 ns
+Hold slack, ``func`` / ``shift``                 0 or more                      0.082 / 0.082 ns
 Static drop, worst rail                          1% (18 mV)                     0.45% (8.10 mV)
-Power on the workload                            about 100 mW                   152.5 mW
-Hold buffers, share of standard-cell area        under 8%                       0.25%
+Power on the workload                            about 100 mW                   153.6 mW
+Hold buffers, share of standard-cell area        under 8%                       0.35%
 ===============================================  =============================  ==============================
 

@@ -115,8 +115,8 @@ is lost.
 Check at 6411eb9                                        Result                  Time
 ======================================================  ======================  ======================
 ``make unit``                                           30 of 30 pass           111 s
-``signoff run --only lock,design,bench,coverage,        PARTIAL, all five pass  3 min 25 s
-mutants``                                               with the same two
+``signoff run --only`` with lock, design, bench,        PARTIAL, all five pass  3 min 25 s
+coverage and mutants                                    with the same two
                                                         survivors (95 and 100)
 ``make formal-mutants``                                 every task as expected  3 min 33 s
 ``make formal``                                         cover and bmc pass      47 s
@@ -137,4 +137,5 @@ the case that is now kept. The state is left in, because the readout
 must still drop a response whose source pauses between its words, and the
 readout bench's third response case reaches it.
 
-The layout was rebuilt from 47a29cf in run route-13, which predates 6411eb9.
+The layout was rebuilt from 47a29cf in run route-13, which predates 6411eb9,
+and from 6411eb9 in run route-14, the layout of release 1.2.

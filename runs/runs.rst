@@ -180,6 +180,16 @@ means the stage did not produce the figure.
      - 0
      - 725,949
      - ``route-13.rst``
+   * - route-14
+     - layout of 6411eb9 (port references as sign-off takes them, the clock walk without dummy loads, the readout's response change) from a clean checkout with an empty build; make signoff at 270baf2 with its views, on the same build
+     - GDS, extracted, sign-off: SIGNOFF PASS; own check-targets missed (scan_clk alone, pending)
+     - +1.014 (core_clk), +5.054 (fmt_clk), +7.637 (scan_clk)
+     - 0
+     - +0.083 (sign-off: +0.082)
+     - 0
+     - 0
+     - 720,694
+     - ``route-14.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

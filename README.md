@@ -10,62 +10,61 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks and full scan.
 
-![Routed layout, run route-13](runs/route-13/layout.png)
+![Routed layout, run route-14](runs/route-14/layout.png)
 
 ## Status
 
-The last release is release 1.1, commit 3b3d830. Its run route-12, one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout, ended **SIGNOFF
-PASS** from the sign-off command, with one own target missed (`scan_clk` into
-the core tree, pending); its account is in `runs/route-12.rst`, and that of
-release 1.0 and routes 6 to 11 in `runs/history.rst`.
+The last release is release 1.2, commit 270baf2. Its layout, run route-14,
+was built from a clean checkout of 6411eb9 with an empty `build/`, and the
+views of that build were committed in 270baf2. `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 270baf2, on the same build
+folder, ended **SIGNOFF PASS** from the sign-off command; no layout stage ran
+again there, since their inputs were unchanged. Of the own checks, only
+`check-targets` misses, on the one pending target (`scan_clk` into the core
+tree). The account is in `runs/route-14.rst`.
 
-After release 1.1 the unit benches found two faults in the readout's count of
-dropped integrations at a result FIFO reset, and the RTL was corrected
-(5e288d3 and 47a29cf, `runs/readout-fifo-reset.rst`). Release 1.1's layout
-holds the readout before that change. Run route-13 laid out 47a29cf by one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout, and its views are
-committed (255eead). **The sign-off command on route-13's build ended SIGNOFF
-FAIL on one hold item**: `scan_in[1]` to a scan input in `shift` at ff misses
-by 4.6 ps, while the flow's own report gives +0.080 ns. The miss stands in
-`signoff/pending` and needs an ECO on the routed database, which has not been
-done. The design at this commit is therefore not signed off, and no release
-has been made of it.
+Release 1.2 holds three changes since release 1.1 (3b3d830, route-12,
+`runs/route-12.rst`). The readout counts dropped integrations correctly at a
+result FIFO reset and sends a response whose first word waited in its write
+register (5e288d3, 47a29cf, 6411eb9, `runs/readout-fifo-reset.rst`). The flow
+times port paths against the register that sign-off takes as their
+reference, which route-13 missed by 5 ps at sign-off while the flow showed
++0.080 ns (`runs/port-reference.rst`). The clock tree walk no longer counts
+the tree builder's dummy loads as registers (`runs/clock-walk.rst`).
 
 ## Targets and results
 
-Figures are route-13's (`runs/route-13.rst`), the layout of 47a29cf. Timing
-figures are from the sign-off command run at 255eead on route-13's build,
-with extracted parasitics (OpenRCX, the kit's rules) and 5% OCV; clock
-figures are from the flow's reports, which the own target check reads
-(`runs/route-13/targets.txt`). The SRAM timing rests on its typical-only
-model, so every figure that involves it is an estimate. Release 1.1's
-figures (route-12) are in `runs/route-12.rst`.
+Figures are route-14's, the layout of release 1.2. Timing figures are from
+the sign-off command in `make signoff` at 270baf2, with extracted parasitics
+(OpenRCX, the kit's rules) and 5% OCV. Clock figures are from the flow's
+reports, which the own target check reads (`runs/route-14/`). The SRAM timing
+rests on its typical-only model, so every figure that involves it is an
+estimate.
 
-| Target | Specification | route-13 |
+| Target | Specification | route-14 |
 |---|---|---|
-| Setup, `func`, ss | slack >= 0 | +1.110 ns |
-| Setup, `shift`, ss | slack >= 0 | +7.742 ns |
-| Hold, both modes, every corner | slack >= 0 | **missed**: -0.005 ns (`shift`, ff, one scan input, pending); +0.085 ns (`func`, ff) |
+| Setup, `func`, ss | slack >= 0 | +1.013 ns |
+| Setup, `shift`, ss | slack >= 0 | +7.637 ns |
+| Hold, both modes, every corner | slack >= 0 | +0.082 ns (`func` and `shift`, ff); scan inputs +0.20 ns or more in the flow's report |
 | Throughput | 1 sample per cycle | 1.0 (bench `workload`) |
 | Tone updates | 1 per tone per frame | 1.0 |
 | Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles |
 | Outline | die 5.09e6 to 5.30e6 um2, aspect 1.58 to 1.62 | 2882.82 x 1800.64 um, 5.191e+06 um2, 1.601 |
-| Utilization at the floorplan | 46%, cells with scan flip-flops | 46.03% |
-| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.425 `core_clk`, 0.018 `adc_clk`, 0.085 `fmt_clk` |
-| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.466 `core_clk`, 1.209 `adc_clk`, 1.986 `fmt_clk` |
-| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.364 to the core tree; 2.458 adc, 2.796 fmt |
-| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 111 ps worst |
+| Utilization at the floorplan | 46%, cells with scan flip-flops | 46.04% |
+| Skew per domain, SRAM pins included, ss | <= 0.6 ns | 0.424 `core_clk`, 0.016 `adc_clk`, 0.139 `fmt_clk` |
+| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.469 `core_clk`, 1.202 `adc_clk`, 2.007 `fmt_clk` |
+| Insertion delay at ss, `shift` | 3.0 ns | **missed**: 3.422 to the core tree (pending); 2.664 adc, 2.981 fmt |
+| Clock-pin slew at typical | <= 150 ps (sign-off `clocks`) | 103 ps worst |
 | Slew, capacitance and fanout at every pin, every corner | SDC limits | pass (`electrical` 19 of 19 items) |
-| Hold buffers | < 8% of cell area | 0.36% (261 cells, 2,613 um2: macro pins 0, I/O 20, scan chains 1,872, within a domain 721 um2) |
-| Static IR drop per rail | <= 3% | 0.45% `VPWR` (8.14 mV), 0.45% `VGND` (8.04 mV) |
-| Power on the workload | - | 153.3 mW, of which 54.8 mW SRAM and 26.9 mW clock |
+| Hold buffers | < 8% of cell area | 0.35% (251 cells, 2,512 um2: macro pins 0, I/O 70, scan chains 1,822, within a domain 621 um2) |
+| Static IR drop per rail | <= 3% | 0.45% `VPWR` (8.10 mV), 0.45% `VGND` (8.02 mV) |
+| Power on the workload | - | 153.6 mW, of which 54.8 mW SRAM and 27.6 mW clock |
 | DRC, LVS, antennas, routing | clean | pass (`drc` 3 of 3, `lvs` 10 of 10, `antenna` 1 of 1, `routing` 6 of 6 items), 0 DRC and 0 router violations; the SRAM insides are black boxes |
 | RTL to final netlist (`rtl`), equivalence | proved | pass (`rtl` 6 of 6, `equiv` 6 of 6 items) |
 | Testbench (`bench`) and gate-level runs (`gatesim`) | every run passes | pass (`bench` 18 of 18, `gatesim` 24 of 24 items) |
-| Line and branch coverage | >= 90% | 99.90% and 99.83% |
+| Line and branch coverage | >= 90% | 99.80% and 99.66% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100% of 30, 90% of 20 control; the two control survivors are proved equivalent (`make formal-mutants`) |
-| Synthesized cells | 91,000 | 90,233 |
+| Synthesized cells | 91,000 | 90,234 |
 
 ## Hand-off views
 
@@ -89,9 +88,24 @@ instances, with the release's pins, clocks, power and scan chains.
 
 Closed, with its evidence:
 
-- Release 1.1: one uninterrupted `make signoff` from a clean checkout that
-  ends SIGNOFF PASS, with every own target met but the one pending (route-12,
-  as route-11 before it).
+- Release 1.2: SIGNOFF PASS from `make signoff` at 270baf2 on route-14's
+  build, with every own target met but the one pending (`runs/route-14.rst`).
+  Release 1.1 (route-12) and route-11 before it each passed in one
+  uninterrupted `make signoff` from a clean checkout.
+- Port hold as sign-off times it: the flow's sessions read the parasitics
+  before the SDC and take each port's reference register at the fast corner,
+  and the final layout is timed one corner a session. On route-13's database
+  the flow then gave -0.004 ns where sign-off gave -0.0046 ns
+  (`runs/port-reference.rst`). In route-14 the flow and sign-off agree
+  within 1 ps on the worst hold (+0.083 and +0.0824 ns).
+- The readout at a result FIFO reset: seven directed cases in the readout
+  unit bench, each part of the three corrections with a case that fails
+  without it (`runs/readout-fifo-reset.rst`).
+- The back-end bench checks header word 1 of every packet, and abandoned
+  readouts at 60 and 64 tones of 64 channels with 8-frame integrations
+  (`runs/backend-header-and-overrun.rst`).
+- The clock walk counts the registers that the timer finds: 8,800, 157 and
+  742 in the three trees (`runs/clock-walk.rst`).
 - Review findings 21 (reset handshakes, `runs/reset-handshake.rst`, with a
   k-induction proof of the FIFO handshake in `make formal`) and 24 (events of
   dropped frames, `runs/dropped-frame-events.rst`).
@@ -105,7 +119,8 @@ Closed, with its evidence:
 - CI runs every step, the formal proofs included, in about 5 to 10 minutes,
   and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91, 388 s at
   77dea7e, 394 s with the change below, 504 s at 3a31b4d at low priority
-  beside a layout run, 367 s at 9f7d67c).
+  beside a layout run, 367 s at 9f7d67c, 416 s at 111bf72 at low priority
+  beside a layout run).
 - `make ci` failed in synthesis at 92d7249 and 83ba84b (`mem_dump.py` could
   not parse `mem.json`): under `make ci`'s job slots the flow's make ran
   Yosys twice at once in one results folder. The flow's make now runs with
@@ -113,17 +128,11 @@ Closed, with its evidence:
 
 Open:
 
-- Hold in `shift` at ff from `scan_in[1]`, -0.005 ns at sign-off in
-  route-13 (`runs/route-13.rst`), to be mended by an ECO on the routed
-  database. Until then the layout of 47a29cf is not signed off.
-- `doc/plan.rst` and `doc/integration.rst` still carry release 1.1's figures
-  (route-12); route-13's are in `runs/route-13.rst` and its reports, and the
-  committed views are route-13's.
-- `scan_clk` into the core tree, 3.364 ns against 3.0 ns in route-13 (3.401
-  in route-12). In route-12 the core registers arrived 3.17 ns after
-  `scan_clk` on average, so the mean alone was over the limit: pin, branch
-  and mux took 1.14 ns and the register tree below the mux 1.78 to 2.26 ns
-  (Baoding-PCAL design plan, Clock budgets). Three earlier
+- `scan_clk` into the core tree, 3.422 ns against 3.0 ns in route-14 (3.364
+  in route-13, 3.401 in route-12). In route-14 the core registers arrive
+  3.20 ns after `scan_clk` on average, so the mean alone is over the limit:
+  pin, branch and mux take 1.18 ns and the register tree below the mux 1.82
+  to 2.25 ns (Baoding-PCAL design plan, Clock budgets). Three earlier
   attempts (runs cts-2, cts-4, cts-8) and a structural one of six variants
   (runs cts-21 to cts-26) missed.
 - Words accepted in the three `fmt_clk` edges before `s_axis_tready` closes
@@ -131,13 +140,15 @@ Open:
 
 Known weaknesses:
 
-- The clock tree walk of the flow (`flow/clock_measure.tcl`) does not take
-  the tree builder's dummy loads of the masters `bufinv_8` and `bufinv_16` for
-  buffers, so it counts 37 of them as core registers: in the clock reports
-  (8,837 registers where the design has 8,800 in route-12, 8,838 in
-  route-13) and in the means that the tree stage balances the gates and SRAM
-  pins to (found in run cts-24). The earliest and latest sinks that the
-  targets judge are an SRAM pin and a register in route-12.
+- The repair sessions hold both corners, so each port's budget counts from
+  the register that sign-off takes at ff (`runs/port-reference.rst`). At ss
+  that register is not sign-off's, and on route-13's worst scan input it
+  made hold about 60 ps more pessimistic than sign-off's. The hand-off SDC
+  names the same ff register for the models of every corner.
+- After 6411eb9 the top-level testbench no longer reaches the readout's
+  `DISCARD` state, since the command side sends a response's second word
+  right after its first. Only the readout unit bench reaches it, with a
+  source that pauses between the words (`runs/readout-fifo-reset.rst`).
 - The routed repair's `repair_design` times new nets on wire-load models and
   can leave weak buffers that the next round must split again.
 - The cause of the DRT-1231 stop was not found; the repair works round it by
@@ -194,10 +205,10 @@ needs for its sign-off. The sky130hd kit and its SRAM macros are read from
 
 Build results go to `build/`, which may be a link to a cache folder. A stage is
 rerun when the content of its inputs changes. The layout stages run with 8
-OpenROAD threads (`THREADS`) and repeat exactly at that count. A full
-`make signoff` took 2 hours 54 minutes in route-12 (2 hours
-to GDS, of which 32 minutes of global placement, 40 of detailed routing and 20
-of the clock gate drivers; 25 minutes of sign-off command).
+OpenROAD threads (`THREADS`) and repeat exactly at that count. The layout
+of route-14 took 4 hours to the hand-off views, of which 51 minutes of global
+placement, 75 of detailed routing and 37 of the clock gate drivers, and
+`make signoff` on that build 68 minutes, of which 40 of the sign-off command.
 
 `make ci` empties `build/ci`, builds there and runs its independent steps side
 by side, up to six at once (`CI_JOBS`). Its placement is not timing-driven
