@@ -18,8 +18,10 @@ The last release is release 1.2, commit 270baf2. Its layout, run route-14,
 was built from a clean checkout of 6411eb9 with an empty `build/`, and the
 views of that build were committed in 270baf2. `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of 270baf2, on the same build
-folder, ended **SIGNOFF PASS** from the sign-off command; no layout stage ran
-again there, since their inputs were unchanged. Of the own checks, only
+folder, ended **SIGNOFF PASS** from the sign-off command. No layout stage ran
+again there, since their inputs were unchanged; only the hand-off views and
+the layout picture, whose rules follow file dates, were built again, and the
+views equalled the committed ones. Of the own checks, only
 `check-targets` misses, on the one pending target (`scan_clk` into the core
 tree). The account is in `runs/route-14.rst`.
 
@@ -28,8 +30,8 @@ Release 1.2 holds three changes since release 1.1 (3b3d830, route-12,
 result FIFO reset and sends a response whose first word waited in its write
 register (5e288d3, 47a29cf, 6411eb9, `runs/readout-fifo-reset.rst`). The flow
 times port paths against the register that sign-off takes as their
-reference, which route-13 missed by 5 ps at sign-off while the flow showed
-+0.080 ns (`runs/port-reference.rst`). The clock tree walk no longer counts
+reference. Route-13's layout missed hold on a scan input by 5 ps at sign-off
+where the flow had shown +0.080 ns (`runs/port-reference.rst`). The clock tree walk no longer counts
 the tree builder's dummy loads as registers (`runs/clock-walk.rst`).
 
 ## Targets and results
