@@ -9,10 +9,11 @@ middle of the south edge. Inside the block, signals route on met1 to met4. The
 supplies arrive on met5 straps that cross the block from the west edge to the
 east edge, where your grid feeds them.
 
-The figures below come from run route-14, the release run of release 1.2,
-and each table names it. Its layout was built from a clean checkout with an
-empty ``build/``, and ``make signoff`` then ran on that build from a clean
-checkout of the release commit. Its outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
+The figures below come from run route-14, the layout of releases 1.2 and
+1.3, and each table names it. Its layout was built from a clean checkout with
+an empty ``build/``, and ``make signoff`` then ran on that build from a clean
+checkout of each release commit; release 1.3 changed only the hand-off
+constraints, resolved at each corner (section Port budgets). Its outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
 synthesized netlist as the design plan derives it (section Floorplan). The
 netlist has slightly less cell area than the one the plan was sized from, so
 the die is one site narrower than the plan's 2883.28 um.

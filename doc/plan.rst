@@ -236,8 +236,8 @@ Clock budgets
 Each budget below is split at the test mux of the tree: the path from the pin
 to the mux output, and the tree below the mux, which both clocks of a tree
 share. The figures are at ss with the SDC's ``clkbuf_8`` driver and derates,
-measured on the routed layout of run route-14, the release run of release
-1.2 (the final clock path reports), where not named otherwise.
+measured on the routed layout of run route-14, the layout of releases 1.2
+and 1.3 (the final clock path reports), where not named otherwise.
 
 The ``core_clk`` pin at the southwest corner is about 2.2 mm, along the south
 channel and up the logic band, from the test mux at the centroid of its sinks.
@@ -304,8 +304,8 @@ pins, chains between trees, I/O, and within a domain.
 Measured figures
 ----------------
 
-The table holds the figures of run route-14, the release run of release 1.2,
-against the plan. Its netlist has 627,785 um2 of cells with the scan
+The table holds the figures of run route-14, the layout of releases 1.2 and
+1.3, against the plan. Its netlist has 627,785 um2 of cells with the scan
 flip-flops, 123 um2 less than the one the plan was sized from, so its die is
 one site narrower. Clock figures are at ss
 with the SDC's derates, on extracted parasitics except the skew at the tree

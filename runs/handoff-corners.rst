@@ -150,3 +150,25 @@ written as ``pcal_func_slow.sdc`` and the read-back found no
 Not checked: the sign-off timing checks were not rerun, since they read
 ``constraints/pcal.sdc`` and not the hand-off SDC, and ``make signoff`` was not
 run.
+
+Release 1.3 run
+---------------
+
+Release 1.3 is commit c7ddd17, route-14's layout with these hand-off
+constraints. ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout
+of c7ddd17 on route-14's build folder, at 8 threads, from 09:34 to 10:42. No
+layout stage ran again, since their input checksums were unchanged. The
+layout picture and every hand-off view were built again, the six SDCs among
+them, and each picked the registers of the table above. The Liberty models
+and the abstract equalled the committed ``views/`` files, and
+``runs/signoff.csv`` came out unchanged. The log ended::
+
+   check-model: PASS, every model of ss, tt, ff agrees with flat timing within 5.0 ps
+   check-model-fault: PASS, the check passed the clean copy and refused all 2 faults
+   SIGNOFF PASS pcal: 30 passed; not applicable: frozen, levels, faults, record
+   signoff: FAIL on
+     check-targets
+
+``check-targets`` misses on the one pending target, ``scan_clk`` into the
+core tree at 3.422 ns. Every other own check and fault run passed, and
+``make signoff`` ended with exit 2.

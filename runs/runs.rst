@@ -211,5 +211,8 @@ was routed. A planned core trunk was budgeted on paper in
 ``cts-27.rst``, with the script's full output and the register positions that
 it read in ``cts-27``; it did not add up, and nothing was run.
 
+The hand-off constraints at each corner, and the sign-off run of release 1.3
+on route-14's build, are recorded in ``handoff-corners.rst``.
+
 The feed points of the IR check are recorded in ``power-sources-1.rst``, and
 the account of release 1.0 and of routes 6 to 11 in ``history.rst``.

@@ -14,16 +14,25 @@ three asynchronous clocks and full scan.
 
 ## Status
 
-The last release is release 1.2, commit 270baf2. Its layout, run route-14,
-was built from a clean checkout of 6411eb9 with an empty `build/`, and the
-views of that build were committed in 270baf2. `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of 270baf2, on the same build
-folder, ended **SIGNOFF PASS** from the sign-off command. No layout stage ran
-again there, since their inputs were unchanged; only the hand-off views and
-the layout picture, whose rules follow file dates, were built again, and the
-views equalled the committed ones. Of the own checks, only
-`check-targets` misses, on the one pending target (`scan_clk` into the core
-tree). The account is in `runs/route-14.rst`.
+The last release is release 1.3, commit c7ddd17. It is the layout of
+release 1.2 (run route-14, built from a clean checkout of 6411eb9 with an
+empty `build/`) with hand-off constraints resolved at each corner, so that
+each corner's SDC names the reference register that its port budgets count
+from (`runs/handoff-corners.rst`). `make signoff SIGNOFF_ARGS=--record` from
+a clean checkout of c7ddd17, on route-14's build folder, ended **SIGNOFF
+PASS** from the sign-off command. No layout stage ran again, since their
+inputs were unchanged. The hand-off views and the layout picture were built
+again, and the timing models and abstract equalled the committed ones. Of
+the own checks, only `check-targets` misses, on the one pending target
+(`scan_clk` into the core tree). The layout's account is in
+`runs/route-14.rst`.
+
+A planned core clock trunk for that target was budgeted on paper and does
+not add up within its budget, so it was not built (`runs/cts-27.rst`).
+
+Release 1.3 holds one change since release 1.2: each mode and corner has its
+own hand-off SDC, and each corner's timing model is written and checked from
+it (b968f06, c7ddd17).
 
 Release 1.2 holds three changes since release 1.1 (3b3d830, route-12,
 `runs/route-12.rst`). The readout counts dropped integrations correctly at a
@@ -36,8 +45,9 @@ the tree builder's dummy loads as registers (`runs/clock-walk.rst`).
 
 ## Targets and results
 
-Figures are route-14's, the layout of release 1.2. Timing figures are from
-the sign-off command in `make signoff` at 270baf2, with extracted parasitics
+Figures are route-14's, the layout of releases 1.2 and 1.3. Timing figures
+are from the sign-off command in `make signoff` at 270baf2, and its record
+at c7ddd17 is the same (`runs/signoff.csv`), with extracted parasitics
 (OpenRCX, the kit's rules) and 5% OCV. Clock figures are from the flow's
 reports, which the own target check reads (`runs/route-14/`). The SRAM timing
 rests on its typical-only model, so every figure that involves it is an
@@ -90,8 +100,10 @@ instances, with the release's pins, clocks, power and scan chains.
 
 Closed, with its evidence:
 
-- Release 1.2: SIGNOFF PASS from `make signoff` at 270baf2 on route-14's
-  build, with every own target met but the one pending (`runs/route-14.rst`).
+- Release 1.3: SIGNOFF PASS from `make signoff` at c7ddd17 on route-14's
+  build, with every own target met but the one pending
+  (`runs/handoff-corners.rst`). Release 1.2 passed the same way at 270baf2
+  (`runs/route-14.rst`).
   Release 1.1 (route-12) and route-11 before it each passed in one
   uninterrupted `make signoff` from a clean checkout.
 - Port hold as sign-off times it: the flow's sessions read the parasitics
