@@ -286,7 +286,10 @@ root gives its first cell, since none of fifteen planned trunks came within
 a tree with no spread at all above its mean would meet the budget, and the
 trees here put their latest register 0.21 to 0.32 ns above it. A double-spaced
 rule on every tree net, at its most favourable in the kit's extraction rules,
-would give 2.93 ns. The budget therefore does not add up, and the miss stands
+would give 2.93 ns. A double-width rule was not timed, since the extraction
+rules hold minimum-width tables only; the wires' own resistance is 21 ps of
+the path below the mux, so halving it could gain about 10 ps at most. The
+budget therefore does not add up, and the miss stands
 in ``signoff/pending``. The register tree limits it: ``clkinv_16`` and
 ``clkbuf_16`` take 0.22 to 0.37 ns a stage at ss here, and 8,800 registers
 over 2.8 mm by 1.75 mm need six or seven stages above the leaf buffers.

@@ -120,3 +120,12 @@ workload and whose tree has 448 of the tree builder's dummy loads
 (``clkload*``, counted on its final database). The trial at the tree stage,
 global routing and a full layout were not run, since the plan does not add
 up.
+
+A double-width rule was not timed. The kit's extraction rules hold tables at
+the minimum width only, so the script has no capacitance for a wider wire.
+By reasoning from the figures above, width cannot close the gap: on the
+model's path the wires' own resistance, taken as half of each net's
+resistance times its capacitance at the met3 estimate, adds up to 21 ps
+below the mux (8.5 ps on its longest net, 710 um). Halving the resistance
+saves at most half of that, 10 ps, while the wider wire's area capacitance
+grows, against 0.08 ns between the spaced row and the budget.
