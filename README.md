@@ -142,7 +142,8 @@ Closed, with its evidence:
   and fails when a step fails (323 s at 3b3d830, 376 s at cb3fb91, 388 s at
   77dea7e, 394 s with the change below, 504 s at 3a31b4d at low priority
   beside a layout run, 367 s at 9f7d67c, 416 s at 111bf72 at low priority
-  beside a layout run, 601 s at 98316f4).
+  beside a layout run, 601 s at 98316f4, 443 s at 8dd381b, 359 s at 76b985f
+  from a clean clone with an empty `HOME`).
 - `make ci` failed in synthesis at 92d7249 and 83ba84b (`mem_dump.py` could
   not parse `mem.json`): under `make ci`'s job slots the flow's make ran
   Yosys twice at once in one results folder. The flow's make now runs with
