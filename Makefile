@@ -83,10 +83,12 @@ $(eval $(call stage,2_3_pdn,pdn,$(DESIGN_BUILD)/2_2_tapcell.odb))
 $(eval $(call stage,2_floorplan,scan_replace,$(DESIGN_BUILD)/2_3_pdn.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(DESIGN_BUILD)/2_floorplan.odb))
 3_1_global_place_settings := $(timing_setting)
-$(eval $(call stage,3_2_scan,scan_stitch,$(DESIGN_BUILD)/3_1_global_place.odb))
-$(eval $(call stage,3_3_resize,resize,$(DESIGN_BUILD)/3_2_scan.odb))
-3_3_resize_settings := $(timing_setting)
-$(eval $(call stage,3_place,detail_place,$(DESIGN_BUILD)/3_3_resize.odb))
+$(eval $(call stage,3_2_spares,spares,$(DESIGN_BUILD)/3_1_global_place.odb))
+3_2_spares_inputs += flow/spare_plan.tcl
+$(eval $(call stage,3_3_scan,scan_stitch,$(DESIGN_BUILD)/3_2_spares.odb))
+$(eval $(call stage,3_4_resize,resize,$(DESIGN_BUILD)/3_3_scan.odb))
+3_4_resize_settings := $(timing_setting)
+$(eval $(call stage,3_place,detail_place,$(DESIGN_BUILD)/3_4_resize.odb))
 
 # Timing at placement, one session for each sign-off mode
 report_inputs := flow/report_place.tcl flow/layout_image.py $(FLOW_COMMON) $(DESIGN_BUILD)/3_place.odb
@@ -96,7 +98,7 @@ $(DESIGN_BUILD)/reports/timing_%.txt: $(SUMS)/report.sum
 	SIGNOFF_MODE=$* $(STAGE_ENV) $(OPENROAD) flow/report_place.tcl 2>&1 | tee $(LOGS)/report_$*.log
 
 # Floorplan and scan targets on the placed design
-flow_check_inputs := flow/flow_check.tcl $(FLOW_COMMON) $(DESIGN_BUILD)/3_place.odb $(DESIGN_BUILD)/scan_chains.txt
+flow_check_inputs := flow/flow_check.tcl flow/spare_plan.tcl $(FLOW_COMMON) $(DESIGN_BUILD)/3_place.odb $(DESIGN_BUILD)/scan_chains.txt
 $(SUMS)/flow_check.sum: $(DESIGN_BUILD)/3_place.odb
 $(DESIGN_BUILD)/reports/flow_check.txt: $(SUMS)/flow_check.sum
 	@mkdir -p $(@D) $(LOGS)
@@ -116,3 +118,6 @@ include views.mk
 
 # Sign-off and the own target checks
 include signoff.mk
+
+# Functional ECOs, patched copies of the frozen sources
+include eco.mk

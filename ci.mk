@@ -71,16 +71,21 @@ ci-logic: $(DESIGN_BUILD)/3_place.odb
 	echo "ci: crossings and structure finished in $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
-# Show the floorplan check failing on a placed design with one macro mirrored
+# Show the floorplan check failing on a placed design with one macro mirrored, and on one with
+# a spare gate's input freed from its tie cell
+flow_check_fault = \
+	rm -rf $(FAULT_BUILD)/$(1) && mkdir -p $(FAULT_BUILD)/$(1)/reports && \
+	cp $(DESIGN_BUILD)/synth_stat.txt $(DESIGN_BUILD)/scan_chains.txt $(FAULT_BUILD)/$(1)/ && \
+	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(abspath $(FAULT_BUILD)/$(1)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  SOURCE_DB=$(abspath $(DESIGN_BUILD)/3_place.odb) $(OPENROAD) tests/faults/$(1).tcl > $(FAULT_BUILD)/$(1)/fault.log 2>&1 && \
+	if PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(abspath $(FAULT_BUILD)/$(1)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  $(OPENROAD) flow/flow_check.tcl > $(FAULT_BUILD)/$(1)/flow_check.log 2>&1; then \
+	  echo "flow-check-fault: FAIL, the check passed $(1)"; exit 1; fi && \
+	grep "flow_check: FAIL $(2)" $(FAULT_BUILD)/$(1)/flow_check.log
+
 flow-check-fault: $(DESIGN_BUILD)/3_place.odb $(DESIGN_BUILD)/reports/flow_check.txt
 	@echo "flow-check-fault: mirroring u_acc_1 in a copy of the placed design"
-	rm -rf $(FAULT_BUILD)
-	mkdir -p $(FAULT_BUILD)/reports
-	cp $(DESIGN_BUILD)/synth_stat.txt $(DESIGN_BUILD)/scan_chains.txt $(FAULT_BUILD)/
-	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(abspath $(FAULT_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	  SOURCE_DB=$(abspath $(DESIGN_BUILD)/3_place.odb) $(OPENROAD) tests/faults/turn_macro.tcl > $(FAULT_BUILD)/turn.log 2>&1
-	if PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(abspath $(FAULT_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	  $(OPENROAD) flow/flow_check.tcl > $(FAULT_BUILD)/flow_check.log 2>&1; then \
-	  echo "flow-check-fault: FAIL, the check passed a mirrored macro"; exit 1; fi
-	grep "flow_check: FAIL u_acc_1" $(FAULT_BUILD)/flow_check.log
-	@echo "flow-check-fault: PASS, the check refused the mirrored macro"
+	$(call flow_check_fault,turn_macro,u_acc_1)
+	@echo "flow-check-fault: freeing a spare gate's input in a copy of the placed design"
+	$(call flow_check_fault,untie_spare,spares)
+	@echo "flow-check-fault: PASS, the check refused the mirrored macro and the untied spare"

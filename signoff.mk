@@ -14,7 +14,7 @@ SIGNOFF_MISSES := $(LOGS)/signoff_misses.txt
 .PHONY: signoff check-targets check-targets-fault
 
 # Cells and macros over the core at the floorplan
-utilization_inputs := scripts/floorplan_utilization.tcl $(DESIGN_BUILD)/2_floorplan.odb
+utilization_inputs := scripts/floorplan_utilization.tcl flow/spare_plan.tcl $(DESIGN_BUILD)/2_floorplan.odb
 $(SUMS)/utilization.sum: $(DESIGN_BUILD)/2_floorplan.odb
 $(DESIGN_BUILD)/reports/2_floorplan_utilization.txt: $(SUMS)/utilization.sum
 	@mkdir -p $(@D) $(LOGS)

@@ -1,7 +1,7 @@
 # Detailed placement
 
 source $::env(PROJECT_DIR)/flow/load.tcl
-open_stage 3_3_resize.odb
+open_stage 3_4_resize.odb
 
 # Space the tie cells, whose layout breaks npc.2 beside some neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -37,13 +37,21 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + ([$master getWidth] * [$master getHeight] \
     - [$plain_master getWidth] * [$plain_master getHeight]) / double($dbu * $dbu)}]
 }
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-set start_utilization [expr {100.0 * ($synth_area + $scan_area) / $core_area}]
+set start_utilization [expr {100.0 * ($synth_area + $scan_area + $spare_area) / $core_area}]
 verdict outline [expr {abs($aspect - 1.6) < 0.01}] [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
 verdict utilization [expr {abs($start_utilization - 46.0) < 0.5}] \
-  [format "%.1f%% of the core from the synthesized area and %.0f um2 added by scan flip-flops" $start_utilization $scan_area]
+  [format "%.1f%% of the core from the synthesized area, %.0f um2 added by scan flip-flops and %.0f um2 of spare cells" \
+    $start_utilization $scan_area $spare_area]
 
 # Macros: inside the die, on the grid, apart, unturned and mirrored by row, 50 um from the edges they face
 set plan {
@@ -260,6 +268,168 @@ dict for {chain cells} $chains {
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 verdict chains [expr {[dict size $chains] == 8 && $spread <= 1 && $listed == $scan_cells && [llength $chain_problems] == 0}] \
   "[dict size $chains] chains of $lengths registers, $listed of $scan_cells scan flip-flops [join [lrange $chain_problems 0 3] {; }]"
+
+# Spare cells: the planned groups, compact, tied, within reach of all logic, flip-flops in chains
+source $project_dir/flow/spare_plan.tcl
+# Follow a net back through the buffers the resizer added, to the port that drives it
+proc source_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g\d+)_(.+)$} [$inst getName] -> group role]} {
+    dict lappend groups $group [list $role $inst]
+  }
+}
+set spare_problems {}
+set group_centres {}
+set spare_flops {}
+dict for {group members} $groups {
+  set expected {tie 1}
+  foreach {kind master_name count} $spare_group_cells {
+    if {$kind eq "tie"} continue
+    for {set copy 0} {$copy < $count} {incr copy} {
+      dict set expected ${kind}_$copy $master_name
+    }
+  }
+  set found {}
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lassign $member role inst
+    set master_name [[$inst getMaster] getName]
+    dict set found $role $master_name
+    set box [$inst getBBox]
+    lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  dict unset expected tie
+  dict unset found tie
+  # The flip-flop is free, so the resizer may have changed its drive
+  dict for {role master_name} $expected {
+    set pattern [expr {[string match flop_* $role] ? [regsub {_\d+$} $master_name {_*}] : $master_name}]
+    if {![dict exists $found $role] || ![string match $pattern [dict get $found $role]]} {
+      lappend spare_problems "$group $role is [expr {[dict exists $found $role] ? [dict get $found $role] : {missing}}]"
+    }
+  }
+  if {[dict size $found] != [dict size $expected]} {
+    lappend spare_problems "$group holds [dict size $found] cells besides its tie, [dict size $expected] planned"
+  }
+  set tie [$block findInst ${group}_tie]
+  if {$tie eq "NULL" || [[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    lappend spare_problems "$group has no tie cell"
+    continue
+  }
+  set low [[$tie findITerm LO] getNet]
+  set high [[$tie findITerm HI] getNet]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 60.0} {
+    lappend spare_problems [format "%s spread over %.0f um" $group $span]
+  }
+  lappend group_centres [list $centre_x $centre_y]
+  if {![$tie isDoNotTouch]} {
+    lappend spare_problems "$group tie cell not dont_touch"
+  }
+  foreach member $members {
+    lassign $member role inst
+    if {$role eq "tie"} continue
+    set is_flop [string match flop_* $role]
+    if {$is_flop == [$inst isDoNotTouch]} {
+      lappend spare_problems "[$inst getName] dont_touch [$inst isDoNotTouch]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set wanted $low
+      if {$is_flop} {
+        switch -- $pin {
+          RESET_B { set wanted $high }
+          SCE - SCD - CLK { set wanted "" }
+        }
+      }
+      if {$wanted ne "" && $net ne $wanted} {
+        lappend spare_problems "[$inst getName]/$pin not tied"
+      }
+    }
+    if {$is_flop} {
+      lappend spare_flops [$inst getName]
+      if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+        lappend spare_problems "[$inst getName]/SCE off scan_en"
+      }
+    }
+  }
+}
+
+# Where the spare flip-flops sit in the chains, and on which trees
+set flop_chains {}
+set flop_trees {}
+dict for {chain cells} $chains {
+  foreach cell $cells {
+    lassign $cell name tree edge
+    if {$name in $spare_flops} {
+      dict incr flop_chains $chain
+      dict incr flop_trees $tree
+    }
+  }
+}
+set chained [expr {[tcl::mathop::+ 0 {*}[dict values $flop_chains]]}]
+if {$chained != [llength $spare_flops]} {
+  lappend spare_problems "[expr {[llength $spare_flops] - $chained}] spare flip-flops in no chain"
+}
+foreach tree {core adc fmt} {
+  if {![dict exists $flop_trees $tree]} {
+    lappend spare_problems "no spare flip-flop on the $tree tree"
+  }
+}
+
+# Farthest logic cell from the centre of its nearest group, x plus y
+set reach 0.0
+set farthest ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_g* [$inst getName]]} continue
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}
+      || [regexp {__(decap|fill|tapvpwrvgnd)_} [$master getName]]} continue
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set nearest 1e12
+  foreach centre $group_centres {
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set farthest [$inst getName]
+  }
+}
+verdict spares [expr {[dict size $groups] == $spare_group_count && $reach <= $spare_reach && [llength $spare_problems] == 0}] \
+  [format "%d groups of %d planned, %.0f um2, farthest logic %.0f um from a group (%s, limit %.0f um), flip-flops by tree %s, by chain %s %s" \
+    [dict size $groups] $spare_group_count $spare_area $reach $farthest $spare_reach $flop_trees \
+    [lsort -stride 2 -integer $flop_chains] [join [lrange $spare_problems 0 3] {; }]]
 
 set report [open $build_dir/reports/flow_check.txt.tmp w]
 puts $report [join $lines "\n"]

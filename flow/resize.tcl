@@ -1,7 +1,7 @@
 # Design repair after placement
 
 source $::env(PROJECT_DIR)/flow/load.tcl
-open_stage 3_2_scan.odb
+open_stage 3_3_scan.odb
 
 # Estimate the wires from the placement, except in CI (TIMING_DRIVEN at 0), where the repair runs
 # without wire parasitics. After a placement that is not timing-driven, the wire repair of the
@@ -28,4 +28,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage 3_3_resize.odb
+save_stage 3_4_resize.odb

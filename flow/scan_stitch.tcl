@@ -1,7 +1,7 @@
 # Scan chains
 
 source $::env(PROJECT_DIR)/flow/load.tcl
-open_stage 3_1_global_place.odb
+open_stage 3_2_spares.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -281,4 +281,4 @@ foreach inst [$block getInsts] {
 puts "scan_stitch: $lockup_total lockup latches in $chain_count chains"
 global_connect
 
-save_stage 3_2_scan.odb
+save_stage 3_3_scan.odb

@@ -24,6 +24,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Count the spare cells of the plan, which are placed after global placement
+source [file dirname [info script]]/../flow/spare_plan.tcl
+set spare_area [spare_plan_area]
+set cell_area [expr {$cell_area + $spare_area}]
+
 # Write the report
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set report [open $::env(UTILIZATION_REPORT) w]
@@ -31,6 +36,7 @@ puts $report "Utilization of pcal in $::env(UTILIZATION_DB)"
 puts $report ""
 puts $report [format "utilization %.2f%% of the core: cells %.0f um2, macros %.0f um2, core %.0f um2 (%.2f x %.2f um)" \
   $utilization $cell_area $macro_area $core_area [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $report [format "spare cells %.0f um2 in %d groups, counted in the cells" $spare_area $spare_group_count]
 puts $report [format "taps and end caps %.0f um2, not counted" $physical_area]
 close $report
 puts [format "floorplan_utilization: %.2f%% of the core in %s" $utilization $::env(UTILIZATION_DB)]
