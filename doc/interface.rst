@@ -107,6 +107,44 @@ realigned so that the reference sample has position 0. Each frame after a
 realignment or a buffer restart is unsettled until three complete frames
 have passed.
 
+I and Q exchange
+~~~~~~~~~~~~~~~~
+
+From release 1.5, ``CONTROL.swap_iq`` exchanges the two parts of every sample
+on its way into the polyphase filter, so that the filter takes ``q + j i`` in
+place of ``i + j q``. The exchange is made after frame alignment, between the
+frame counter and the filter's input register. The elastic buffer, the frame
+counter and the 1PPS reference sample see the samples as they arrive, and the
+latency is the same with either setting. The bit is 0 after a core reset.
+Release 1.4 reads bit 1 of ``CONTROL`` as 0 and ignores it on a write. A
+``REG_WRITE`` to ``CONTROL`` sets both bits, so you must repeat the value of
+``sync_edge`` in bit 0 when you change ``swap_iq``.
+
+The bit changes at the ``core_clk`` edge that ends the execution of the write.
+A sample enters the filter at the second ``core_clk`` edge after it is loaded
+into the elastic buffer's read port register, and it is exchanged when it
+enters after that edge. Every sample that enters the filter after the first
+word of the write's response has appeared on ``m_axis`` is therefore
+exchanged, and no sample that entered before the command's last word was
+accepted on ``s_axis``.
+
+The filter output of frame ``f`` depends on frames ``f - 3`` to ``f`` (see
+Polyphase filter). An integration whose first frame is ``F`` describes the
+exchanged signal when every sample of frame ``F - 3`` entered the filter after
+the write took effect, and the signal as it arrives when its last frame
+entered before the command's last word was accepted. An integration between
+the two mixes both orientations, and its result describes neither signal. Such
+an integration is not marked invalid, so you must discard it yourself. If the
+response's first word appears on ``m_axis`` while frame ``g`` enters the
+filter, every integration that starts at frame ``g + 4`` or later describes
+the exchanged signal.
+
+Apart from the rounding in the FFT, bin ``k`` of the exchanged signal is
+``j conj(X[-k])``, where ``X`` is the spectrum of the signal as it arrives and
+bin ``-k`` is bin ``(CHANNELS - k) mod CHANNELS``. A tone at frequency ``nu``
+with phase ``theta`` therefore appears at ``-nu`` with phase 90 degrees minus
+``theta``.
+
 Polyphase filter
 ~~~~~~~~~~~~~~~~
 
@@ -376,7 +414,8 @@ Registers
 =======  ======================  ====  =======================================
 Address  Register                Acc.  Content
 =======  ======================  ====  =======================================
-0        ``CONTROL``             rw    bit 0 ``sync_edge``; other bits read 0
+0        ``CONTROL``             rw    bit 0 ``sync_edge``, bit 1 ``swap_iq``;
+                                       other bits read 0
 1        ``INTEGRATION_FRAMES``  rw    bits 23:0, bits 31:24 ignored; values below
                                        ``512 / CHANNELS`` (4 at 128 channels)
                                        are refused with status 6; reset value

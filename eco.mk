@@ -1,0 +1,49 @@
+# Functional ECO CONTROL.swap_iq
+
+ECO_DIR := build/eco/swap_iq
+ECO_SUMS := $(ECO_DIR)/sums
+ECO_TREES := rtl tb model tests
+ECO_PATCHES := eco/swap_iq/rtl.patch $(wildcard eco/swap_iq/model.patch) $(wildcard eco/swap_iq/tb.patch)
+eco_files := $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*')
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_DIR)/source.done
+
+# Fingerprints of the ECO, kept apart from the frozen design's
+$(ECO_SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $($*_inputs)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+# Copy the frozen sources and patch the copy.
+# patch runs without fuzz and with --forward, so that a hunk whose context lines differ, or a
+# patch that looks reversed or already applied, is a reject and stops the build.
+swap_iq_source_inputs := eco.mk $(ECO_PATCHES) $(eco_files)
+$(ECO_DIR)/source.done: $(ECO_SUMS)/swap_iq_source.sum
+	@rm -f $@
+	@rm -rf $(addprefix $(ECO_DIR)/,$(ECO_TREES))
+	@echo "eco-source: copying $(ECO_TREES) into $(ECO_DIR)"
+	@mkdir -p $(ECO_DIR)
+	@cp --parents $(eco_files) $(ECO_DIR)/
+	@for patch_file in $(ECO_PATCHES); do \
+	  echo "eco-source: applying $$patch_file"; \
+	  patch -p1 --no-backup-if-mismatch --forward --fuzz=0 -d $(ECO_DIR) -i $(PROJECT_DIR)/$$patch_file \
+	    || { echo "eco-source: $$patch_file does not apply to the frozen sources"; exit 1; }; \
+	done
+
+	@echo "eco-source: regenerating $(ECO_DIR)/tests/cases"
+	@rm -rf $(ECO_DIR)/tests/cases
+	@python3 $(ECO_DIR)/model/gen_cases.py $(ECO_DIR)/tests/cases > $(ECO_DIR)/cases.log 2>&1 \
+	  || { cat $(ECO_DIR)/cases.log; echo "eco-source: gen_cases.py failed"; exit 1; }
+	@sed 's/^/    /' $(ECO_DIR)/cases.log
+	@touch $@
+
+# Synthesize the patched RTL as the frozen design is, into the ECO's own folders.
+# The SRAM views go to a folder of their own as well, because a fresh fingerprint folder
+# would otherwise rewrite the shared views.
+# RTL is expanded by the inner make, after the copy exists.
+eco-synth: $(ECO_DIR)/source.done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth \
+	  RTL='$$(sort $$(wildcard $(ECO_DIR)/rtl/*.sv))' \
+	  DESIGN_BUILD=$(ECO_DIR)/pcal ORFS_WORK=$(ECO_DIR)/flow VIEWS_DIR=$(ECO_DIR)/views
