@@ -215,4 +215,7 @@ The hand-off constraints at each corner, and the sign-off run of release 1.3
 on route-14's build, are recorded in ``handoff-corners.rst``.
 
 The feed points of the IR check are recorded in ``power-sources-1.rst``, and
-the account of release 1.0 and of routes 6 to 11 in ``history.rst``.
+the account of release 1.0 and of routes 6 to 11 in ``history.rst``. Every
+release, the last release's figures in full, the closed items and the known
+weaknesses are in ``releases.rst``, and the times of ``make ci`` and of a
+layout build in ``ci.rst``.
