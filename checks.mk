@@ -80,3 +80,24 @@ check-scan-fault: $(CHECK_DB)
 	else \
 	  echo "check-scan-fault: FAIL, as it must"; exit 1; \
 	fi
+
+# Power of a sign-off run by group and by unit, from its per-instance table
+POWER_ACCOUNT_RUN ?= build/signoff/pcal
+POWER_ACCOUNT_FAULT ?= $(CHECKS_DIR)/power_account_fault
+
+.PHONY: power-account power-account-fault
+power-account:
+	python3 scripts/power_account.py $(POWER_ACCOUNT_RUN)
+
+# Drop one unit's lines from a copy of the table, which the account must refuse
+power-account-fault:
+	@echo "power-account-fault: dropping u_fft's combinational lines in a copy of $(POWER_ACCOUNT_RUN)"
+	rm -rf $(POWER_ACCOUNT_FAULT)
+	mkdir -p $(POWER_ACCOUNT_FAULT)/power
+	cp $(POWER_ACCOUNT_RUN)/report.json $(POWER_ACCOUNT_FAULT)/
+	cp $(POWER_ACCOUNT_RUN)/power/clocks.log $(POWER_ACCOUNT_RUN)/power/power.log $(POWER_ACCOUNT_FAULT)/power/
+	grep -v -E '^u_fft/_[0-9]+_\s' $(POWER_ACCOUNT_RUN)/power/instances.tsv > $(POWER_ACCOUNT_FAULT)/power/instances.tsv
+	if python3 scripts/power_account.py $(POWER_ACCOUNT_FAULT) > $(POWER_ACCOUNT_FAULT)/account.log 2>&1; then \
+	  echo "power-account-fault: FAIL, the account took a table with lines missing"; exit 1; fi
+	grep "report.json" $(POWER_ACCOUNT_FAULT)/account.log
+	@echo "power-account-fault: PASS, the account refused the short table"

@@ -194,6 +194,70 @@ and ``core_rst_n`` on the south edge at the southwest corner, and the scan pins
 in the middle of the south edge. Every timed port is registered within 100 um of
 its pin. Signals route on met1 to met4.
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells, so that a later functional
+change can be made in metal alone. They are planned for any change, not for
+a particular one. Each group holds the cells of one small change: a few gates
+of every common kind, a buffer to drive a longer wire, a delay cell for a hold
+repair, and one flip-flop.
+
+===============================  ====================================  =====
+Cell                             Use                                   Count
+===============================  ====================================  =====
+``inv_2``                        inversion, polarity fixes             2
+``nand2_2``, ``nor2_2``          gating, decodes                       2 + 2
+``a21oi_2``, ``o21ai_2``         AND-OR and OR-AND terms               1 + 1
+``mux2_2``                       selects, enables of a register        2
+``xor2_2``                       parity, conditional inversion         1
+``buf_4``                        long wires, fanout                    1
+``dlygate4sd3_1``                hold repair                           1
+``sdfrtp_1``                     a register, with or without reset     1
+``conb_1``                       ties the group's inputs               1
+===============================  ====================================  =====
+
+There are 64 groups of 15 cells, 960 cells and 9,049 um2, which is 1.0% of the
+cell count and 1.4% of the standard-cell area. They are left out of the
+synthesized cell count. The floorplan is sized from the synthesized netlist
+as before, so that the outline, pins and macro places stay those of
+release 1.3, and the utilization at the floorplan counts the planned spare
+area on top, 0.17 points.
+
+The stage ``3_2_spares`` adds the groups after global placement. It bins the
+logic cells at 20 um and picks the sites one at a time, each on the bin of
+logic farthest from the sites so far, starting at the densest. This bounds
+the distance from any logic to its nearest group rather than following the
+cell density, so the edge channels and the east strip get groups too. The
+sites are therefore spread over the logic band, the FFT band between columns
+B and C, the channels around the macros and the east strip, whose extents the
+stage takes from the macro columns in the database. On the global placement
+no logic lies more than 260 um (x plus y) from a group. The floorplan check
+allows 350 um on the placed design, where the repair has added buffers in
+the channels. Detailed placement then legalizes each group beside its site.
+
+Every input of a group is tied to the group's own tie cell, low except the
+flip-flop's reset, which is tied inactive. The gates, the tie cell and its two
+nets are ``dont_touch``, so that the resizer neither sizes nor removes them
+and does not give each input a tie cell of its own. A change must clear
+``dont_touch`` on the cell and the tie net before it moves a pin.
+
+The flip-flops sit on the clock trees, each on the ungated root of the tree
+that most registers within 150 um of its site use, and every tree with
+logic gets at least one. A metal-only change cannot add a branch to a tree,
+so a flip-flop that is already a sink, balanced by the tree builder with its
+neighbours, is the only register it can use. A gated register is made with a
+spare ``mux2`` in front of it as the enable. The flip-flops are left free of
+``dont_touch``, since such a sink stops the tree builder, and the resizer may
+change their drive. Their ``SCE`` is on ``scan_en``, and the chains are
+stitched after they are placed, so each sits in the chain of its strip like
+any other register. A change reconnects only ``D``, ``RESET_B`` and the loads
+of ``Q``, and ``Q`` keeps driving the next register's ``SCD``, so the chain
+stays whole, and scan tests the spare flip-flop whether it is used or not.
+
+The spares draw leakage and, for the flip-flops, the clock pin energy on their
+trees. Section Power gives the figure of the release's run.
+
 Power
 -----
 
