@@ -8,7 +8,7 @@
 #   write enable        settings_enable AND (command_address == CONTROL), from a NAND, two
 #                       inverters and a NOR
 #   read-back of bit 1  the old bit 1 OR (swap_iq AND the CONTROL decode), from an AND-OR-invert
-#                       and an inverter in front of the read mux's last NAND
+#                       and a NAND used as an inverter, in front of the read mux's last NAND
 #   sample exchange     a mux2 for each of the 16 bits in front of the filter's input register,
 #                       with the select buffered once
 #
@@ -79,15 +79,19 @@ proc anchor_of {nets loads} {
 }
 
 # Take the free spare of a kind nearest a point, and free it from its tie and dont_touch
-proc take_spare {kind anchor {tree ""}} {
+# For a flip-flop, within names the clock tree that it must be on, and for a gate the group to
+# take it from. With whole, only a group whose spares of the kind are all free will do.
+proc take_spare {kind anchor {within ""} {whole 0}} {
   global block used changed log
   lassign $anchor anchor_x anchor_y
   set best ""
   set best_distance 1e12
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp "^spare_g\\d+_${kind}_\\d+\$" $name] || $name in $used} continue
-    if {$tree ne "" && [spare_tree $inst] ne $tree} continue
+    if {![regexp "^(spare_g\\d+)_${kind}_\\d+\$" $name -> group] || $name in $used} continue
+    if {$within ne "" && $kind eq "flop" && [spare_tree $inst] ne $within} continue
+    if {$within ne "" && $kind ne "flop" && $group ne $within} continue
+    if {$whole && [llength [lsearch -all -regexp $used "^${group}_${kind}_"]] > 0} continue
     lassign [pin_location [lindex [$inst getITerms] 0]] x y
     set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
     if {$distance < $best_distance} {
@@ -223,8 +227,10 @@ hook $read_n B1 $old_bit
 set read_n_net [new_net read_bit_n]
 hook $read_n Y $read_n_net
 
-set read [take_spare inv [anchor_of [list $read_n_net] [list [$read_bit findITerm A]]]]
+# The group's inverters are taken, so a NAND with its inputs joined inverts
+set read [take_spare nand2 [anchor_of [list $read_n_net] [list [$read_bit findITerm A]]]]
 hook $read A $read_n_net
+hook $read B $read_n_net
 set read_net [new_net read_bit]
 hook $read Y $read_net
 hook $read_bit A $read_net
@@ -257,12 +263,20 @@ hook $select A $swap
 set select_net [new_net select]
 hook $select X $select_net
 
+# Both muxes of a bit come from one group, whose two mux2 take the same two frame nets
 for {set bit 0} {$bit < 8} {incr bit} {
+  set anchor [anchor_of [list [dict get $frame_nets i $bit] [dict get $frame_nets q $bit]] \
+    [list [dict get $filter_pins i $bit] [dict get $filter_pins q $bit]]]
+  set first [take_spare mux2 $anchor "" 1]
   foreach {part other} {i q q i} {
     set load [dict get $filter_pins $part $bit]
     set own [dict get $frame_nets $part $bit]
     set swapped [dict get $frame_nets $other $bit]
-    set mux [take_spare mux2 [anchor_of [list $own $swapped] [list $load]]]
+    if {$part eq "i"} {
+      set mux $first
+    } else {
+      set mux [take_spare mux2 $anchor [regsub {_mux2_\d+$} [$first getName] {}]]
+    }
     hook $mux A0 $own
     hook $mux A1 $swapped
     hook $mux S $select_net
