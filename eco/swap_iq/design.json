@@ -1,0 +1,68 @@
+{
+  "top": "pcal",
+  "files": [
+    "build/eco/swap_iq/rtl/pcal_sync.sv",
+    "build/eco/swap_iq/rtl/pcal_reset_sync.sv",
+    "build/eco/swap_iq/rtl/pcal_clock_gate.sv",
+    "build/eco/swap_iq/rtl/pcal_clock_mux.sv",
+    "build/eco/swap_iq/rtl/pcal_sram_256x32.sv",
+    "build/eco/swap_iq/rtl/pcal_sample_capture.sv",
+    "build/eco/swap_iq/rtl/pcal_elastic_buffer.sv",
+    "build/eco/swap_iq/rtl/pcal_async_fifo.sv",
+    "build/eco/swap_iq/rtl/pcal_stream_rx.sv",
+    "build/eco/swap_iq/rtl/pcal_stream_tx.sv",
+    "build/eco/swap_iq/rtl/pcal_frame_control.sv",
+    "build/eco/swap_iq/rtl/pcal_pfb_fir.sv",
+    "build/eco/swap_iq/rtl/pcal_twiddle_rom.sv",
+    "build/eco/swap_iq/rtl/pcal_complex_multiplier.sv",
+    "build/eco/swap_iq/rtl/pcal_fft_butterfly.sv",
+    "build/eco/swap_iq/rtl/pcal_fft_stage.sv",
+    "build/eco/swap_iq/rtl/pcal_fft.sv",
+    "build/eco/swap_iq/rtl/pcal_sincos_rom.sv",
+    "build/eco/swap_iq/rtl/pcal_tone_selector.sv",
+    "build/eco/swap_iq/rtl/pcal_accumulator.sv",
+    "build/eco/swap_iq/rtl/pcal_readout.sv",
+    "build/eco/swap_iq/rtl/pcal_config.sv",
+    "build/eco/swap_iq/rtl/pcal.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "adc_clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "fmt_clk", "period_ns": 16.0, "target_ns": 16.0},
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "adc_rst_n", "active": "low", "sync": false},
+    {"port": "fmt_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "pcal_tb",
+    "files": ["build/eco/swap_iq/tb/pcal_tb_axis_checker.sv", "build/eco/swap_iq/tb/pcal_tb.sv"],
+    "inc": [],
+    "data": ["build/eco/swap_iq/tests/cases"],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=tone_offset,swap_iq,swap_iq_control",
+      "+test=max_tones,swap_iq_write",
+      "+test=pps_align",
+      "+test=reset_core,reset_again +seed=1 +verilator+rand+reset+2",
+      "+test=reset_fmt,reset_sweep_results +seed=2 +verilator+rand+reset+2",
+      "+test=reset_adc,restart_settling +seed=3",
+      "+test=reset_all,reset_sweep_adc +seed=4 +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=5 +verilator+rand+reset+2",
+      "+test=overrun +seed=6",
+      "+test=tables +seed=7",
+      "+test=misaligned_pps,cut_frame +seed=8"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/swap_iq/model/pcal_model.py",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pcal.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
