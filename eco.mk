@@ -6,7 +6,7 @@ ECO_TREES := rtl tb model tests
 ECO_PATCHES := eco/swap_iq/rtl.patch $(wildcard eco/swap_iq/model.patch) $(wildcard eco/swap_iq/tb.patch)
 eco_files := $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*')
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-model
 
 eco-source: $(ECO_DIR)/source.done
 
@@ -39,6 +39,10 @@ $(ECO_DIR)/source.done: $(ECO_SUMS)/swap_iq_source.sum
 	@sed 's/^/    /' $(ECO_DIR)/cases.log
 	@touch $@
 
+# Tests of the patched reference model
+eco-model: $(ECO_DIR)/source.done
+	python3 -m pytest -q $(ECO_DIR)/model/test_model.py
+
 # Synthesize the patched RTL as the frozen design is, into the ECO's own folders.
 # The SRAM views go to a folder of their own as well, because a fresh fingerprint folder
 # would otherwise rewrite the shared views.
@@ -47,3 +51,38 @@ eco-synth: $(ECO_DIR)/source.done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth \
 	  RTL='$$(sort $$(wildcard $(ECO_DIR)/rtl/*.sv))' \
 	  DESIGN_BUILD=$(ECO_DIR)/pcal ORFS_WORK=$(ECO_DIR)/flow VIEWS_DIR=$(ECO_DIR)/views
+
+# Layout of the change, on the frozen layout's final database.
+# The edit maps the change onto spare cells and drops the changed nets' wiring, the routing
+# stage routes those nets alone, and the final stage reads the result back. The final
+# targets of the frozen flow (extraction, GDS, reports) then run on the ECO's folder, with
+# its final database taken as given.
+ECO_BUILD := $(ECO_DIR)/pcal
+ECO_STAGE_ENV := PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(abspath $(ECO_BUILD)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+
+.PHONY: eco-layout
+
+eco_edit_inputs := flow/eco_swap_iq.tcl flow/load.tcl $(DESIGN_BUILD)/final.odb
+$(ECO_SUMS)/eco_edit.sum: $(DESIGN_BUILD)/final.odb
+$(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_nets.txt &: $(ECO_SUMS)/eco_edit.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_BASE_DB=$(abspath $(DESIGN_BUILD)/final.odb) ECO_REPORT=$(ECO_BUILD)/reports/eco_spares.txt \
+	  ECO_NETS=$(ECO_BUILD)/6_1_eco_nets.txt ECO_DEF_OUT=$(ECO_BUILD)/6_1_eco_edit.def \
+	  ECO_DB_OUT=$(ECO_BUILD)/6_1_eco_edit.odb \
+	  $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_swap_iq.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_1_eco_edit.log
+
+eco_route_inputs := flow/eco_route.tcl $(VIEWS) $(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_nets.txt
+$(ECO_SUMS)/eco_route.sum: $(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_nets.txt
+$(ECO_BUILD)/6_2_eco_route.def: $(ECO_SUMS)/eco_route.sum
+	ECO_DEF_IN=$(abspath $(ECO_BUILD)/6_1_eco_edit.def) ECO_NETS=$(abspath $(ECO_BUILD)/6_1_eco_nets.txt) \
+	  ECO_DEF_OUT=$(abspath $@) $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_2_eco_route.log
+
+eco_final_inputs := flow/eco_final.tcl flow/load.tcl $(VIEWS) $(ECO_BUILD)/6_2_eco_route.def
+$(ECO_SUMS)/eco_final.sum: $(ECO_BUILD)/6_2_eco_route.def
+$(ECO_BUILD)/6_final.odb: $(ECO_SUMS)/eco_final.sum
+	ECO_DEF_IN=$(abspath $(ECO_BUILD)/6_2_eco_route.def) \
+	  $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
+
+eco-layout: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final \
+	  DESIGN_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb
