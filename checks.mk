@@ -22,11 +22,16 @@ power-sources: $(POWER_SOURCES_DB)
 	@grep "^power_sources:" $(POWER_SOURCES_TABLE).log
 
 # Write the table into signoff/pcal.toml, for a commit after a floorplan change
+POWER_SOURCES_CONFIGS := signoff/pcal.toml signoff/pcal_swap_iq.toml
 power-sources-update: power-sources
-	python3 scripts/power_sources.py update --generated $(POWER_SOURCES_TABLE)
+	for config in $(POWER_SOURCES_CONFIGS); do \
+	  python3 scripts/power_sources.py update --config $$config --generated $(POWER_SOURCES_TABLE) || exit 1; \
+	done
 
 check-power-sources: power-sources
-	@python3 scripts/power_sources.py check --generated $(POWER_SOURCES_TABLE)
+	@for config in $(POWER_SOURCES_CONFIGS); do \
+	  python3 scripts/power_sources.py check --config $$config --generated $(POWER_SOURCES_TABLE) || exit 1; \
+	done
 
 # The same check against a copy with a stale table, which must fail
 check-power-sources-fault: power-sources
