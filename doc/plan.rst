@@ -233,8 +233,10 @@ sites are therefore spread over the logic band, the FFT band between columns
 B and C, the channels around the macros and the east strip, whose extents the
 stage takes from the macro columns in the database. On the global placement
 no logic lies more than 260 um (x plus y) from a group. The floorplan check
-allows 350 um on the placed design, where the repair has added buffers in
-the channels. Detailed placement then legalizes each group beside its site.
+allows 350 um on the placed design, measured over the cells of the
+synthesized netlist. It leaves out the buffers that the repair puts on long
+wires, since a change connects to logic, and in the placement of CI, which is
+not timing-driven, one of them lay 384 um from a group. Detailed placement then legalizes each group beside its site.
 
 Every input of a group is tied to the group's own tie cell, low except the
 flip-flop's reset, which is tied inactive. The gates, the tie cell and its two

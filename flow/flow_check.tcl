@@ -273,7 +273,7 @@ verdict chains [expr {[dict size $chains] == 8 && $spread <= 1 && $listed == $sc
 source $project_dir/flow/spare_plan.tcl
 # Follow a net back through the buffers the resizer added, to the port that drives it
 proc source_port {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
@@ -403,14 +403,15 @@ foreach tree {core adc fmt} {
   }
 }
 
-# Farthest logic cell from the centre of its nearest group, x plus y
+# Farthest cell of the synthesized netlist from the centre of its nearest group, x plus y.
+# Buffers that the repair put on long wires are left out, since a change connects to logic.
 set reach 0.0
 set farthest ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match spare_g* [$inst getName]]} continue
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}
-      || [regexp {__(decap|fill|tapvpwrvgnd)_} [$master getName]]} continue
+  if {[$master isBlock]} continue
+  set leaf [lindex [split [$inst getName] /] end]
+  if {![regexp {^_\d+_$|\$_|^u_cell$} $leaf]} continue
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
