@@ -8,7 +8,7 @@ cts: $(DESIGN_BUILD)/4_cts.odb $(DESIGN_BUILD)/reports/4_cts_timing_func.txt $(D
 groute: $(DESIGN_BUILD)/5_1_grt.odb $(DESIGN_BUILD)/reports/5_1_congestion.png
 route: $(DESIGN_BUILD)/5_2_route.odb
 eco: $(DESIGN_BUILD)/5_3_eco.odb
-final: $(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/final.v $(DESIGN_BUILD)/final.gds $(DESIGN_BUILD)/final.png \
+final: $(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/final.v $(DESIGN_BUILD)/final.gds $(DESIGN_BUILD)/final.png $(DESIGN_BUILD)/final_spares.png \
   $(foreach corner,slow typical fast,$(DESIGN_BUILD)/6_final_$(corner).spef) \
   $(foreach mode,func shift,$(foreach corner,slow typical fast,$(DESIGN_BUILD)/reports/6_final_timing_$(mode)_$(corner).txt)) \
   $(foreach mode,func shift,$(foreach corner,slow typical fast,$(DESIGN_BUILD)/reports/6_final_clock_$(mode)_$(corner).txt)) \
@@ -64,6 +64,13 @@ $(DESIGN_BUILD)/final.gds: $(SUMS)/gds.sum
 
 $(DESIGN_BUILD)/final.png: $(DESIGN_BUILD)/final.gds flow/final_image.py
 	klayout -zz -r flow/final_image.py -rd gds=$< -rd png=$@ -rd properties=$(PLATFORM_DIR)/sky130hd.lyp
+
+# The same picture with the spare groups marked
+$(DESIGN_BUILD)/final_spares.png: $(DESIGN_BUILD)/final.gds $(DESIGN_BUILD)/final.odb scripts/layout_marks.py flow/marked_image.py
+	@mkdir -p $(DESIGN_BUILD)/reports
+	$(OPENROAD:-exit=) -python scripts/layout_marks.py $(DESIGN_BUILD)/final.odb $(DESIGN_BUILD)/reports/spare_marks.txt spares
+	klayout -zz -r flow/marked_image.py -rd gds=$< -rd marks=$(DESIGN_BUILD)/reports/spare_marks.txt -rd png=$@ \
+	  -rd properties=$(PLATFORM_DIR)/sky130hd.lyp
 
 # Timing after the tree and on the final layout, one session for each sign-off mode
 cts_report_inputs := flow/report_timing.tcl $(FLOW_COMMON) $(DESIGN_BUILD)/4_cts.odb
