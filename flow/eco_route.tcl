@@ -176,6 +176,14 @@ set_routing_layers -signal met1-met4
 global_route -verbose
 puts "eco_route: global route in [elapsed $start]"
 
+# Lift the guides near the gates where the antenna rules need it, with jumpers alone: a diode
+# is a new cell, which a metal-only change cannot take
+set cell_count [llength [$block getInsts]]
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3
+if {[llength [$block getInsts]] != $cell_count} {
+  error "eco_route: the antenna repair added [expr {[llength [$block getInsts]] - $cell_count}] cells"
+}
+
 set start [clock milliseconds]
 set drc_path [file rootname $def_out]_drc.rpt
 file delete $drc_path
@@ -193,19 +201,26 @@ set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "eco_route: $markers DRC markers left by the router"
 
-# Check the antenna rules on the changed nets.
-# Antenna repair would add diodes, which a metal-only change cannot take, so a violation
-# fails the stage.
-set antenna_path [file rootname $def_out]_antennas.rpt
-set antenna_nets 0
-set file [open $antenna_path w]
-foreach name $routed {
-  set violations [check_antennas -net $name]
-  puts $file "$name $violations"
-  incr antenna_nets [expr {$violations > 0}]
+# Check the antenna rules on the changed nets
+proc antenna_nets {path} {
+  global routed
+  set count 0
+  set file [open $path w]
+  foreach name $routed {
+    set violations [check_antennas -net $name]
+    puts $file "$name $violations"
+    if {$violations > 0} {
+      check_antennas -net $name -verbose
+    }
+    incr count [expr {$violations > 0}]
+  }
+  close $file
+  return $count
 }
-close $file
+set antenna_path [file rootname $def_out]_antennas.rpt
+set antenna_nets [antenna_nets $antenna_path]
 puts "eco_route: $antenna_nets changed nets break an antenna rule"
+
 
 # Check that every changed net is routed, on met1 to met4 alone.
 # Vias from li1 are the pins' own contacts.
