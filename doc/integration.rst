@@ -308,14 +308,15 @@ budget's minimum of 0.0 ns requires.
 Spare cells
 -----------
 
-From release 1.4 the block carries 64 groups of spare cells, 960 cells in
+From release 1.4, which is not cut yet (its layout, run route-15, misses one
+clock target), the block carries 64 groups of spare cells, 960 cells in
 all, spread over its logic so that no logic cell lies more than 350 um (x plus
 y) from a group. Each group holds two inverters, two NAND2, two NOR2, an
 ``a21oi``, an ``o21ai``, two ``mux2``, an ``xor2``, a ``buf_4``, a
 ``dlygate4sd3_1`` and an ``sdfrtp_1`` flip-flop, with a ``conb_1`` that ties
 every input. The gates are ``dont_touch``. The flip-flops are clock sinks on
 the tree of their region (61 on ``core_clk``, 2 on ``fmt_clk`` and 1 on
-``adc_clk`` in the layout of release 1.4) and registers of the scan chains,
+``adc_clk`` in run route-15) and registers of the scan chains,
 so they count in the chain lengths below and shift like any other register.
 The spares take no part in the block's function until an ECO connects them,
 and their names begin with ``spare_g``. Keep them in any netlist or
@@ -325,8 +326,9 @@ them. The design plan gives their mix and placement (section Spare cells).
 I and Q exchange
 ----------------
 
-Release 1.5 is release 1.4 with one functional change made in metal alone on
-its spare cells. ``CONTROL`` bit 1, ``swap_iq``, exchanges I and Q of every
+Release 1.5 is to be release 1.4 with one functional change made in metal
+alone on its spare cells. The change is written and verified in simulation,
+and its layout is not done yet. ``CONTROL`` bit 1, ``swap_iq``, exchanges I and Q of every
 sample on its way into the polyphase filter, for a sampler whose outputs reach
 the block exchanged. It is 0 after a core reset, so the block behaves as
 release 1.4 until you set it. A ``REG_WRITE`` to ``CONTROL`` writes both bits,

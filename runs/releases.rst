@@ -376,3 +376,10 @@ Known weaknesses
   tag change at a frame start, but it is not proven. The tone selector bench
   takes its input from vectors that hold the tag as the FFT does, and neither
   bench resets in mid-traffic.
+- The ``swap_iq`` testbench checks a write in mid-traffic by integration: the
+  results before it must match the model without the exchange, those after it
+  the model with it, and the integrations that the interface calls mixed are
+  left out. An exchange made at the filter's output instead of its input
+  would give the same results outside those integrations and pass. A clear
+  that takes effect late is caught within about 80 samples, a late set only
+  within about six frames.
