@@ -283,6 +283,86 @@ clock pin energy (``csb`` does not reduce it), plus the specification's 3 mW,
 so nine SRAMs take about 54 mW. With 40 to 60 mW of logic the block draws
 about 60 mA.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the sign-off command's run on run route-15, the
+layout with spare cells (``runs/route-15.rst``), on the activity of the
+testbench's workload in ``func`` at the typical corner with extracted
+parasitics. That layout is not a release, since it misses one clock target;
+release 1.3's run gave 153.56 mW in the same account. The block draws
+154.2 mW, about 86 mA from 1.8 V. ``make power-account`` prints these tables
+for any sign-off folder and fails when the instances do not add up to the
+run's own totals.
+
+Each SRAM draws 3.09 mW on average by its Liberty model, nearly all at its
+clock pins, and sign-off adds the specification's 3 mW to each. The clock
+network row holds every cell whose output carries a clock, as sign-off counts
+its clock power. The spare row holds the 960 cells of the plan, whose 64
+flip-flops draw their clock-pin energy (0.24 mW in all). The tree builder
+gave 21 of those flip-flops a leaf buffer of their own, 0.16 mW more in the
+clock network row, so the spares cost about 0.4 mW.
+
+================================  =========  ======  =====
+Group                             Instances      mW      %
+================================  =========  ======  =====
+SRAM macros, Liberty power                9   27.84   18.1
+SRAM adder, 9 x 3.00 mW                   9   27.00   17.5
+Clock network                         1,889   27.96   18.1
+Registers                             9,699   33.00   21.4
+Combinational logic                  84,018   38.12   24.7
+Fill, tap, decap and diode cells    398,161    0.00    0.0
+Spare cells                             960    0.24    0.2
+Total                               494,736  154.17  100.0
+================================  =========  ======  =====
+
+===========================================  =========  =======  ======  =====
+Unit                                         Instances  SRAM mW      mW      %
+===========================================  =========  =======  ======  =====
+``u_fft``                                       47,773     6.10   48.16   31.2
+``u_pfb_fir``                                    6,491    18.29   24.67   16.0
+``u_accumulator``                                2,992    18.24   22.55   14.6
+``u_tone_selector``                             18,980    12.21   19.67   12.8
+``u_result_fifo``                                2,979             1.94    1.3
+``u_command_fifo``                               2,956             1.52    1.0
+``u_elastic_buffer``                               855             1.03    0.7
+``u_readout``                                    5,348             0.50    0.3
+``u_stream_rx``                                    427             0.28    0.2
+``u_frame_control``                                929             0.23    0.2
+``u_stream_tx``                                    276             0.16    0.1
+``u_config``                                     1,159             0.11    0.1
+``u_sample_capture``                                16             0.09    0.1
+``u_core_clock_mux``                                 1             0.04    0.0
+``u_fmt_clock_mux``                                  2             0.02    0.0
+``u_adc_clock_mux``                                  3             0.02    0.0
+``u_core_reset_sync``                                6             0.01    0.0
+``u_adc_reset_sync``                                 7             0.01    0.0
+``u_fmt_reset_sync``                                 7             0.01    0.0
+Top level, clock network                         1,804            27.41   17.8
+Top level, registers                                 5             0.02    0.0
+Top level, port buffers                            107             0.03    0.0
+Top level, other logic                           2,492             5.46    3.5
+Top level, fill, tap, decap and diode cells    398,161             0.00    0.0
+Top level, spare cells                             960             0.24    0.2
+Total                                          494,736    54.84  154.17  100.0
+===========================================  =========  =======  ======  =====
+
+The first estimate of about 100 mW was 54 mW of SRAM and 40 to 60 mW of
+logic. The SRAM part holds. The logic draws 99.3 mW, and the clock network
+and the registers alone (61 mW) take more than the top of the estimate's
+range. The logic figure was written when the block was planned at about
+40,000 cells and kept when trial synthesis gave about 91,000. The logic
+cells draw about 1.03 uW each on the workload, so 40,000 of them would draw
+about 41 mW: the cell count was off, not the power of a cell. A register draws
+most of its power at its clock pin whether its data moves or not, so the FFT,
+whose 47,773 cells switch every cycle, is the largest unit, and the two clock-crossing FIFOs, which have no clock
+gate, draw 1.9 and 1.5 mW with little data activity.
+
+The total is an estimate in two respects. The SRAM power is only what the
+typical-only Liberty model and the specification's adder state, and the
+activity comes from a simulation without cell delays, so glitch power is not
+counted.
+
 Budgets
 -------
 

@@ -190,6 +190,16 @@ means the stage did not produce the figure.
      - 0
      - 720,694
      - ``route-14.rst``
+   * - route-15
+     - layout of 977c70b (route-14's design with 64 groups of spare cells) from a clean checkout with an empty build; make signoff at 5295056 on the same build, views not committed, no record
+     - GDS, extracted, sign-off: 30 checks passed, record failed (excepted endpoints 699 against 687); own check-targets missed scan_clk (pending) and core_clk insertion (3.523 ns against 3.5)
+     - +1.123 (core_clk), +5.087 (fmt_clk), +7.608 (scan_clk)
+     - 0
+     - +0.080 (sign-off: +0.080)
+     - 0
+     - 0
+     - 730,846
+     - ``route-15.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.
@@ -210,6 +220,10 @@ name. Their figures are on the placement estimate at ss, judged by
 was routed. A planned core trunk was budgeted on paper in
 ``cts-27.rst``, with the script's full output and the register positions that
 it read in ``cts-27``; it did not add up, and nothing was run.
+
+A trial of the ``CONTROL.swap_iq`` ECO on route-15's routed database, mapped
+and routed by hand outside make and stopped by four antenna violations, is
+recorded in ``swap-iq-trial.rst``.
 
 The hand-off constraints at each corner, and the sign-off run of release 1.3
 on route-14's build, are recorded in ``handoff-corners.rst``.

@@ -21,7 +21,10 @@ FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power
 STANDARD_CELL = "sky130_fd_sc_hd__"
 PHYSICAL_CELL = re.compile(r"sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap|diode|fakediode)_\d+$")
 PORT_BUFFER = re.compile(r"(input|output)\d+$")
-SPARE_PREFIX = "spare_"
+# The spare cells of the plan; tree cells that the tree builder names after a spare flip-flop
+# are clock network
+SPARE_CELL = re.compile(r"spare_g\d+_(tie|[a-z0-9]+_\d+)$")
+SPARE_CLOCK = re.compile(r"spare_g\d+_flop_\d+_")
 UNIT_PREFIX = "u_"
 
 GROUP_ROWS = ("SRAM macros, Liberty power", "SRAM adder", "Clock network", "Registers",
@@ -206,6 +209,7 @@ def account(folder):
     unit_power, unit_count, unit_sram, unit_macros = Counter(), Counter(), Counter(), Counter()
     macro_cells = Counter()
     sums = Counter()
+    spare_clock_power, spare_clock_count = 0.0, 0
     for name, (cell, internal, switching, leakage, total) in instances.items():
         sums["internal"] += internal
         sums["switching"] += switching
@@ -226,7 +230,7 @@ def account(folder):
 
         if kind == "macro":
             row = GROUP_ROWS[0]
-        elif leaf.startswith(SPARE_PREFIX):
+        elif SPARE_CELL.match(leaf):
             row = GROUP_ROWS[6]
         elif kind == "clock":
             row = GROUP_ROWS[2]
@@ -238,10 +242,13 @@ def account(folder):
             row = GROUP_ROWS[4]
         group_power[row] += total
         group_count[row] += 1
+        if kind == "clock" and SPARE_CLOCK.match(leaf):
+            spare_clock_power += total
+            spare_clock_count += 1
 
         unit = unit_of(name)
         if unit is None:
-            if leaf.startswith(SPARE_PREFIX):
+            if SPARE_CELL.match(leaf):
                 unit = TOP_ROWS[5]
             elif kind == "clock":
                 unit = TOP_ROWS[0]
@@ -297,6 +304,9 @@ def account(folder):
           f"(power_mw {total_mw:.3f}, clock {figures['clock_power_mw']:.3f}, sequential "
           f"{figures['sequential_power_mw']:.3f}, combinational "
           f"{figures['combinational_power_mw']:.3f})")
+
+    print(f"power_account: {spare_clock_count} clock-tree cells named after a spare flip-flop, "
+          f"{spare_clock_power:.3f} mW, counted in the clock network")
 
     # Add the adder to its macros' rows
     group_power[GROUP_ROWS[1]] = adder_mw

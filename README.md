@@ -56,6 +56,28 @@ Design-review finding 23 stays open as specified. Words accepted in the three
 `fmt_clk` edges before `s_axis_tready` closes on a `core_rst_n` are lost
 without a response.
 
+### Spare cells and the `swap_iq` ECO (releases 1.4 and 1.5, not cut)
+
+Run route-15 ([record](runs/route-15.rst)) is release 1.3's design with 64
+groups of spare cells (960 cells, 1.05% of the cell count) placed after
+global placement, tied and in the scan chains; the floorplan check in CI
+covers them. On its layout the sign-off command passed 30 checks and
+failed only `record`, which holds release 1.3's figures (699 excepted
+endpoints against 687; run without `--record`). The layout misses
+`core_clk` insertion at ss, 3.523 ns against 3.5 ns, which route-14 met: its
+latest sink is now an SRAM clock pin. So it is not release 1.4 yet.
+[This picture](runs/route-15/layout_spares.png) marks the spare groups.
+
+The change `CONTROL.swap_iq` is written as patches in `eco/swap_iq/` to a copy
+of the RTL, model and testbench (`make eco-source`). On the patched copy the
+bench passes all 12 runs, coverage is 99.80% of lines and 99.66% of
+branches, and 30 of 30 mutants and 18 of 20 control mutants are caught (CI
+runs these checks). A scripted metal-only ECO (`flow/eco_swap_iq.tcl`,
+`flow/eco_route.tcl`) mapped it onto 25 spares, and the sign-off command's
+equivalence check passed on a trial placement. On route-15's routed database
+four long sample nets still break the met2 side-area antenna rule
+([trial](runs/swap-iq-trial.rst)), so the ECO layout is open.
+
 [runs/releases.rst](runs/releases.rst) gives the earlier releases, every
 closed item with its evidence, and these known weaknesses in full:
 
@@ -68,6 +90,8 @@ closed item with its evidence, and these known weaknesses in full:
 - No seed makes `test_misaligned_pps` wait for a grid 1PPS.
 - At 64 channels, few packets have a fixed outcome at 60 and 64 tones.
 - The tag rule behind the proof of mutant 95 is checked, not proven.
+- The `swap_iq` bench checks a write in mid-traffic per integration, so it
+  cannot tell an exchange at the filter's input from one at its output.
 
 ## Building
 
@@ -87,6 +111,8 @@ for its sign-off. The sky130hd kit and its SRAM macros are read from
 | `make views`, `views-commit` | hand-off views in `build/pcal/handoff/` (see the Integration document), and the abstract and timing models copied into `views/` |
 | `make formal`, `formal-mutants` | proofs (SymbiYosys) of the FIFO reset handshake and the two surviving control mutants |
 | `make check-targets`, `check-model`, `check-scan`, `check-x`, `flow-check` | target check on the reports, models against flat timing, scan flush through every chain, four-state check after reset, placed floorplan and scan targets |
+| `make eco-source`, `eco-model`, `eco-synth`, `eco-layout` | the ECO's patched copy, its model tests, its synthesis, and its layout on the final database |
+| `make power-account` | a sign-off run's power by group and by unit |
 | `make check-power-sources`, `power-sources-update` | IR feed points of `signoff/pcal.toml` against the floorplan, and their rewrite |
 
 `.ci/run` installs make, numpy and pytest, stops unless `yosys`, `openroad`,
