@@ -20,7 +20,10 @@ Times of make ci
 ----------------
 
 CI runs every step, the formal proofs included, in about 5 to 10 minutes, and
-fails when a step fails. Every run below passed every step.
+fails when a step fails. Every run below passed every step. At 1cd1e01 the
+floorplan check failed in CI on the spare cells (a repair buffer 384 um from a
+group, and a scan_en tree deeper than the check followed), which 7e634d2
+mended.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +61,12 @@ fails when a step fails. Every run below passed every step.
    * - 76b985f
      - 359
      - from a clean clone with an empty ``HOME``
+   * - 7e634d2
+     - 802
+     - from a clean clone with an empty ``HOME``, at low priority beside a layout run; ECO function checks added
+   * - 6d4244e
+     - 448
+     - from a clean clone with an empty ``HOME``, beside the end of a sign-off run
 
 ``make ci`` failed in synthesis at 92d7249 and 83ba84b (``mem_dump.py`` could
 not parse ``mem.json``). Under ``make ci``'s job slots the flow's make ran

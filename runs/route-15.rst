@@ -108,6 +108,12 @@ runs, DRC, LVS, antennas, IR drop and timing in both modes at every corner
 passed with the spares in place. The own target check missed the two
 insertion targets above (``route-15/targets.txt``).
 
+The own checks of ``make signoff`` on the final layout passed: the timing
+models against flat timing at ss, tt and ff (436 figures each, within 2.67 ps),
+the scan flush through every chain, and the four-state check after reset,
+each with its fault run failing as it must. ``make signoff`` exited 2 on the
+command's record and on ``check-targets``.
+
 The sign-off run's power account, by group and by unit, is in the design
 plan (section Power). The spares draw 0.24 mW, and 21 leaf buffers that the
 tree builder gave spare flip-flops of their own draw 0.16 mW more.
