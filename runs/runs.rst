@@ -223,7 +223,11 @@ it read in ``cts-27``; it did not add up, and nothing was run.
 
 A trial of the ``CONTROL.swap_iq`` ECO on route-15's routed database, mapped
 and routed by hand outside make and stopped by four antenna violations, is
-recorded in ``swap-iq-trial.rst``.
+recorded in ``swap-iq-trial.rst``. A trial that took up the pad buffer of
+route-15's late SRAM clock pin, and its control, found that a database read
+back from the routed DEF is timed without the parasitics of 2,002 of its nets
+and pins, so neither its figures nor the ECO's final stage as written can be
+trusted (``sram-pad-trial.rst``).
 
 The hand-off constraints at each corner, and the sign-off run of release 1.3
 on route-14's build, are recorded in ``handoff-corners.rst``.

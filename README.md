@@ -76,7 +76,10 @@ runs these checks). A scripted metal-only ECO (`flow/eco_swap_iq.tcl`,
 `flow/eco_route.tcl`) mapped it onto 25 spares, and the sign-off command's
 equivalence check passed on a trial placement. On route-15's routed database
 four long sample nets still break the met2 side-area antenna rule
-([trial](runs/swap-iq-trial.rst)), so the ECO layout is open.
+([trial](runs/swap-iq-trial.rst)), so the ECO layout is open. Its final
+stage reads the routed DEF back into a new database, which a control showed
+to be timed without the parasitics of 2,002 nets and pins
+([record](runs/sram-pad-trial.rst)); that stage must be rewritten.
 
 [runs/releases.rst](runs/releases.rst) gives the earlier releases, every
 closed item with its evidence, and these known weaknesses in full:
