@@ -67,6 +67,9 @@ mended.
    * - 6d4244e
      - 448
      - from a clean clone with an empty ``HOME``, beside the end of a sign-off run
+   * - 5f88e6b
+     - 379
+     - from a clean clone with an empty ``HOME``
 
 ``make ci`` failed in synthesis at 92d7249 and 83ba84b (``mem_dump.py`` could
 not parse ``mem.json``). Under ``make ci``'s job slots the flow's make ran

@@ -121,8 +121,8 @@ for its sign-off. The sky130hd kit and its SRAM macros are read from
 `.ci/run` installs make, numpy and pytest, stops unless `yosys`, `openroad`,
 `verilator`, `iverilog`, `klayout`, `signoff` and `sha256sum` are installed,
 and runs `make ci`, which takes 5 to 10 minutes with placement that is not
-timing-driven. It last passed every step at 6d4244e, from a clean clone with
-an empty `HOME`, in 448 s.
+timing-driven. It last passed every step at 5f88e6b, from a clean clone with
+an empty `HOME`, in 379 s.
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
 is rerun when the content of its inputs changes. The layout stages run with 8
