@@ -52,6 +52,59 @@ puts $report "[llength $picked] of [llength [dict get $walk gates]] gates over $
 close $report
 puts "clock_trim: [llength $picked] of [llength [dict get $walk gates]] gates over $slew_limit ns get a clkbuf_16 driver"
 
+# Take up tree-stage pad buffers of SRAM clock pins that routing made late. The tree stage pads
+# each SRAM clock pin with clkbuf_8 stages (flow/clock_tree.tcl, pad_clock) until it arrives near
+# the register mean on placement parasitics. A long routed branch can then put a pin a whole stage
+# late: in run route-15, u_acc_1's clk1 arrived 0.273 ns after the register mean behind a 0.222 ns
+# pad stage and set the tree's insertion delay (3.523 ns at ss against 3.5 ns). A pad stage right
+# ahead of a pin is taken up while the pin arrives more than half of that stage's own delay after
+# the register mean, so that the pin ends nearer the mean; the repair rounds then time it again.
+proc pad_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set registers {}
+set sram_pins {}
+foreach iterm [dict get $walk sinks] {
+  if {[is_macro_pin $iterm]} {
+    lappend sram_pins $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+lassign [arrival_spread $registers] register_low register_high register_mean
+set pads_out {}
+set report [open $build_dir/reports/${trim_output}.txt a]
+puts $report [format "SRAM clock pins of the core tree against the register mean %.3f ns (latest register %.3f ns)" \
+  $register_mean $register_high]
+puts $report [format "%-45s %9s %9s  %s" pin arrival_ns offset_ns action]
+foreach iterm $sram_pins {
+  set arrival [rise_arrival $iterm]
+  set offset [expr {$arrival - $register_mean}]
+  set action "kept"
+  set pin_iterm $iterm
+  while {1} {
+    set driver [pad_driver [$pin_iterm getNet]]
+    if {$driver eq "" || ![string match *_delay* [$driver getName]]
+        || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_8"} break
+    set input [$driver findITerm A]
+    set stage [expr {[rise_arrival $pin_iterm] - [rise_arrival $input]}]
+    if {$offset <= $stage / 2.0} break
+    lappend pads_out [$driver getName]
+    set offset [expr {$offset - $stage}]
+    set action [format "pad %s (%.3f ns) taken up, offset about %.3f ns" [$driver getName] $stage $offset]
+    set pin_iterm $input
+  }
+  puts $report [format "%-45s %9.3f %9.3f  %s" [iterm_name $iterm] $arrival [expr {$arrival - $register_mean}] $action]
+}
+puts $report "[llength $pads_out] SRAM pad stages taken up"
+close $report
+puts "clock_trim: [llength $pads_out] SRAM pad stages taken up: $pads_out"
+
 # Note each net's pins and each cell's place, as the repair rounds do
 set pins_before {}
 foreach net [$block getNets] {
@@ -81,6 +134,18 @@ foreach gate $picked {
   insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -buffer_name [regsub -all {\W+} [$gate getName] _]_drive \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Take up the picked pad stages; the pin's net then runs from the stage ahead of the pad
+foreach name $pads_out {
+  remove_buffers [get_cells [string map {[ \\[ ] \\]} $name]]
+}
+if {[llength $pads_out] > 0} {
+  foreach name $pads_out {
+    if {[$block findInst $name] ne "NULL"} {
+      error "clock_trim: the pad stage $name is still in the design"
+    }
+  }
 }
 detailed_placement
 check_placement
