@@ -136,16 +136,31 @@ foreach gate $picked {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Take up the picked pad stages; the pin's net then runs from the stage ahead of the pad
+# Take up the picked pad stages: the pad's loads (the SRAM pin, and any antenna diode) move to the
+# net ahead of the pad, and the pad and its output net go. This is done pin by pin in the database
+# rather than by remove_buffers, whose net merge the incremental global router refuses (GRT-0703).
 foreach name $pads_out {
-  remove_buffers [get_cells [string map {[ \\[ ] \\]} $name]]
-}
-if {[llength $pads_out] > 0} {
-  foreach name $pads_out {
-    if {[$block findInst $name] ne "NULL"} {
-      error "clock_trim: the pad stage $name is still in the design"
+  set pad [$block findInst $name]
+  set in_net [[$pad findITerm A] getNet]
+  set out_net [[$pad findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      lappend loads $iterm
     }
   }
+  if {[llength [$out_net getBTerms]]} {
+    error "clock_trim: the pad stage $name drives a port"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  [$pad findITerm A] disconnect
+  [$pad findITerm X] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out_net
+  puts "clock_trim: took up $name, [llength $loads] loads moved to [$in_net getName]"
 }
 detailed_placement
 check_placement
