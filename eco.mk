@@ -54,7 +54,7 @@ eco-synth: $(ECO_DIR)/source.done
 
 # Layout of the change, on the frozen layout's final database.
 # The edit maps the change onto spare cells and drops the changed nets' wiring, the routing
-# stage routes those nets alone, and the final stage reads the result back. The final
+# stage routes those nets alone, and the final stage encodes their wires into the edit's database. The final
 # targets of the frozen flow (extraction, GDS, reports) then run on the ECO's folder, with
 # its final database taken as given.
 ECO_BUILD := $(ECO_DIR)/pcal
@@ -64,23 +64,27 @@ ECO_STAGE_ENV := PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(abspath $(ECO_BUILD)) VI
 
 eco_edit_inputs := flow/eco_swap_iq.tcl flow/load.tcl $(DESIGN_BUILD)/final.odb
 $(ECO_SUMS)/eco_edit.sum: $(DESIGN_BUILD)/final.odb
-$(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_nets.txt &: $(ECO_SUMS)/eco_edit.sum
+$(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_edit.odb $(ECO_BUILD)/6_1_eco_nets.txt &: $(ECO_SUMS)/eco_edit.sum
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	ECO_BASE_DB=$(abspath $(DESIGN_BUILD)/final.odb) ECO_REPORT=$(ECO_BUILD)/reports/eco_spares.txt \
 	  ECO_NETS=$(ECO_BUILD)/6_1_eco_nets.txt ECO_DEF_OUT=$(ECO_BUILD)/6_1_eco_edit.def \
 	  ECO_DB_OUT=$(ECO_BUILD)/6_1_eco_edit.odb \
 	  $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_swap_iq.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_1_eco_edit.log
 
-eco_route_inputs := flow/eco_route.tcl $(VIEWS) $(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_nets.txt
+eco_route_inputs := flow/eco_route.tcl flow/eco_wires.tcl $(VIEWS) $(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_nets.txt
 $(ECO_SUMS)/eco_route.sum: $(ECO_BUILD)/6_1_eco_edit.def $(ECO_BUILD)/6_1_eco_nets.txt
-$(ECO_BUILD)/6_2_eco_route.def: $(ECO_SUMS)/eco_route.sum
+$(ECO_BUILD)/6_2_eco_wires.txt: $(ECO_SUMS)/eco_route.sum
 	ECO_DEF_IN=$(abspath $(ECO_BUILD)/6_1_eco_edit.def) ECO_NETS=$(abspath $(ECO_BUILD)/6_1_eco_nets.txt) \
-	  ECO_DEF_OUT=$(abspath $@) $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_2_eco_route.log
+	  ECO_WIRES_OUT=$(abspath $@) $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_2_eco_route.log
 
-eco_final_inputs := flow/eco_final.tcl flow/load.tcl $(VIEWS) $(ECO_BUILD)/6_2_eco_route.def
-$(ECO_SUMS)/eco_final.sum: $(ECO_BUILD)/6_2_eco_route.def
+# The final stage encodes the routed wires into the edit's database, which holds every other
+# net as the frozen layout had it
+eco_final_inputs := flow/eco_final.tcl flow/eco_wires.tcl flow/load.tcl $(VIEWS) $(ECO_BUILD)/6_1_eco_edit.odb \
+  $(ECO_BUILD)/6_1_eco_nets.txt $(ECO_BUILD)/6_2_eco_wires.txt
+$(ECO_SUMS)/eco_final.sum: $(ECO_BUILD)/6_1_eco_edit.odb $(ECO_BUILD)/6_1_eco_nets.txt $(ECO_BUILD)/6_2_eco_wires.txt
 $(ECO_BUILD)/6_final.odb: $(ECO_SUMS)/eco_final.sum
-	ECO_DEF_IN=$(abspath $(ECO_BUILD)/6_2_eco_route.def) \
+	ECO_EDIT_DB=$(abspath $(ECO_BUILD)/6_1_eco_edit.odb) ECO_NETS=$(abspath $(ECO_BUILD)/6_1_eco_nets.txt) \
+	  ECO_WIRES_IN=$(abspath $(ECO_BUILD)/6_2_eco_wires.txt) \
 	  $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_final.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_final.log
 
 eco-layout: $(ECO_BUILD)/6_final.odb

@@ -1,4 +1,10 @@
 # Metal-only ECO routing
+#
+# Routes the changed nets of the edit alone, on met1 to met4, in a scratch session read from the
+# edit's DEF in which every other net is held as special wiring. Writes the routed wire of each
+# changed net, and any antenna ballast joins, to a wire file (ECO_WIRES_OUT) that the final stage
+# encodes into the edit's database, with the router's markers, the antenna checks and the
+# ballast beside it.
 
 # Time each step
 proc elapsed {start} {
@@ -14,10 +20,10 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 set def_in $::env(ECO_DEF_IN)
-set def_out $::env(ECO_DEF_OUT)
 read_def $def_in
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
 puts "eco_route: read [file tail $def_in] in [elapsed $start]"
 
 # Check the changed nets, which the edit left connected and without wiring
@@ -168,237 +174,271 @@ foreach name [dict keys $changed] {
 }
 puts "eco_route: held $held nets with $shapes shapes as special wires in [elapsed $start]"
 
-# Route the changed nets on met1 to met4.
-# Both routers take the range from set_routing_layers: this release of detailed_route refuses
-# -bottom_routing_layer and -top_routing_layer (DRT-0509).
-set start [clock milliseconds]
-set_routing_layers -signal met1-met4
-global_route -verbose
-puts "eco_route: global route in [elapsed $start]"
+# Route the changed nets on met1 to met4, check them, and mend the antenna rules with spare gate
+# inputs, in up to three rounds.
+#
+# A metal-only change cannot add a diode. Where a routed net breaks an antenna rule at a gate,
+# the nearest free input of a spare gate (an inverter, NAND2, NOR2, AND-OR-invert or OR-AND-invert
+# input, 0.495 um2 of gate each, against 0.144 to 0.318 um2 at the pins that the ECO's long nets
+# reach) is taken off its tie net and joined to the net beside that gate, as ballast: the
+# antenna ratio is the metal's area over the gate area on it, so the ballast cuts it by a factor
+# of 3 to 4 where the router joins it to the same metal. The spare's output stays open, as it
+# was, and the logic of the design does not change. The net and the tie net are routed again in
+# the next round, with every net that is done held. Run swap-iq-trial found four such nets,
+# at ratios of 401 to 914 against 400, which a jumper repair did not mend.
+set wires_path $::env(ECO_WIRES_OUT)
+set report_root [file rootname $wires_path]
+set ballast_reach 150.0
+set ballast_kinds {inv nand2 nor2 a21oi o21ai}
+set rounds 3
+source $::env(PROJECT_DIR)/flow/eco_wires.tcl
 
-# Lift the guides near the gates where the antenna rules need it, with jumpers alone: a diode
-# is a new cell, which a metal-only change cannot take
-set cell_count [llength [$block getInsts]]
-repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3
-if {[llength [$block getInsts]] != $cell_count} {
-  error "eco_route: the antenna repair added [expr {[llength [$block getInsts]] - $cell_count}] cells"
+# Gate area of each input pin of the kit's cells, read from the kit's LEF
+set gate_area_of {}
+set lef [open $platform_dir/lef/sky130_fd_sc_hd_merged.lef r]
+set macro ""
+set pin ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^MACRO (\S+)} $line -> macro]} continue
+  if {[regexp {^\s*PIN (\S+)} $line -> pin]} continue
+  if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    dict set gate_area_of $macro/$pin $area
+  }
+}
+close $lef
+proc gate_area {iterm} {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![dict exists $::gate_area_of $key]} {
+    error "eco_route: no gate area for $key in the kit's LEF"
+  }
+  return [dict get $::gate_area_of $key]
 }
 
-set start [clock milliseconds]
-set drc_path [file rootname $def_out]_drc.rpt
-file delete $drc_path
-detailed_route \
-  -output_drc $drc_path \
-  -verbose 1
-puts "eco_route: detailed route in [elapsed $start]"
-
-# Count the router's markers
-if {![file exists $drc_path]} {
-  error "eco_route: the router wrote no report $drc_path"
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
 }
-set file [open $drc_path r]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-puts "eco_route: $markers DRC markers left by the router"
 
-# Check the antenna rules on the changed nets
-proc antenna_nets {path} {
-  global routed
-  set count 0
-  set file [open $path w]
-  foreach name $routed {
-    set violations [check_antennas -net $name]
-    puts $file "$name $violations"
-    if {$violations > 0} {
-      check_antennas -net $name -verbose
+# The inputs of spare gates that still sit on their group's tie net
+proc free_spare_inputs {} {
+  global block ballast_kinds
+  set inputs {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> group kind] || $kind ni $ballast_kinds} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] in [list ${group}_low ${group}_high]} {
+        lappend inputs $iterm
+      }
     }
-    incr count [expr {$violations > 0}]
+  }
+  return $inputs
+}
+
+# Take a net's wiring away: its regular wire, or the special wires that hold it
+proc clear_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+
+# The pins of a net that break an antenna rule, from the checker's report
+proc antenna_pins {name path} {
+  if {[check_antennas -net $name] == 0} {
+    return {}
+  }
+  set violations [check_antennas -net $name -verbose -report_file $path]
+  set file [open $path r]
+  set pins {}
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "eco_route: a violation of $name in $path names no pin"
+      }
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
   }
   close $file
-  return $count
+  if {![llength $pins]} {
+    error "eco_route: the checker counts $violations violations on $name, but its report names no pin"
+  }
+  return $pins
 }
-set antenna_path [file rootname $def_out]_antennas.rpt
-set antenna_nets [antenna_nets $antenna_path]
-puts "eco_route: $antenna_nets changed nets break an antenna rule"
 
+proc find_iterm {pin} {
+  global block
+  set inst_name [file dirname $pin]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_route: no instance $inst_name for the pin $pin"
+  }
+  set iterm [$inst findITerm [file tail $pin]]
+  if {$iterm eq "NULL"} {
+    error "eco_route: no pin $pin"
+  }
+  return $iterm
+}
 
-# Check that every changed net is routed, on met1 to met4 alone.
-# Vias from li1 are the pins' own contacts.
 set bottom_level [[$tech findLayer met1] getRoutingLevel]
 set top_level [[$tech findLayer met4] getRoutingLevel]
-set misplaced 0
-foreach name $routed {
-  set wire [[dict get $changed $name] getWire]
-  if {$wire eq "NULL"} {
-    puts "eco_route: $name has no wire after routing"
-    incr misplaced
-    continue
+set to_route $routed
+set wires {}
+set ballasts {}
+set ballast_log {}
+set drc_path ${report_root}_drc.rpt
+set antenna_log [open ${report_root}_antennas.rpt w]
+for {set round 1} {1} {incr round} {
+  # Both routers take the range from set_routing_layers: this release of detailed_route refuses
+  # -bottom_routing_layer and -top_routing_layer (DRT-0509).
+  set start [clock milliseconds]
+  set_routing_layers -signal met1-met4
+  global_route -verbose
+  puts "eco_route: round $round: global route of [llength $to_route] nets in [elapsed $start]"
+
+  # Lift the guides near the gates where the antenna rules need it, with jumpers alone: a diode
+  # is a new cell, which a metal-only change cannot take
+  set cell_count [llength [$block getInsts]]
+  repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3
+  if {[llength [$block getInsts]] != $cell_count} {
+    error "eco_route: the antenna repair added [expr {[llength [$block getInsts]] - $cell_count}] cells"
   }
-  foreach shape [wire_shapes $wire] {
-    if {[lindex $shape 0] eq "via"} {
-      set level [[[lindex $shape 1] getTopLayer] getRoutingLevel]
-      set ok [expr {$level <= $top_level}]
-    } else {
-      set level [[lindex $shape 1] getRoutingLevel]
-      set ok [expr {$level >= $bottom_level && $level <= $top_level}]
+
+  set start [clock milliseconds]
+  file delete $drc_path
+  detailed_route -output_drc $drc_path -verbose 1
+  puts "eco_route: round $round: detailed route in [elapsed $start]"
+  if {![file exists $drc_path]} {
+    error "eco_route: the router wrote no report $drc_path"
+  }
+  set file [open $drc_path r]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  puts "eco_route: round $round: $markers DRC markers left by the router"
+  if {$markers} {
+    error "eco_route: round $round left $markers DRC markers ($drc_path)"
+  }
+
+  # Every net of the round must be routed on met1 to met4 alone; vias from li1 are the pins'
+  # own contacts
+  foreach name $to_route {
+    set wire [[dict get $changed $name] getWire]
+    if {$wire eq "NULL"} {
+      error "eco_route: $name has no wire after round $round"
     }
-    if {!$ok} {
-      puts "eco_route: $name has a shape outside met1 to met4: [lrange $shape 2 end]"
-      incr misplaced
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        set level [[[lindex $shape 1] getTopLayer] getRoutingLevel]
+        set ok [expr {$level <= $top_level}]
+      } else {
+        set level [[lindex $shape 1] getRoutingLevel]
+        set ok [expr {$level >= $bottom_level && $level <= $top_level}]
+      }
+      if {!$ok} {
+        error "eco_route: $name has a shape outside met1 to met4 after round $round: [lrange $shape 2 end]"
+      }
     }
   }
-}
-if {$markers || $antenna_nets || $misplaced} {
-  error "eco_route: $markers DRC markers, $antenna_nets antenna nets, $misplaced shapes or nets out of place"
-}
 
-# Write the scratch result, whose held nets are special now, to take the new wiring from it
-set start [clock milliseconds]
-set scratch_path [file rootname $def_out]_scratch.def
-write_def $scratch_path
-
-# Note the routing lines of each changed net's entry in the NETS section
-proc entry_name {line} {
-  if {[regexp {^    - (\S+)} $line -> name]} {
-    return $name
-  }
-  return {}
-}
-proc read_entry {channel first} {
-  set lines [list $first]
-  set line $first
-  while {![regexp {;\s*$} $line]} {
-    if {[gets $channel line] < 0} {
-      error "eco_route: DEF ends inside the entry of [entry_name $first]"
+  # Check the antenna rules on the nets of the round, and keep the wire of each
+  set victims {}
+  foreach name $to_route {
+    set pins [antenna_pins $name ${report_root}_antenna_net.rpt]
+    puts $antenna_log "round $round $name [llength $pins] [join $pins { }]"
+    if {[llength $pins]} {
+      dict set victims $name $pins
     }
-    lappend lines $line
+    dict set wires $name [eco_wire_dump [dict get $changed $name]]
   }
-  return $lines
-}
-proc connections {lines} {
-  lsort [regexp -all -inline {\( \S+ \S+ \)} [join $lines " "]]
-}
-set scratch [open $scratch_path r]
-fconfigure $scratch -translation binary
-set section {}
-set routing {}
-set headers {}
-while {[gets $scratch line] >= 0} {
-  if {[regexp {^(NETS|END NETS)\M} $line -> section]} {
-    continue
+  puts "eco_route: round $round: [dict size $victims] of [llength $to_route] nets break an antenna rule"
+  if {![dict size $victims]} break
+  if {$round == $rounds} {
+    error "eco_route: [dict size $victims] nets still break an antenna rule after $rounds rounds: [dict keys $victims]"
   }
-  if {$section ne "NETS"} continue
-  set name [entry_name $line]
-  if {$name ni $routed} continue
-  set lines [read_entry $scratch $line]
-  set split [lsearch -regexp $lines {^\s+\+ (ROUTED|FIXED|COVER|NOSHIELD) }]
-  if {$split < 1} {
-    error "eco_route: the scratch entry of $name carries no routing"
-  }
-  dict set routing $name [lrange $lines $split end]
-  dict set headers $name [connections [lrange $lines 0 [expr {$split - 1}]]]
-}
-close $scratch
-foreach name $routed {
-  if {![dict exists $routing $name]} {
-    error "eco_route: no scratch entry for $name"
-  }
-}
 
-# Splice that routing into the patched DEF, line for line, in a partial file that becomes the
-# output once it has been compared
-set partial_path $def_out.partial
-set input [open $def_in r]
-set output [open $partial_path w]
-fconfigure $input -translation binary
-fconfigure $output -translation binary
-set section {}
-set spliced {}
-while {[gets $input line] >= 0} {
-  if {[regexp {^(NETS|END NETS)\M} $line -> section]} {
-    puts $output $line
-    continue
-  }
-  set name [expr {$section eq "NETS" ? [entry_name $line] : ""}]
-  if {$name eq "" || $name ni $routed} {
-    puts $output $line
-    continue
-  }
-  set lines [read_entry $input $line]
-  if {[connections $lines] ne [dict get $headers $name]} {
-    error "eco_route: the connections of $name differ between the patched and the scratch DEF"
-  }
-  if {$name in $spliced || ![regexp {^(.*) ;$} [lindex $lines end] -> last]} {
-    error "eco_route: unexpected entry of $name in [file tail $def_in]"
-  }
-  lset lines end $last
-  puts $output [join [concat $lines [dict get $routing $name]] \n]
-  lappend spliced $name
-}
-close $input
-close $output
-if {[llength $spliced] != [llength $routed]} {
-  error "eco_route: spliced [llength $spliced] of [llength $routed] changed nets"
-}
-file delete $scratch_path
-puts "eco_route: spliced [llength $spliced] entries in [elapsed $start]"
-
-# Compare the two DEFs: every line outside the changed entries must be the same, and each
-# changed entry must keep its own lines and gain only routing
-set start [clock milliseconds]
-set input [open $def_in r]
-set output [open $partial_path r]
-fconfigure $input -translation binary
-fconfigure $output -translation binary
-set section {}
-set same 0
-set added 0
-set added_bytes 0
-set entries 0
-while {[gets $input line] >= 0} {
-  if {[gets $output copy] < 0} {
-    error "eco_route: [file tail $def_out] ends early"
-  }
-  regexp {^(NETS|END NETS)\M} $line -> section
-  set name [expr {$section eq "NETS" ? [entry_name $line] : ""}]
-  if {$name eq "" || $name ni $routed} {
-    if {$copy ne $line} {
-      error "eco_route: [file tail $def_out] differs from [file tail $def_in] at: $line"
+  # Ballast: the nearest free spare gate input to each pin that breaks a rule
+  set free [free_spare_inputs]
+  set next {}
+  dict for {name pins} $victims {
+    set net [dict get $changed $name]
+    foreach pin $pins {
+      lassign [pin_point [find_iterm $pin]] pin_x pin_y
+      set best ""
+      set best_distance 1e12
+      foreach iterm $free {
+        lassign [pin_point $iterm] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance < $best_distance} {
+          set best $iterm
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best_distance > $ballast_reach} {
+        error [format "eco_route: no free spare gate input within %.0f um of %s on %s" $ballast_reach $pin $name]
+      }
+      set free [lsearch -all -inline -not -exact $free $best]
+      set tie [$best getNet]
+      set ballast "[[$best getInst] getName]/[[$best getMTerm] getName]"
+      clear_net $tie
+      $best disconnect
+      $best connect $net
+      dict set changed [$tie getName] $tie
+      lappend ballasts [list [[$best getInst] getName] [[$best getMTerm] getName] [$tie getName] $name]
+      lappend ballast_log [format "%-40s %-32s %5.3f um2 at %6.1f um from %s (%5.3f um2), from %s" \
+        $name $ballast [gate_area $best] $best_distance $pin [gate_area [find_iterm $pin]] [$tie getName]]
+      puts "eco_route: round $round: ballast [lindex $ballast_log end]"
+      foreach touched [list $name [$tie getName]] {
+        if {$touched ni $next} {
+          lappend next $touched
+        }
+      }
     }
-    incr same
-    continue
   }
-  set lines [read_entry $input $line]
-  set copies [list $copy]
-  while {[llength $copies] < [llength $lines]} {
-    gets $output copy
-    lappend copies $copy
-  }
-  if {[lrange $copies 0 end-1] ne [lrange $lines 0 end-1] || "[lindex $copies end] ;" ne [lindex $lines end]} {
-    error "eco_route: the entry of $name lost or changed its own lines"
-  }
-  set new [read_entry $output [gets $output]]
-  if {[lsearch -not -regexp $new {^      (\+ ROUTED|NEW) }] >= 0} {
-    error "eco_route: the entry of $name gained a line that is not routing"
-  }
-  incr same [expr {[llength $lines] - 1}]
-  incr added [llength $new]
-  incr added_bytes [string length [join $new \n]]
-  incr entries
-}
-if {[gets $output copy] >= 0} {
-  error "eco_route: [file tail $def_out] has lines past the end of [file tail $def_in]"
-}
-close $input
-close $output
-if {$entries != [llength $routed]} {
-  error "eco_route: found $entries changed entries, expected [llength $routed]"
-}
 
-# Each entry loses its closing " ;" and gains its routing lines, each with a line end
-if {[file size $partial_path] != [file size $def_in] + $added_bytes - $entries} {
-  error "eco_route: [file tail $def_out] is not the size that the spliced lines account for"
+  # Hold the nets that are done, and route the others again
+  foreach name $to_route {
+    if {$name ni $next} {
+      hold_net [dict get $changed $name]
+    }
+  }
+  foreach name $next {
+    clear_net [dict get $changed $name]
+  }
+  set to_route $next
 }
-puts "eco_route: $same lines identical, $entries entries gained $added routing lines, checked in [elapsed $start]"
-file rename -force $partial_path $def_out
-puts "eco_route: wrote [file tail $def_out]"
+close $antenna_log
+
+# Write the routed wire of each changed net as text, with the ballast joins ahead of them, for
+# the final stage to apply to the edit's database (flow/eco_wires.tcl says why the result is
+# not taken from this session)
+set file [open $wires_path.partial w]
+foreach ballast $ballasts {
+  puts $file "ballast [join $ballast { }]"
+}
+set operations 0
+dict for {name lines} $wires {
+  incr operations [expr {[llength $lines] - 2}]
+  puts $file [join $lines \n]
+}
+close $file
+file rename -force $wires_path.partial $wires_path
+set file [open ${report_root}_ballast.txt w]
+puts $file "# spare gate inputs joined to a changed net as antenna ballast: net, pin, its gate area, distance from the pin that broke the rule, that pin's gate area, the tie net that it left"
+if {[llength $ballast_log]} {
+  puts $file [join $ballast_log \n]
+}
+close $file
+puts "eco_route: [llength $ballasts] ballast inputs; wrote [dict size $wires] wires of $operations operations to [file tail $wires_path]"
