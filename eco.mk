@@ -90,3 +90,32 @@ $(ECO_BUILD)/6_final.odb: $(ECO_SUMS)/eco_final.sum
 eco-layout: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final \
 	  DESIGN_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb
+
+# The ECO's record: its wire by layer, the worst path through each changed net on the frozen
+# layout and on the ECO layout (setup at ss, hold at ff), and a picture of the changed nets
+.PHONY: eco-report
+ECO_REPORTS := $(ECO_BUILD)/reports
+eco-report: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_slow.spef $(ECO_BUILD)/6_final_fast.spef
+	@mkdir -p $(ECO_REPORTS) $(ECO_BUILD)/logs
+	python3 scripts/eco_wire_layers.py $(ECO_BUILD)/6_2_eco_wires.txt > $(ECO_REPORTS)/eco_wire_layers.txt
+	cp $(ECO_BUILD)/6_2_eco_wires_ballast.txt $(ECO_REPORTS)/eco_ballast.txt
+	for corner in slow fast; do \
+	  for side in before after; do \
+	    if [ $$side = before ]; then source=$(DESIGN_BUILD); else source=$(ECO_BUILD); fi; \
+	    PATHS_DB=$(abspath $$source/final.odb) PATHS_SPEF=$(abspath $$source/6_final_$$corner.spef) \
+	      PATHS_NETS=$(abspath $(ECO_BUILD)/6_1_eco_nets.txt) PATHS_OUT=$(abspath $(ECO_REPORTS)/eco_paths_$${side}_$$corner.txt) \
+	      FLOW_CORNERS=$$corner $(ECO_STAGE_ENV) $(OPENROAD) flow/eco_paths.tcl > $(ECO_BUILD)/logs/eco_paths_$${side}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(ECO_BUILD)/logs/eco_paths_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(OPENROAD:-exit=) -python scripts/layout_marks.py $(ECO_BUILD)/final.odb $(ECO_REPORTS)/eco_net_marks.txt nets \
+	  $(ECO_BUILD)/6_1_eco_nets.txt
+	klayout -zz -r flow/marked_image.py -rd gds=$(ECO_BUILD)/final.gds -rd marks=$(ECO_REPORTS)/eco_net_marks.txt \
+	  -rd png=$(ECO_REPORTS)/eco_nets.png -rd properties=$(PLATFORM_DIR)/sky130hd.lyp
+	@echo "eco-report: wrote eco_wire_layers.txt, eco_ballast.txt, eco_paths_{before,after}_{slow,fast}.txt and eco_nets.png in $(ECO_REPORTS)"
+
+# Copy the ECO layout's abstract and timing models into the repository: the hand-off views of
+# the release that carries the change
+.PHONY: eco-views-commit
+eco-views-commit:
+	$(MAKE) --no-print-directory views-commit DESIGN_BUILD=$(ECO_BUILD) COMMITTED_VIEWS=views/swap_iq

@@ -5,8 +5,11 @@ the final database into `build/pcal/handoff/` (`flow/handoff_abstract.tcl` and
 `scripts/abstract_lef.py` for the abstract, `flow/timing_model.tcl` and
 `scripts/merge_timing_model.py` for the timing models), and `make views-commit`
 copies them here. The sign-off `rebuilt` check holds them equal to the ones
-just built. The copies here come from run route-14, the layout of 6411eb9, built from a
-clean checkout with an empty `build/`.
+just built. The copies here come from run route-16, the layout of 6945741: its stages up to
+detailed routing are those of run route-15 (977c70b, built from a clean checkout
+with an empty `build/`), whose inputs did not change, and its stages from the
+repair on the routed database onward ran at 6945741. The abstract is the same as
+route-14's.
 
 | File | Contents |
 |---|---|
