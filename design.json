@@ -45,8 +45,8 @@
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=tone_offset",
-      "+test=max_tones",
+      "+test=tone_offset,swap_iq,swap_iq_control",
+      "+test=max_tones,swap_iq_write",
       "+test=pps_align",
       "+test=reset_core,reset_again +seed=1 +verilator+rand+reset+2",
       "+test=reset_fmt,reset_sweep_results +seed=2 +verilator+rand+reset+2",

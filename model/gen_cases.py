@@ -3,6 +3,7 @@
 
 import pathlib
 import sys
+from collections import namedtuple
 
 import numpy as np
 
@@ -14,6 +15,11 @@ FIRST_PPS_FRAME = 32
 
 # Leave samples after the last expected integration for its readout
 PAD_FRAMES = 8
+
+# Window around the sample at the pins when a command is sent in mid-traffic, within which the
+# command's CONTROL write must take effect at the filter input
+SEND_WINDOW_BEFORE = 32
+SEND_WINDOW_AFTER = 80
 
 # Every file under tests/cases is written here, so rerun this script instead of editing them
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -59,6 +65,22 @@ def setup_commands(tones, integration_frames):
 
 def frames_to_samples(frames):
     return frames * CHANNELS
+
+
+# Commands sent when a sample reaches the pins, and the samples that may enter the filter while
+# the first of them executes
+TimedGroup = namedtuple("TimedGroup", "send_at packets first last")
+
+
+def control_write_at(sample, value):
+    packets = [model.command_packet(model.REG_WRITE, model.CONTROL, value),
+               model.command_packet(model.REG_READ, model.CONTROL)]
+    return TimedGroup(sample, packets, sample - SEND_WINDOW_BEFORE, sample + SEND_WINDOW_AFTER)
+
+
+def mirrored(tones):
+    """The tones, and each one's mirror bin enabled with no signal in it."""
+    return tones + [(-bin_, -offset, 0.0) for bin_, offset, _ in tones]
 
 
 # Cases
@@ -201,10 +223,70 @@ def pps_align(random):
     return packets, pps, samples, readme
 
 
+def swap_iq(random):
+    # Keep offsets on multiples of 1/16 bin to match the 1PPS period of 16 frames
+    tones = mirrored([(9, 0.25, 24.0), (-22, 0.0, 16.0), (35, -0.125, 10.0), (50, 0.375, 6.0)])
+    integration_frames = 8
+    integrations = 6
+    period = 16
+
+    packets = setup_commands(tones, integration_frames)
+    packets += [
+        model.command_packet(model.REG_WRITE, model.CONTROL, 0xFFFFFFFE),
+        model.command_packet(model.REG_READ, model.CONTROL),
+        model.command_packet(model.REG_WRITE, model.CONTROL, 0xFFFFFFFC),
+        model.command_packet(model.REG_READ, model.CONTROL),
+        model.command_packet(model.REG_WRITE, model.CONTROL, model.SWAP_IQ),
+        model.command_packet(model.REG_READ, model.CONTROL),
+        model.command_packet(model.ARM),
+    ]
+
+    start = FIRST_PPS_FRAME + period
+    end = start + integration_frames * integrations
+    pps = [frames_to_samples(frame) for frame in range(FIRST_PPS_FRAME, end + 1, period)]
+    samples = tone_samples(random, frames_to_samples(end + PAD_FRAMES), tones, 6.0)
+    readme = (
+        "Four tones, each with its mirror bin enabled as well, are integrated with "
+        "CONTROL.swap_iq set before arming, so that every result is that of the samples with i "
+        "and q exchanged and each tone's power moves to its mirror bin. Before that, writes with "
+        "every bit above bit 1 set read back as bits 1:0 alone.")
+    return packets, pps, samples, readme
+
+
+def swap_iq_write(random):
+    tones = mirrored([(-41, 0.125, 20.0), (-6, 0.0, 12.0), (17, -0.25, 16.0), (44, 0.0, 8.0)])
+    integration_frames = 8
+    integrations = 10
+    period = 16
+
+    packets = setup_commands(tones, integration_frames) + [model.command_packet(model.ARM)]
+    start = FIRST_PPS_FRAME + period
+    end = start + integration_frames * integrations
+    pps = [frames_to_samples(frame) for frame in range(FIRST_PPS_FRAME, end + 1, period)]
+
+    # Set swap_iq in frame 6 of integration 2, whose filter history also reaches into
+    # integration 3, and clear it in frame 4 of integration 6
+    timed = [control_write_at(frames_to_samples(start + 2 * integration_frames + 6) + 48, model.SWAP_IQ),
+             control_write_at(frames_to_samples(start + 6 * integration_frames + 4) + 48, 0)]
+    samples = tone_samples(random, frames_to_samples(end + PAD_FRAMES), tones, 6.0)
+    readme = (
+        "Ten integrations of four tones and their mirror bins run while CONTROL.swap_iq is set "
+        "in the seventh frame of the third integration and cleared in the fifth frame of the "
+        "seventh. The results of the third, fourth and seventh integrations, whose frames or filter "
+        "history span a write, are left open, and the others are those of the samples as they "
+        "arrive or with i and q exchanged. The commands sent in mid-traffic are in "
+        "timed_commands.hex, and timed.hex gives for each group of them the sample at the pins "
+        "when it is sent, its number of words, and the samples between which its CONTROL write "
+        "must take effect.")
+    return packets, pps, samples, readme, timed
+
+
 CASES = [("workload", "Sustained workload", workload),
          ("tone_offset", "Tone off a bin centre", tone_offset),
          ("max_tones", "Eighty tones at the minimum length", max_tones),
-         ("pps_align", "1PPS alignment and fault", pps_align)]
+         ("pps_align", "1PPS alignment and fault", pps_align),
+         ("swap_iq", "Exchanged i and q", swap_iq),
+         ("swap_iq_write", "swap_iq written in mid-traffic", swap_iq_write)]
 
 
 # File output
@@ -214,7 +296,15 @@ def write_hex(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def expected_words(packets, pps, samples):
+def control_change(group):
+    """The swap_iq value that the group's CONTROL write sets."""
+    for packet in group.packets:
+        if packet[0] >> 28 == model.REG_WRITE and packet[0] & 0xFFFF == model.CONTROL:
+            return packet[1] & model.SWAP_IQ
+    raise ValueError(f"the commands sent at sample {group.send_at} write no CONTROL")
+
+
+def expected_words(packets, pps, samples, timed=()):
     pcal = model.Pcal(CHANNELS)
     words = []
     for packet in packets:
@@ -222,26 +312,54 @@ def expected_words(packets, pps, samples):
 
     # Keep only integrations that end with the pad of samples to spare
     last_sample = len(samples) - frames_to_samples(PAD_FRAMES)
-    for integration in pcal.run(samples, pps):
+    changes = [(group.first, group.last, control_change(group)) for group in timed]
+    results = []
+    for integration in pcal.run(samples, pps, swap_changes=changes):
         final = integration.frames[-1]
         if final.start + final.length <= last_sample:
-            words += model.result_packet(integration, CHANNELS)
+            results.append((final.start + final.length, model.result_packet(integration, CHANNELS)))
+
+    # Put each timed group's responses after the results of the integrations that ended before it
+    # was sent. An integration must not end close to that sample, or the order is not fixed.
+    for group in timed:
+        for end, packet in list(results):
+            if group.send_at - frames_to_samples(4) < end < group.send_at + frames_to_samples(1):
+                raise ValueError(f"an integration ends at sample {end}, too close to the commands "
+                                 f"sent at sample {group.send_at}")
+            if end <= group.send_at:
+                words += packet
+                results.remove((end, packet))
+        for packet in group.packets:
+            words += pcal.command(packet)
+    for _, packet in results:
+        words += packet
+    return words
+
+
+def command_words(packets):
+    """Command stream words with tlast in bit 32."""
+    words = []
+    for packet in packets:
+        words += [(int(position == len(packet) - 1) << 32) | word for position, word in enumerate(packet)]
     return words
 
 
 def generate(number, name, title, build, directory):
     random = np.random.RandomState(SEED + number)
-    packets, pps, samples, readme = build(random)
-    words = expected_words(packets, pps, samples)
+    packets, pps, samples, readme, *timed = build(random)
+    timed = timed[0] if timed else []
+    words = expected_words(packets, pps, samples, timed)
 
     folder = directory / name
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "samples.hex", [((i & 0xFF) << 8) | (q & 0xFF) for i, q in samples], 4)
-    commands = []
-    for packet in packets:
-        commands += [(int(position == len(packet) - 1) << 32) | word
-                     for position, word in enumerate(packet)]
-    write_hex(folder / "commands.hex", commands, 9)
+    write_hex(folder / "commands.hex", command_words(packets), 9)
+    if timed:
+        write_hex(folder / "timed_commands.hex", command_words(sum((group.packets for group in timed), [])), 9)
+        entries = []
+        for group in timed:
+            entries += [group.send_at, len(command_words(group.packets)), group.first, group.last]
+        write_hex(folder / "timed.hex", entries, 8)
     write_hex(folder / "pps.hex", pps, 8)
     write_hex(folder / "expected.hex", [(word.last << 32) | word.data for word in words], 9)
     write_hex(folder / "expected_mask.hex", [word.mask for word in words], 8)

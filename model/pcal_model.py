@@ -33,6 +33,11 @@ STATUS = 2
 STATUS_CLEAR = 3
 INFO = 4
 
+# CONTROL bits
+SYNC_EDGE = 1 << 0
+SWAP_IQ = 1 << 1
+CONTROL_BITS = SYNC_EDGE | SWAP_IQ
+
 # Packet types
 RESPONSE_TYPE = 1
 RESULT_TYPE = 2
@@ -280,6 +285,7 @@ class Integration:
     unsettled: bool = False
     fault: bool = False
     recentre: bool = False
+    mixed: bool = False
     dropped: int = 0
     values: list = None
     writes: int = None
@@ -387,7 +393,7 @@ class Pcal:
 
     def write_register(self, address, data):
         if address == CONTROL:
-            self.control = data & 1
+            self.control = data & CONTROL_BITS
         elif address == INTEGRATION_FRAMES:
             value = data & 0xFFFFFF
             if value < 512 // self.channels:
@@ -496,16 +502,37 @@ class Pcal:
                     self.state = "disarmed"
         return finished
 
-    def run(self, samples, pps, stop=None, position_zero=0):
+    def swap_settings(self, count, swap_changes):
+        """Whether each sample enters the filter with i and q exchanged, and where either can apply."""
+        swapped = np.full(count, bool(self.control & SWAP_IQ))
+        undecided = np.zeros(count, dtype=bool)
+        for first, last, value in sorted(swap_changes):
+            if not 0 <= first <= last <= count:
+                raise ModelError(f"swap_iq change from sample {first} to {last} is outside the run")
+            swapped[last:] = bool(value)
+            undecided[first:last] = True
+        return swapped, undecided
+
+    def run(self, samples, pps, stop=None, position_zero=0, swap_changes=()):
         """Run a sample stream with its 1PPS reference samples; return the finished integrations.
 
         samples holds (i, q) pairs as read at the elastic buffer read port.
         position_zero is any sample at position 0 of the free-running frame
         counter, and stop the sample from which a STOP applies.
+
+        Each entry of swap_changes is a write of CONTROL.swap_iq during the run,
+        as (first, last, value): samples before first keep the setting that
+        CONTROL holds now, samples from last on take value, and the samples in
+        between may enter the filter in either orientation. The write itself
+        goes to command() as usual.
         """
         channels = self.channels
         samples = np.asarray(samples, dtype=np.int64)
-        sample_i, sample_q = samples[:, 0], samples[:, 1]
+        swapped, undecided = self.swap_settings(len(samples), swap_changes)
+
+        # Exchange i and q ahead of the filter
+        sample_i = np.where(swapped, samples[:, 1], samples[:, 0])
+        sample_q = np.where(swapped, samples[:, 0], samples[:, 1])
         frames = frame_timeline(len(samples), pps, channels, position_zero)
         integrations = self.control_pass(frames, stop)
 
@@ -521,13 +548,18 @@ class Pcal:
             if integration.invalid:
                 continue
 
+            # Leave the values open where a frame's filter history spans a swap_iq write
+            starts = [frame.start for frame in integration.frames]
+            if any(undecided[max(start - 3 * channels, 0):start + channels].any() for start in starts):
+                integration.mixed = True
+                continue
+
             # Filter, transform and rotate every frame of the integration
             rows = [row[id(frame)] for frame in integration.frames]
             if not knowns[rows].all():
                 raise ModelError(f"integration {integration.sequence} uses an undefined NCO phase")
             if any(word is None for word in self.coefficients):
                 raise ModelError("coefficient table not written")
-            starts = [frame.start for frame in integration.frames]
             real, imag = fir_frames(sample_i, sample_q, self.coefficients, starts, channels)
             real, imag = fft_fixed(real, imag, channels)
             real, imag = rotate(real[:, indices], imag[:, indices], phases[rows])

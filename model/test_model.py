@@ -355,6 +355,89 @@ def test_run_matches_floating_point(channels):
             assert abs(value - sums[slot]) < 0.01 * abs(sums[slot])
 
 
+# CONTROL.swap_iq
+
+SWAP_TONES = ((6, 0.4), (-6, -0.4), (-20, 0.0), (20, 0.0), (33, -0.15))
+
+
+def test_swap_iq_reads_back_beside_sync_edge():
+    pcal = model.Pcal(128)
+    for written, read in ((2, 2), (3, 3), (1, 1), (0, 0), (0xFFFFFFFE, 2), (0xFFFFFFFC, 0), (6, 2)):
+        write = model.command_packet(model.REG_WRITE, model.CONTROL, written)
+        assert status_of(pcal.command(write))["status"] == model.DONE
+        read_back = status_of(pcal.command(model.command_packet(model.REG_READ, model.CONTROL)))["data"]
+        print(f"CONTROL written {written:08x}, read {read_back:08x}")
+        assert read_back == read
+
+
+def swap_samples(channels, frames=80):
+    random = np.random.RandomState(21)
+    tones = [(6, 0.4, 30.0), (-20, 0.0, 12.0), (33, -0.15, 20.0)]
+    return gen_cases.tone_samples(random, frames * channels, tones, 3.0, channels)
+
+
+def swap_run(samples, control=0, swap_changes=(), channels=128):
+    pcal = configured(channels, tones=SWAP_TONES, integration_frames=8)
+    for position, word in enumerate(gen_cases.prototype_coefficients(channels)):
+        pcal.command(model.command_packet(model.COEF_WRITE, position, int(word)))
+    pcal.command(model.command_packet(model.REG_WRITE, model.CONTROL, control))
+    pcal.command(model.command_packet(model.ARM))
+    return pcal.run(samples, [10 * channels, 20 * channels], swap_changes=swap_changes)
+
+
+def values_of(integrations):
+    return [integration.values for integration in integrations]
+
+
+@pytest.mark.parametrize("channels", [128, 256])
+def test_swap_iq_is_the_run_on_exchanged_samples(channels):
+    samples = swap_samples(channels)
+    exchanged = samples[:, ::-1]
+    plain = values_of(swap_run(samples, channels=channels))
+    swapped = values_of(swap_run(samples, model.SWAP_IQ, channels=channels))
+    assert len(plain) >= 5 and all(values is not None for values in plain)
+    assert swapped == values_of(swap_run(exchanged, channels=channels))
+
+    # Exchange twice
+    assert values_of(swap_run(exchanged, model.SWAP_IQ, channels=channels)) == plain
+
+    # Expect the tone at bin 6 in bin -6 once exchanged
+    slots = sorted(SWAP_TONES, key=lambda tone: model.bit_reverse(tone[0] % channels, model.log2_channels(channels)))
+    power = {}
+    for name, values in (("plain", plain[0]), ("swapped", swapped[0])):
+        for (bin_, _), (real, imag) in zip(slots, values):
+            power[name, bin_] = abs(model.to_signed(real, 48) + 1j * model.to_signed(imag, 48))
+    print(f"bin 6 and -6: plain {power['plain', 6]:.0f} and {power['plain', -6]:.0f}, "
+          f"swapped {power['swapped', 6]:.0f} and {power['swapped', -6]:.0f}")
+    assert power["plain", 6] > 20 * power["plain", -6]
+    assert power["swapped", -6] > 20 * power["swapped", 6]
+
+
+def test_swap_iq_write_leaves_out_the_integrations_that_span_it():
+    channels = 128
+    samples = swap_samples(channels)
+    plain = values_of(swap_run(samples))
+    swapped = values_of(swap_run(samples, model.SWAP_IQ))
+
+    # Set in the third frame of integration 1, clear in the last frame of integration 3, whose
+    # filter history reaches into integration 4
+    changes = [(30 * channels + 40, 30 * channels + 60, 1), (51 * channels + 40, 51 * channels + 60, 0)]
+    written = swap_run(samples, swap_changes=changes)
+    print("mixed:", [integration.mixed for integration in written])
+    assert [integration.mixed for integration in written] == [False, True, False, True, True, False, False]
+    assert not any(integration.invalid for integration in written)
+    expected = [plain[0], None, swapped[2], None, None, plain[5], plain[6]]
+    assert values_of(written) == expected
+    words = model.result_packet(written[1], channels)
+    assert [word.mask for word in words[4:-1]] == [0] * 3 * len(SWAP_TONES)
+    assert words[0].mask == model.WORD_MASK and not words[0].data >> 27 & 1
+
+
+def test_swap_iq_window_outside_the_run_is_refused():
+    with pytest.raises(model.ModelError):
+        swap_run(swap_samples(128), swap_changes=[(100, 90000, 1)])
+
+
 # Generated cases
 
 def test_cases_regenerate_identically(tmp_path):

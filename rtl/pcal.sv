@@ -66,6 +66,8 @@ module pcal #(
   logic [14:0]       filter_im;
   logic [M-1:0]      filter_position;
   logic [7:0]        filter_tag;
+  logic [7:0]        filter_in_i;
+  logic [7:0]        filter_in_q;
   logic              fft_valid;
   logic [15+M-1:0]   fft_re;
   logic [15+M-1:0]   fft_im;
@@ -102,6 +104,7 @@ module pcal #(
 
   // Configuration
   logic              sync_edge;
+  logic              swap_iq;
   logic [23:0]       integration_frames;
   logic [7:0]        tone_count;
   logic              arm;
@@ -242,6 +245,12 @@ module pcal #(
     .finished_latency      (finished_latency)
   );
 
+  // Exchange I and Q ahead of the filter.
+  // The mux stays combinational in front of the filter's input register, so that the
+  // exchange adds no pipeline stage and the sample latency is unchanged.
+  assign filter_in_i = swap_iq ? frame_q : frame_i;
+  assign filter_in_q = swap_iq ? frame_i : frame_q;
+
   // Polyphase filter and FFT
   pcal_pfb_fir #(
     .CHANNELS (CHANNELS)
@@ -249,8 +258,8 @@ module pcal #(
     .clk          (core_clock),
     .rst_n        (core_reset_n),
     .in_valid     (frame_valid),
-    .in_i         (frame_i),
-    .in_q         (frame_q),
+    .in_i         (filter_in_i),
+    .in_q         (filter_in_q),
     .in_position  (frame_position),
     .in_tag       (frame_tag),
     .out_valid    (filter_valid),
@@ -397,6 +406,7 @@ module pcal #(
     .tone_wdata         (tone_wdata),
     .tone_rdata         (tone_rdata),
     .sync_edge          (sync_edge),
+    .swap_iq            (swap_iq),
     .integration_frames (integration_frames),
     .tone_count         (tone_count),
     .arm                (arm),

@@ -29,6 +29,7 @@ module pcal_config #(
   input  logic [31:0] tone_rdata,
 
   output logic        sync_edge,
+  output logic        swap_iq,
   output logic [23:0] integration_frames,
   output logic [7:0]  tone_count,
   output logic        arm,
@@ -203,7 +204,7 @@ module pcal_config #(
   always_comb begin
     case (command_address)
       ADDRESS_CONTROL: begin
-        register_value = {31'd0, sync_edge};
+        register_value = {30'd0, swap_iq, sync_edge};
       end
       ADDRESS_FRAMES: begin
         register_value = {8'd0, integration_frames};
@@ -410,10 +411,12 @@ module pcal_config #(
   always_ff @(posedge settings_clock or negedge rst_n) begin
     if (!rst_n) begin
       sync_edge <= 1'b0;
+      swap_iq <= 1'b0;
       integration_frames <= FRAMES_RESET;
     end else begin
       if (command_address == ADDRESS_CONTROL) begin
         sync_edge <= command_data[0];
+        swap_iq <= command_data[1];
       end
       if (command_address == ADDRESS_FRAMES) begin
         integration_frames <= command_data[23:0];
