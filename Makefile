@@ -119,5 +119,3 @@ include views.mk
 # Sign-off and the own target checks
 include signoff.mk
 
-# Functional ECOs, patched copies of the frozen sources
-include eco.mk

@@ -22,7 +22,7 @@ power-sources: $(POWER_SOURCES_DB)
 	@grep "^power_sources:" $(POWER_SOURCES_TABLE).log
 
 # Write the table into signoff/pcal.toml, for a commit after a floorplan change
-POWER_SOURCES_CONFIGS := signoff/pcal.toml signoff/pcal_swap_iq.toml
+POWER_SOURCES_CONFIGS := signoff/pcal.toml
 power-sources-update: power-sources
 	for config in $(POWER_SOURCES_CONFIGS); do \
 	  python3 scripts/power_sources.py update --config $$config --generated $(POWER_SOURCES_TABLE) || exit 1; \

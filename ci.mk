@@ -7,7 +7,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff-early
 SIGNOFF_LOGIC_OUT ?= build/signoff-logic
 FAULT_BUILD ?= build/faults/flow_check
 
-.PHONY: ci ci-steps ci-power-sources ci-function ci-eco ci-early ci-logic ci-formal ci-formal-mutants flow-check-fault
+.PHONY: ci ci-steps ci-power-sources ci-function ci-early ci-logic ci-formal ci-formal-mutants flow-check-fault
 
 # Run every step from an empty folder, independent steps side by side.
 # Placement here is not timing-driven (TIMING_DRIVEN=0), because the CI checks judge constraints,
@@ -27,7 +27,7 @@ ci:
 	echo "ci: every step passed"
 
 # The layout chain is named first so that it starts first
-ci-steps: place flow-check flow-check-fault ci-power-sources ci-early ci-logic test ci-function ci-eco ci-formal ci-formal-mutants
+ci-steps: place flow-check flow-check-fault ci-power-sources ci-early ci-logic test ci-function ci-formal ci-formal-mutants
 
 # IR feed points of signoff/pcal.toml against the placed database, and the check's fault run
 ci-power-sources: $(DESIGN_BUILD)/3_place.odb
@@ -41,16 +41,6 @@ ci-function:
 	status=0; \
 	signoff run signoff/pcal.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT) || status=$$?; \
 	echo "ci: sign-off function checks finished in $$(( $$(date +%s) - start )) s, exit $$status"; \
-	exit $$status
-
-# The ECO's patched copy: its model tests, and the function checks of its sign-off configuration
-ci-eco:
-	@$(MAKE) --no-print-directory eco-model
-	@echo "ci: sign-off function checks of the ECO"
-	@start=$$(date +%s); \
-	status=0; \
-	signoff run signoff/pcal_swap_iq.toml --only design,bench,coverage,mutants --out $(CI_DIR)/signoff-eco || status=$$?; \
-	echo "ci: sign-off function checks of the ECO finished in $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
 # Formal proof, bounded check and cover of the FIFO reset handshake

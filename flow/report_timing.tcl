@@ -62,8 +62,8 @@ proc slack_by_group {side corner} {
 }
 
 # Count the hold buffers by cause and the standard-cell area they are held against.
-# A buffer's cause is taken from the far ends of its chain: an SRAM input, a port, a scan input
-# (SCD) or another register of the domain.
+# A buffer's cause is taken from the far ends of its chain: an SRAM input, a port or a port
+# buffer, a scan input (SCD) or another register of the domain.
 proc is_hold_buffer {inst} {
   return [regexp {(^|/)hold\d+$} [$inst getName]]
 }
@@ -98,6 +98,21 @@ proc chain_end {iterm direction} {
   return ""
 }
 
+# A chain that ends at one of the port buffers of the resize stage belongs to that port
+proc is_port_buffer {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ne "" && [$pin isSignal] && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set causes [dict create "macro pins" {0 0.0} "I/O" {0 0.0} "scan chains" {0 0.0} "within a domain" {0 0.0}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -115,7 +130,9 @@ foreach inst [$block getInsts] {
   }
   set load [chain_end $input out]
   set source [chain_end $input in]
-  if {$load eq "port" || $source eq "port"} {
+  if {$load eq "port" || $source eq "port"
+      || ($load ne "" && $load ne "port" && [is_port_buffer $load])
+      || ($source ne "" && $source ne "port" && [is_port_buffer $source])} {
     set cause "I/O"
   } elseif {$load ne "" && [[[$load getInst] getMaster] isBlock]} {
     set cause "macro pins"

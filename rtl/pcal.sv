@@ -54,11 +54,19 @@ module pcal #(
   logic              armed;
   logic              running;
   logic              control_active;
-  logic              arm_event;
   logic              align_fault;
   logic              recentre;
-  logic [23:0]       finished_frames;
-  logic [15:0]       finished_latency;
+  logic              done;
+  logic              done_bank;
+  logic              done_invalid;
+  logic              done_fault;
+  logic              done_recentre;
+  logic [31:0]       done_updates;
+  logic [7:0]        done_sequence;
+  logic [7:0]        done_losses;
+  logic [23:0]       done_frames;
+  logic [15:0]       done_latency;
+  logic [15:0]       info_latency;
 
   // Filter and FFT
   logic              filter_valid;
@@ -72,7 +80,7 @@ module pcal #(
   logic [15+M-1:0]   fft_re;
   logic [15+M-1:0]   fft_im;
   logic [M-1:0]      fft_index;
-  logic [9:0]        fft_tag;
+  logic [7:0]        fft_tag;
 
   // Tone selector and accumulator
   logic              tone_valid;
@@ -81,13 +89,11 @@ module pcal #(
   logic [16+M-1:0]   tone_re;
   logic [16+M-1:0]   tone_im;
   logic [M-1:0]      tone_index;
-  logic [9:0]        tone_tag;
-  logic              done;
-  logic              done_bank;
-  logic              done_invalid;
-  logic              done_fault;
-  logic              done_recentre;
-  logic [31:0]       done_updates;
+  logic [7:0]        tone_tag;
+  logic              write_event;
+  logic              frame_end;
+  logic              last_end;
+  logic              end_bank;
   logic              first_write;
   logic              accumulator_busy;
 
@@ -227,9 +233,11 @@ module pcal #(
     .arm                   (arm),
     .stop                  (stop),
     .integration_frames    (integration_frames),
+    .write_event           (write_event),
+    .frame_end             (frame_end),
+    .last_end              (last_end),
+    .end_bank              (end_bank),
     .first_write           (first_write),
-    .integration_done      (done),
-    .integration_done_bank (done_bank),
     .out_valid             (frame_valid),
     .out_i                 (frame_i),
     .out_q                 (frame_q),
@@ -238,11 +246,19 @@ module pcal #(
     .armed                 (armed),
     .running               (running),
     .active                (control_active),
-    .arm_event             (arm_event),
     .align_fault           (align_fault),
     .recentre              (recentre),
-    .finished_frames       (finished_frames),
-    .finished_latency      (finished_latency)
+    .done                  (done),
+    .done_bank             (done_bank),
+    .done_invalid          (done_invalid),
+    .done_fault            (done_fault),
+    .done_recentre         (done_recentre),
+    .done_updates          (done_updates),
+    .done_sequence         (done_sequence),
+    .done_losses           (done_losses),
+    .done_frames           (done_frames),
+    .done_latency          (done_latency),
+    .info_latency          (info_latency)
   );
 
   // Exchange I and Q ahead of the filter.
@@ -336,12 +352,10 @@ module pcal #(
     .rd_valid      (read_valid),
     .rd_re         (read_re),
     .rd_im         (read_im),
-    .done          (done),
-    .done_bank     (done_bank),
-    .done_invalid  (done_invalid),
-    .done_fault    (done_fault),
-    .done_recentre (done_recentre),
-    .done_updates  (done_updates),
+    .write_event   (write_event),
+    .frame_end     (frame_end),
+    .last_end      (last_end),
+    .end_bank      (end_bank),
     .first_write   (first_write),
     .busy          (accumulator_busy)
   );
@@ -359,10 +373,11 @@ module pcal #(
     .done_fault         (done_fault),
     .done_recentre      (done_recentre),
     .done_updates       (done_updates),
+    .done_sequence      (done_sequence),
+    .done_losses        (done_losses),
+    .done_frames        (done_frames),
+    .done_latency       (done_latency),
     .tone_count         (tone_count),
-    .integration_frames (finished_frames),
-    .latency_cycles     (finished_latency),
-    .arm                (arm_event),
     .rd_req             (read_request),
     .rd_bank            (read_bank),
     .rd_slot            (read_slot),
@@ -419,7 +434,7 @@ module pcal #(
     .align_fault        (align_fault),
     .recentre           (recentre),
     .overrun            (readout_overrun),
-    .latency_cycles     (finished_latency)
+    .latency_cycles     (info_latency)
   );
 
   // Configuration stream into core_clk

@@ -14,7 +14,7 @@ module pcal_accumulator #(
   input  logic [16+M-1:0] in_re,
   input  logic [16+M-1:0] in_im,
   input  logic [M-1:0]    in_index,
-  input  logic [9:0]      in_tag,
+  input  logic [7:0]      in_tag,
 
   input  logic            rd_req,
   input  logic            rd_bank,
@@ -24,12 +24,10 @@ module pcal_accumulator #(
   output logic [47:0]     rd_re,
   output logic [47:0]     rd_im,
 
-  output logic            done,
-  output logic            done_bank,
-  output logic            done_invalid,
-  output logic            done_fault,
-  output logic            done_recentre,
-  output logic [31:0]     done_updates,
+  output logic            write_event,
+  output logic            frame_end,
+  output logic            last_end,
+  output logic            end_bank,
   output logic            first_write,
   output logic            busy
 );
@@ -39,11 +37,6 @@ module pcal_accumulator #(
   localparam int TAG_FIRST = 2;
   localparam int TAG_LAST = 3;
   localparam int TAG_BANK = 4;
-  localparam int TAG_UNSETTLED = 5;
-  localparam int TAG_FAULT = 6;
-  localparam int TAG_RECENTRE = 7;
-  localparam int TAG_BACK_FAULT = 8;
-  localparam int TAG_BACK_RECENTRE = 9;
   localparam logic [M-1:0] LAST_INDEX = M'(CHANNELS - 1);
 
   // Input register
@@ -53,7 +46,7 @@ module pcal_accumulator #(
   logic [YW-1:0] s1_re;
   logic [YW-1:0] s1_im;
   logic [M-1:0]  s1_index;
-  logic [9:0]    s1_tag;
+  logic [7:0]    s1_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,7 +73,7 @@ module pcal_accumulator #(
   logic [YW-1:0] s2_re;
   logic [YW-1:0] s2_im;
   logic [M-1:0]  s2_index;
-  logic [9:0]    s2_tag;
+  logic [7:0]    s2_tag;
 
   logic          s3_valid;
   logic          s3_write;
@@ -89,7 +82,7 @@ module pcal_accumulator #(
   logic [YW-1:0] s3_re;
   logic [YW-1:0] s3_im;
   logic [M-1:0]  s3_index;
-  logic [9:0]    s3_tag;
+  logic [7:0]    s3_tag;
 
   logic          s4_valid;
   logic          s4_write;
@@ -98,13 +91,13 @@ module pcal_accumulator #(
   logic [YW-1:0] s4_re;
   logic [YW-1:0] s4_im;
   logic [M-1:0]  s4_index;
-  logic [9:0]    s4_tag;
+  logic [7:0]    s4_tag;
 
   logic          s5_valid;
   logic          s5_write;
   logic [7:0]    s5_address;
   logic [M-1:0]  s5_index;
-  logic [9:0]    s5_tag;
+  logic [7:0]    s5_tag;
   logic [23:0]   s5_re_low;
   logic [23:0]   s5_im_low;
   logic          s5_re_carry;
@@ -327,151 +320,27 @@ module pcal_accumulator #(
     s6_im_high <= im_high_sum;
   end
 
-  // Collect the integration flags and update count at the write stage
-  logic        s5_integrate;
-  logic        s5_frame_start;
-  logic        s5_start;
-  logic        s5_last_end;
-  logic        s5_cut_end;
-  logic        s5_done;
-  logic        run_invalid;
-  logic        run_fault;
-  logic        run_recentre;
-  logic [31:0] run_updates;
-  logic        next_invalid;
-  logic        next_fault;
-  logic        next_recentre;
-  logic [31:0] next_updates;
-  logic        run_open;
-  logic        run_bank;
-  logic        other_integration;
-  logic        handoff_frame;
-  logic        hand_over;
-  logic        handing_over;
-  logic        handback_frame;
-  logic        handing_back;
-  logic        frame_fault;
-  logic        frame_recentre;
-  logic        run_enable;
-  logic        run_clk;
+  // Report writes and frame ends to the integration ledger
+  logic s5_integrate;
+  logic s5_frame_start;
+  logic s5_frame_end;
 
   assign s5_integrate = s5_valid & s5_tag[TAG_INTEGRATE];
   assign s5_frame_start = s5_valid & (s5_index == '0);
-  assign s5_last_end = s5_integrate & s5_tag[TAG_LAST] & (s5_index == LAST_INDEX);
-
-  // End an integration whose last frame was cut short when a frame of
-  // another integration, or of none, begins, so that its bank is still read
-  // out. The FFT emits no bins of a cut frame, so the last frame may never
-  // arrive, and the first frame of the next integration may be missing too.
-  assign other_integration = ~s5_integrate | s5_tag[TAG_FIRST] | (s5_tag[TAG_BANK] != run_bank);
-  assign s5_cut_end = s5_frame_start & run_open & other_integration;
-  assign s5_start = s5_frame_start & s5_integrate & (~run_open | other_integration);
-  assign s5_done = s5_last_end | s5_cut_end;
-
-  // Give the fault or restart that cut the last frame to the integration
-  // that owned it. It is tagged on the frame that follows the cut, which the
-  // next integration only sees as unsettled. When that frame is not the
-  // first of the next integration, the event cut the missing first frame
-  // instead, and it stays with the next integration.
-  assign hand_over = s5_cut_end & (s5_tag[TAG_FIRST] | ~s5_integrate);
-  assign handing_over = hand_over | (handoff_frame & ~s5_frame_start);
-
-  // The FFT tags the events of dropped frames that belong to an integration
-  // other than this frame's apart (TAG_BACK_*). They go to the integration
-  // that this frame closes, or stay with this frame's when it closes none.
-  assign handing_back = s5_cut_end | (handback_frame & ~s5_frame_start);
-  assign frame_fault = (s5_tag[TAG_FAULT] & ~handing_over) | (s5_tag[TAG_BACK_FAULT] & ~handing_back);
-  assign frame_recentre = (s5_tag[TAG_RECENTRE] & ~handing_over) | (s5_tag[TAG_BACK_RECENTRE] & ~handing_back);
+  assign s5_frame_end = s5_integrate & (s5_index == LAST_INDEX);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      handoff_frame <= 1'b0;
-      handback_frame <= 1'b0;
-    end else if (s5_frame_start) begin
-      handoff_frame <= hand_over;
-      handback_frame <= s5_cut_end;
-    end
-  end
-
-  assign next_invalid = (~s5_start & run_invalid) | s5_tag[TAG_UNSETTLED] | frame_fault | frame_recentre;
-  assign next_fault = (~s5_start & run_fault) | frame_fault;
-  assign next_recentre = (~s5_start & run_recentre) | frame_recentre;
-  assign next_updates = (s5_start ? 32'd0 : run_updates) + {31'd0, s5_write};
-
-  assign run_enable = s5_integrate;
-
-  pcal_clock_gate u_run_gate (
-    .clk         (clk),
-    .enable      (run_enable),
-    .test_enable (scan_en),
-    .gated_clk   (run_clk)
-  );
-
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_invalid <= 1'b0;
-      run_fault <= 1'b0;
-      run_recentre <= 1'b0;
-      run_updates <= 32'd0;
-    end else begin
-      run_invalid <= next_invalid;
-      run_fault <= next_fault;
-      run_recentre <= next_recentre;
-      run_updates <= next_updates;
-    end
-  end
-
-  // Track the integration that has frames in the accumulator
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_open <= 1'b0;
-      run_bank <= 1'b0;
-    end else if (s5_start) begin
-      run_open <= 1'b1;
-      run_bank <= s5_tag[TAG_BANK];
-    end else if (s5_done) begin
-      run_open <= 1'b0;
-    end
-  end
-
-  // Report the finished integration
-  logic done_clk;
-
-  pcal_clock_gate u_done_gate (
-    .clk         (clk),
-    .enable      (s5_done),
-    .test_enable (scan_en),
-    .gated_clk   (done_clk)
-  );
-
-  always_ff @(posedge done_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_bank <= 1'b0;
-      done_invalid <= 1'b0;
-      done_fault <= 1'b0;
-      done_recentre <= 1'b0;
-      done_updates <= 32'd0;
-    end else if (s5_last_end) begin
-      done_bank <= s5_tag[TAG_BANK];
-      done_invalid <= next_invalid;
-      done_fault <= next_fault;
-      done_recentre <= next_recentre;
-      done_updates <= next_updates;
-    end else begin
-      done_bank <= run_bank;
-      done_invalid <= 1'b1;
-      done_fault <= run_fault | (s5_tag[TAG_FAULT] & hand_over) | s5_tag[TAG_BACK_FAULT];
-      done_recentre <= run_recentre | (s5_tag[TAG_RECENTRE] & hand_over) | s5_tag[TAG_BACK_RECENTRE];
-      done_updates <= run_updates;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done <= 1'b0;
+      write_event <= 1'b0;
+      frame_end <= 1'b0;
+      last_end <= 1'b0;
+      end_bank <= 1'b0;
       first_write <= 1'b0;
     end else begin
-      done <= s5_done;
+      write_event <= s5_write;
+      frame_end <= s5_frame_end;
+      last_end <= s5_frame_end & s5_tag[TAG_LAST];
+      end_bank <= s5_tag[TAG_BANK];
       first_write <= s5_frame_start & s5_tag[TAG_FIRST];
     end
   end
@@ -492,7 +361,6 @@ module pcal_accumulator #(
               | (s3_valid & s3_tag[TAG_INTEGRATE])
               | (s4_valid & s4_tag[TAG_INTEGRATE])
               | s5_integrate
-              | s6_integrate
-              | run_open;
+              | s6_integrate;
 
 endmodule

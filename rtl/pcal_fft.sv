@@ -14,7 +14,7 @@ module pcal_fft #(
   output logic [15+$clog2(CHANNELS)-1:0]        out_re,
   output logic [15+$clog2(CHANNELS)-1:0]        out_im,
   output logic [$clog2(CHANNELS)-1:0]           out_index,
-  output logic [9:0]                            out_tag
+  output logic [7:0]                            out_tag
 );
 
   localparam int M = $clog2(CHANNELS);
@@ -25,27 +25,13 @@ module pcal_fft #(
   // each twiddle multiplier.
   localparam int INPUT_DELAY = 19 - 4 - (M - 1) - 2 * ((M - 1) / 2);
 
-  // Tag bits that report an event that cut the frame before: fault (bit 6)
-  // and buffer restart (bit 7). The output tag adds the same two events at
-  // bits 8 and 9 for events of dropped frames that belong to an integration
-  // other than the emitted frame's.
-  localparam int TAG_INTEGRATE = 1;
-  localparam int TAG_FIRST = 2;
-
   logic               frame_start;
-  logic               frame_open;
   logic               frame_end;
   logic               continuous;
   logic               run_next;
   logic               run;
   logic [7:0]         pending_tag;
-  logic               pending_emitted;
-  logic [1:0]         pending_events;
-  logic               pending_owns;
-  logic               opening_continues;
-  logic [1:0]         carried_same;
-  logic [1:0]         carried_other;
-  logic [9:0]         ready_tag;
+  logic [7:0]         ready_tag;
   logic [4:0]         ready_delay;
 
   logic [14:0]        delay_re [INPUT_DELAY];
@@ -111,52 +97,9 @@ module pcal_fft #(
     end else begin
       if (frame_end & run_next) begin
         ready_delay <= 5'd18;
-        ready_tag <= {carried_other, pending_tag[7:6] | carried_same, pending_tag[5:0]};
+        ready_tag <= pending_tag;
       end else if (ready_delay != '0) begin
         ready_delay <= ready_delay - 5'd1;
-      end
-    end
-  end
-
-  // Carry the fault and restart bits of a frame that is cut short, and so
-  // never emitted, into the next emitted frame. Without them the accumulator
-  // would not learn of the event, for example when a realignment cuts the
-  // frame that follows a buffer restart.
-  //
-  // A frame's event bits tell of an event that cut the frame before it, so
-  // they belong to that frame's integration. That is the dropped frame's own
-  // integration when the dropped frame continues one, and an earlier one (or
-  // none) when it is the first frame of an integration or integrates nothing.
-  // Events that belong to the integration of the frames that follow stay in
-  // carried_same; all others go to carried_other, which the accumulator gives
-  // to the integration that it closes. When a frame opens that does not
-  // continue the integration, every carried event belongs to another one.
-  assign frame_open = frame_start & in_valid;
-  assign pending_events = pending_tag[7:6];
-  assign pending_owns = pending_tag[TAG_INTEGRATE] & ~pending_tag[TAG_FIRST];
-  assign opening_continues = in_tag[TAG_INTEGRATE] & ~in_tag[TAG_FIRST];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_emitted <= 1'b1;
-      carried_same <= '0;
-      carried_other <= '0;
-    end else begin
-      if (frame_end & run_next) begin
-        pending_emitted <= 1'b1;
-        carried_same <= '0;
-        carried_other <= '0;
-      end else if (frame_open) begin
-        pending_emitted <= 1'b0;
-        if (!pending_emitted) begin
-          if (opening_continues) begin
-            carried_same <= carried_same | (pending_owns ? pending_events : 2'b00);
-            carried_other <= carried_other | (pending_owns ? 2'b00 : pending_events);
-          end else begin
-            carried_same <= '0;
-            carried_other <= carried_other | carried_same | pending_events;
-          end
-        end
       end
     end
   end

@@ -13,11 +13,12 @@ module pcal_readout #(
   input  logic        done_fault,
   input  logic        done_recentre,
   input  logic [31:0] done_updates,
+  input  logic [7:0]  done_sequence,
+  input  logic [7:0]  done_losses,
+  input  logic [23:0] done_frames,
+  input  logic [15:0] done_latency,
 
   input  logic [7:0]  tone_count,
-  input  logic [23:0] integration_frames,
-  input  logic [15:0] latency_cycles,
-  input  logic        arm,
 
   output logic        rd_req,
   output logic        rd_bank,
@@ -68,7 +69,6 @@ module pcal_readout #(
   logic        trailer_overrun;
   logic        response_started;
   logic [7:0]  dropped;
-  logic [7:0]  sequence_number;
   logic        output_result;
 
   // Capture the finished integration
@@ -107,21 +107,10 @@ module pcal_readout #(
       head_fault <= done_fault;
       head_recentre <= done_recentre;
       head_tones <= tone_count;
-      head_frames <= integration_frames;
+      head_frames <= done_frames;
       head_updates <= done_updates;
-      head_latency <= latency_cycles;
-      head_sequence <= sequence_number;
-    end
-  end
-
-  // Number the integrations since the last arm
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sequence_number <= 8'd0;
-    end else if (arm) begin
-      sequence_number <= 8'd0;
-    end else if (done) begin
-      sequence_number <= sequence_number + 8'd1;
+      head_latency <= done_latency;
+      head_sequence <= done_sequence;
     end
   end
 
@@ -391,16 +380,18 @@ module pcal_readout #(
     end
   end
 
-  // Count dropped integrations until the next header
-  logic [8:0] dropped_sum;
+  // Count dropped integrations until the next header, with those that the
+  // integration ledger had no room for
+  logic [9:0] dropped_sum;
 
-  assign dropped_sum = {1'b0, header_sent ? 8'd0 : dropped} + {7'd0, drop_count};
+  assign dropped_sum = {2'b0, header_sent ? 8'd0 : dropped} + {8'd0, drop_count}
+                     + {2'b0, done ? done_losses : 8'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 8'd0;
     end else begin
-      dropped <= dropped_sum[8] ? 8'd255 : dropped_sum[7:0];
+      dropped <= (dropped_sum[9:8] != 2'd0) ? 8'd255 : dropped_sum[7:0];
     end
   end
 

@@ -11,7 +11,7 @@ module pcal_tone_selector #(
   input  logic [15+M-1:0] in_re,
   input  logic [15+M-1:0] in_im,
   input  logic [M-1:0]    in_index,
-  input  logic [9:0]      in_tag,
+  input  logic [7:0]      in_tag,
 
   output logic            out_valid,
   output logic            out_enabled,
@@ -19,7 +19,7 @@ module pcal_tone_selector #(
   output logic [16+M-1:0] out_re,
   output logic [16+M-1:0] out_im,
   output logic [M-1:0]    out_index,
-  output logic [9:0]      out_tag,
+  output logic [7:0]      out_tag,
 
   input  logic            tone_en,
   input  logic            tone_we,
@@ -58,14 +58,14 @@ module pcal_tone_selector #(
   logic [XW-1:0]   s1_re;
   logic [XW-1:0]   s1_im;
   logic [M-1:0]    s1_index;
-  logic [9:0]      s1_tag;
+  logic [7:0]      s1_tag;
 
   // Delay to the table words
   logic            s2_valid;
   logic [XW-1:0]   s2_re;
   logic [XW-1:0]   s2_im;
   logic [M-1:0]    s2_index;
-  logic [9:0]      s2_tag;
+  logic [7:0]      s2_tag;
 
   logic            s3_valid;
   logic            s3_forward_s4;
@@ -74,7 +74,7 @@ module pcal_tone_selector #(
   logic [XW-1:0]   s3_re;
   logic [XW-1:0]   s3_im;
   logic [M-1:0]    s3_index;
-  logic [9:0]      s3_tag;
+  logic [7:0]      s3_tag;
 
   // Phase write-back and table lookup
   logic            s4_valid;
@@ -85,7 +85,7 @@ module pcal_tone_selector #(
   logic [XW-1:0]   s4_re;
   logic [XW-1:0]   s4_im;
   logic [M-1:0]    s4_index;
-  logic [9:0]      s4_tag;
+  logic [7:0]      s4_tag;
 
   // Cosine and sine magnitudes
   logic            s5_valid;
@@ -99,7 +99,7 @@ module pcal_tone_selector #(
   logic [XW-1:0]   s5_re;
   logic [XW-1:0]   s5_im;
   logic [M-1:0]    s5_index;
-  logic [9:0]      s5_tag;
+  logic [7:0]      s5_tag;
 
   // Products in carry-save form
   logic            s6_valid;
@@ -109,7 +109,7 @@ module pcal_tone_selector #(
   logic            s6_sin_negative;
   logic [31:0]     s6_next_phase;
   logic [M-1:0]    s6_index;
-  logic [9:0]      s6_tag;
+  logic [7:0]      s6_tag;
   logic [SW-1:0]   s6_sum [4];
   logic [SW-1:0]   s6_carry [4];
 
@@ -118,7 +118,7 @@ module pcal_tone_selector #(
   logic            s7_enabled;
   logic [6:0]      s7_slot;
   logic [M-1:0]    s7_index;
-  logic [9:0]      s7_tag;
+  logic [7:0]      s7_tag;
   logic [SW-1:0]   s7_real_sum;
   logic [SW-1:0]   s7_real_carry;
   logic [SW-1:0]   s7_imag_sum;

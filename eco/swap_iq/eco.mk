@@ -119,3 +119,75 @@ eco-report: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_slow.spef $(ECO_BUILD)
 .PHONY: eco-views-commit
 eco-views-commit:
 	$(MAKE) --no-print-directory views-commit DESIGN_BUILD=$(ECO_BUILD) COMMITTED_VIEWS=views/swap_iq
+
+# Sign-off of the ECO's layout, which signoff.mk ran after signoff-base
+ECO_SIGNOFF_OUT ?= build/signoff/pcal_swap_iq
+ECO_SIGNOFF_LOG := $(ECO_SIGNOFF_OUT).log
+ECO_CHECKS_DIR ?= $(CHECKS_DIR)/eco_swap_iq
+ECO_MISSES = $(ECO_BUILD)/logs/signoff_misses.txt
+ECO_COPIED_REPORTS := 2_floorplan_utilization.txt 4_cts_timing_func.txt 4_cts_timing_shift.txt \
+  4_cts_clock_func_slow.txt 4_cts_clock_shift_slow.txt
+
+signoff-eco: final cts $(DESIGN_BUILD)/reports/2_floorplan_utilization.txt
+	@mkdir -p $(ECO_BUILD)/logs $(dir $(ECO_SIGNOFF_OUT)) && rm -f $(ECO_MISSES)
+
+	@echo "signoff-eco: patched sources, resynthesis and layout of the ECO on $(DESIGN_BUILD)/final.odb"
+	@$(MAKE) --no-print-directory eco-source eco-synth || echo "eco-source, eco-synth" >> $(ECO_MISSES)
+	@$(MAKE) --no-print-directory eco-layout || echo "eco-layout" >> $(ECO_MISSES)
+	@mkdir -p $(ECO_BUILD)/reports
+	@for report in $(ECO_COPIED_REPORTS); do \
+	  cp $(DESIGN_BUILD)/reports/$$report $(ECO_BUILD)/reports/$$report || echo "copy of $$report" >> $(ECO_MISSES); \
+	done
+	@echo "signoff-eco: the ECO's record (wire by layer, paths before and after, picture)"
+	@$(MAKE) --no-print-directory eco-report || echo "eco-report" >> $(ECO_MISSES)
+	@echo "signoff-eco: hand-off views of $(ECO_BUILD)/final.odb"
+	@$(MAKE) --no-print-directory views DESIGN_BUILD=$(ECO_BUILD) || echo "views" >> $(ECO_MISSES)
+
+	@echo "signoff-eco: running the sign-off command into $(ECO_SIGNOFF_OUT)"
+	@status=0; \
+	signoff run signoff/pcal_swap_iq.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_LOG) || status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)( |$$)' $(ECO_SIGNOFF_LOG) | tail -n 1 || true); \
+	echo "signoff-eco: command exit $$status, $${verdict:-no verdict}"; \
+	case "$$status $$verdict" in \
+	  "0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; \
+	  *) echo "sign-off command: exit $$status, $${verdict:-no verdict}" >> $(ECO_MISSES) ;; \
+	esac
+
+	@echo "signoff-eco: own target checks on $(ECO_BUILD)/reports"
+	@$(MAKE) --no-print-directory check-targets TARGET_REPORTS=$(ECO_BUILD)/reports || echo "check-targets" >> $(ECO_MISSES)
+	@$(MAKE) --no-print-directory check-targets-fault TARGET_REPORTS=$(ECO_BUILD)/reports \
+	  TARGET_FAULTS=build/faults/targets_eco || echo "check-targets-fault" >> $(ECO_MISSES)
+
+	@echo "signoff-eco: timing models against flat timing"
+	@$(MAKE) --no-print-directory check-model DESIGN_BUILD=$(ECO_BUILD) || echo "check-model" >> $(ECO_MISSES)
+	@$(MAKE) --no-print-directory check-model-fault DESIGN_BUILD=$(ECO_BUILD) MODEL_FAULTS=build/faults/model_eco \
+	  || echo "check-model-fault" >> $(ECO_MISSES)
+
+	@echo "signoff-eco: scan shift through every chain of $(ECO_BUILD)/final.odb"
+	@$(MAKE) --no-print-directory check-scan CHECK_DB=$(ECO_BUILD)/final.odb CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SCAN_CHAINS=$(DESIGN_BUILD)/scan_chains.txt || echo "check-scan" >> $(ECO_MISSES)
+	@$(MAKE) --no-print-directory check-scan-fault CHECK_DB=$(ECO_BUILD)/final.odb CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SCAN_CHAINS=$(DESIGN_BUILD)/scan_chains.txt 2>&1 | tee $(ECO_BUILD)/logs/signoff_check-scan-fault.log || true
+	@grep -q "^check-scan-fault: FAIL, as it must" $(ECO_BUILD)/logs/signoff_check-scan-fault.log \
+	  || echo "check-scan-fault" >> $(ECO_MISSES)
+
+	@echo "signoff-eco: unknowns after reset on the patched RTL, its netlist and the ECO layout"
+	@failed=""; \
+	scripts/check_x_after_reset.sh --work $(ECO_CHECKS_DIR)/x_rtl --patch eco/swap_iq/rtl.patch || failed="$$failed RTL"; \
+	scripts/check_x_after_reset.sh --work $(ECO_CHECKS_DIR)/x_synth $(ECO_BUILD)/synth.v || failed="$$failed synth.v"; \
+	scripts/check_x_after_reset.sh --work $(ECO_CHECKS_DIR)/x_final $(ECO_BUILD)/final.odb || failed="$$failed final.odb"; \
+	if [ -n "$$failed" ]; then echo "check-x on the ECO: FAIL on$$failed"; echo "check-x" >> $(ECO_MISSES); fi
+
+	@echo "signoff-eco: the same check on the patched RTL with one reset removed, which must fail"
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@cat eco/swap_iq/rtl.patch tests/faults/x_missing_reset.patch > $(ECO_CHECKS_DIR)/x_fault.patch
+	@if scripts/check_x_after_reset.sh --work $(ECO_CHECKS_DIR)/x_fault --patch $(ECO_CHECKS_DIR)/x_fault.patch; then \
+	  echo "check-x-fault on the ECO: PASS, so the check missed the removed reset"; echo "check-x-fault" >> $(ECO_MISSES); \
+	else \
+	  echo "check-x-fault on the ECO: FAIL, as it must"; \
+	fi
+
+	@if [ -s $(ECO_MISSES) ]; then \
+	  echo "signoff-eco: FAIL on"; sed 's/^/  /' $(ECO_MISSES); exit 1; \
+	fi
+	@echo "signoff-eco: PASS, the command's verdict and every own check; targets in $(ECO_BUILD)/reports/targets.txt"
