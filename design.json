@@ -44,17 +44,17 @@
     "data": ["tests/cases"],
     "seconds": 4,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,four_cut_frames",
       "+test=tone_offset,swap_iq,swap_iq_control",
       "+test=max_tones,swap_iq_write",
-      "+test=pps_align",
+      "+test=pps_align,arm_after_stop",
       "+test=reset_core,reset_again +seed=1 +verilator+rand+reset+2",
       "+test=reset_fmt,reset_sweep_results +seed=2 +verilator+rand+reset+2",
       "+test=reset_adc,restart_settling +seed=3",
       "+test=reset_all,reset_sweep_adc +seed=4 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2",
       "+test=overrun +seed=6",
-      "+test=tables +seed=7",
+      "+test=tables,bound_three_cuts +seed=7",
       "+test=misaligned_pps,cut_frame +seed=8"
     ]
   },

@@ -150,6 +150,60 @@ $(UNIT_VERDICTS): $(UNIT_DIR)/%/verdict: $(UNIT_DIR)/sram_quiet.v
 	  { grep -m 20 -E 'FAIL|ERROR|%Error|%Fatal' $(@D)/run.log || true; tail -8 $(@D)/run.log; } | sed 's/^/    /'; \
 	fi
 
+# Top-level testbench at 256 channels
+# The sign-off bench runs pcal_tb at its default of 128 channels, so the tests that need 256 run
+# here, one simulation each. The testbench's initial process compiles to one very large function,
+# which takes the compiler minutes at -O1, so the fast classes are built without optimization.
+BENCH_256_DIR := build/bench-256
+BENCH_256_TESTS := realigned_latency frames_cut_change frames_restart_change two_cut_frames bound_one_cut
+BENCH_256_TIMEOUT := 300
+BENCH_256_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL -DUNIT_DELAY=\#0 -y rtl +libext+.sv --x-initial unique --x-assign unique -MAKEFLAGS OPT_FAST=-O0
+
+.PHONY: bench-256
+
+$(BENCH_256_DIR)/sim: tb/pcal_tb.sv tb/pcal_tb_axis_checker.sv $(wildcard rtl/*.sv) $(UNIT_DIR)/sram_quiet.v
+	@echo "bench-256: building pcal_tb at 256 channels"
+	@rm -f $@
+	@mkdir -p $(@D)
+	@$(BENCH_256_VERILATOR) --top-module pcal_tb -GCHANNELS=256 -Mdir $(@D) -o sim $(UNIT_SOURCES) \
+	  tb/pcal_tb_axis_checker.sv tb/pcal_tb.sv > $(@D)/build.log 2>&1 \
+	  || { grep -m 20 '^%Error' $(@D)/build.log || tail -20 $(@D)/build.log; echo "bench-256: build error"; exit 1; }
+
+# Run each test, which passes on a last line of BENCH PASS and no failure line
+bench-256: $(BENCH_256_DIR)/sim
+	@failed=""; \
+	for test in $(BENCH_256_TESTS); do \
+	  log=$(BENCH_256_DIR)/$$test.log; \
+	  start=$$(date +%s); \
+	  status=0; \
+	  timeout $(BENCH_256_TIMEOUT) $(BENCH_256_DIR)/sim +test=$$test +period_ns=12.5 > $$log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 124 ]; then \
+	    reason="timed out after $(BENCH_256_TIMEOUT) s"; \
+	  elif [ $$status -ne 0 ]; then \
+	    reason="exit status $$status"; \
+	  elif grep -qE 'BENCH FAIL|ERROR|%Error|%Fatal' $$log; then \
+	    reason="failure lines"; \
+	  elif [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	    reason="no BENCH PASS at the end"; \
+	  else \
+	    reason=""; \
+	  fi; \
+	  if [ -z "$$reason" ]; then \
+	    echo "bench-256: $$test PASS ($$seconds s)"; \
+	  else \
+	    failed="$$failed $$test"; \
+	    echo "bench-256: $$test FAIL, $$reason ($$seconds s, $$log):"; \
+	    { grep -m 20 -E 'BENCH FAIL|ERROR|%Error|%Fatal' $$log || true; tail -4 $$log; } | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "bench-256: failed:$$failed"; \
+	  exit 1; \
+	fi; \
+	echo "bench-256: $(words $(BENCH_256_TESTS)) tests passed"
+
 # Reference model
 model:
 	@echo "model: python3 -m pytest -q model/test_model.py"
@@ -211,13 +265,13 @@ cases-check:
 # Every check, each run even when an earlier one fails
 test:
 	@failed=""; \
-	for target in unit model cases-check; do \
+	for target in unit model cases-check bench-256; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then \
 	  echo "test: failed:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "test: unit, model and cases-check passed"
+	echo "test: unit, model, cases-check and bench-256 passed"
 
 .DEFAULT_GOAL := $(tests_default_goal)

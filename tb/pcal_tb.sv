@@ -4,6 +4,8 @@
 
 module pcal_tb;
 
+  parameter int CHANNELS = 128;
+
   // Case file limits
   localparam int SAMPLE_LIMIT = 1 << 20;
   localparam int COMMAND_LIMIT = 1 << 14;
@@ -99,7 +101,9 @@ module pcal_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  pcal dut (
+  pcal #(
+    .CHANNELS (CHANNELS)
+  ) dut (
     .adc_clk       (adc_clk),
     .adc_rst_n     (adc_rst_n),
     .adc_data_i    (adc_data_i),
@@ -724,6 +728,7 @@ module pcal_tb;
     logic [31:0] word2;
     logic [31:0] word3;
     logic        complete;
+    logic [15:0] words;
   } header_t;
 
   int          ready_mode = READY_RANDOM;
@@ -968,6 +973,7 @@ module pcal_tb;
     header.word2 = count >= 3 ? rx_words[2] : 32'h0;
     header.word3 = count >= 4 ? rx_words[3] : 32'h0;
     header.complete = complete;
+    header.words = 16'(count + 1);
     headers.push_back(header);
     header_offer.push_back(rx_offer);
     if (own_active)
@@ -3201,6 +3207,461 @@ module pcal_tb;
     end
   endtask
 
+  // Integration bookkeeping
+
+  int directed_first = 0;
+
+  task automatic wait_sample(longint index);
+    while (pin_index <= index)
+      @(adc_edge);
+  endtask
+
+  function automatic bit need_channels(int wanted, string name);
+    check(channels == wanted, $sformatf("%s needs %0d channels, the block has %0d", name, wanted, channels));
+    return channels == wanted;
+  endfunction
+
+  // Queue a 1PPS whose reference sample is the given one
+  task automatic place_pps(longint index);
+    if (index < pin_index + 8)
+      give_up($sformatf("a 1PPS for sample %0d was asked for with sample %0d at the pins", index, pin_index));
+    pps_queue.push_back(index);
+    note($sformatf("1PPS queued for sample %0d", index));
+  endtask
+
+  function automatic bit pps_placed(longint index);
+    foreach (pps_log_index[i])
+      if (pps_log_index[i] == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // First header since the last directed ARM with a sequence number, or -1
+  function automatic int find_header(int number);
+    for (int i = directed_first; i < headers.size(); i++)
+      if (int'(headers[i].word0[7:0]) == number)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int header_of(int number, string what);
+    int found;
+    found = find_header(number);
+    check(found >= 0, $sformatf("%s: no result packet with sequence number %0d", what, number));
+    return found;
+  endfunction
+
+  task automatic wait_header(int number, string what);
+    realtime deadline;
+    deadline = $realtime + real'(12 * own_frames * channels) * core_period + 60_000.0;
+    while (find_header(number) < 0) begin
+      if ($realtime > deadline)
+        give_up($sformatf("%s: no result packet with sequence number %0d", what, number));
+      @(posedge fmt_clk);
+    end
+  endtask
+
+  task automatic wait_packets(int count, string what);
+    realtime deadline;
+    deadline = $realtime + real'((count + 2) * own_frames * channels) * core_period + 60_000.0;
+    while (headers.size() < directed_first + count) begin
+      if ($realtime > deadline)
+        give_up($sformatf("%s: %0d of %0d result packets arrived", what, headers.size() - directed_first, count));
+      @(posedge fmt_clk);
+    end
+  endtask
+
+  function automatic void check_length(int found, int tones, string what);
+    header_t header;
+    header = headers[found];
+    check(header.complete && int'(header.words) == 3 * tones + 5 && int'(header.word0[15:8]) == tones,
+          $sformatf("%s: packet %08h has %0d words and complete %0d, expected %0d words of %0d tones", what,
+                    header.word0, header.words, header.complete, 3 * tones + 5, tones));
+  endfunction
+
+  // Arm with the given integration length, and end the grid once integration 0 has started, so that
+  // only the 1PPS events that a test places follow
+  task automatic directed_arm(int frames, output longint start);
+    logic [31:0] value;
+    register_read(STATUS, value);
+    if (value[ARMED] || value[BUSY]) begin
+      command(STOP, 16'h0, 1'b0, 32'h0, DONE, "STOP");
+      wait_idle("after STOP");
+    end
+    command(REG_WRITE, INTEGRATION_FRAMES, 1'b1, 32'(frames), DONE, "writing INTEGRATION_FRAMES");
+    own_frames = frames;
+    directed_first = headers.size();
+    own_arm(0);
+    own_active = 1'b0;
+    start = epoch_start;
+    wait_sample(start + 16);
+    grid_on = 1'b0;
+    note($sformatf("integrations of %0d frames from sample %0d, 1PPS grid off", frames, start));
+  endtask
+
+  // STOP during integration 1 and ARM again before its packet is built. The old run's last packet
+  // keeps its own sequence number, and the new run starts from 0.
+  task automatic test_arm_after_stop();
+    logic [31:0] expected;
+    longint      start;
+    longint      last;
+    int          id;
+    header_t     header;
+    ready_mode = READY_HIGH;
+    own_setup(24);
+    directed_arm(6, start);
+    last = start + 12 * longint'(channels) - 1;
+
+    // Stop inside integration 1
+    wait_sample(start + 6 * longint'(channels) + 300);
+    command(STOP, 16'h0, 1'b0, 32'h0, DONE, "STOP in integration 1");
+
+    // Arm 20 cycles after its last sample has left the read port
+    wait_sample(last + 1);
+    wait_until(read_port_time(last) + 20.0 * core_period);
+    note("ARM 20 cycles after the last sample of integration 1 left the read port");
+    id = queue_command(ARM, 16'h0, 1'b0, 32'h0);
+    expect_status(id, DONE, "ARM after STOP");
+    void'(enable_grid(0));
+    wait_packets(2, "the packets of the old run");
+    check(response_time[id] < header_offer[directed_first + 1],
+          "the ARM was answered after the packet of integration 1 began, so it did not reach the block in time");
+
+    // Check the old run's last packet
+    header = headers[directed_first + 1];
+    expected = {4'd2, 4'd0, 8'd0, 8'd24, 8'd1};
+    check(header.word0 == expected,
+          $sformatf("integration 1 of the run stopped before the ARM: header word 0 %08h, expected %08h", header.word0,
+                    expected));
+    check(header.word1 == 32'd6, $sformatf("integration 1: header word 1 %08h, expected 00000006", header.word1));
+    check_length(directed_first + 1, 24, "integration 1");
+
+    // Check the first packet of the new run
+    have_previous = 1'b0;
+    wait_packets(3, "the first packet after the second ARM");
+    header = headers[directed_first + 2];
+    note($sformatf("first header after the second ARM %08h", header.word0));
+    check(header.word0[7:0] == 8'd0 && header.word0[23:16] == 8'd0,
+          $sformatf("first header after the second ARM %08h: sequence %0d, dropped %0d", header.word0,
+                    header.word0[7:0], header.word0[23:16]));
+    check(header.word1 == 32'd6, $sformatf("first integration after the second ARM: header word 1 %08h", header.word1));
+    check_length(directed_first + 2, 24, "first integration after the second ARM");
+  endtask
+
+  // A 1PPS early in the last frame of an integration. The next integration starts at the realigned
+  // frame, and its latency_cycles, in its packet and in INFO, is that of an undisturbed integration.
+  task automatic test_realigned_latency();
+    logic [31:0] value;
+    logic [31:0] reference;
+    longint      start;
+    longint      length;
+    longint      index;
+    int          base;
+    int          integration;
+    int          found;
+    int          positions [3];
+    positions = '{1, 20, 39};
+    ready_mode = READY_HIGH;
+    own_setup(10);
+    if (!need_channels(256, "realigned_latency"))
+      return;
+    directed_arm(2, start);
+    length = 2 * longint'(channels);
+    wait_header(1, "undisturbed integrations");
+    reference = headers[find_header(1)].word3;
+    note($sformatf("word 3 of an undisturbed integration: %08h", reference));
+
+    // Integration n starts at start + (n - base) * length
+    base = 0;
+    integration = 3;
+    foreach (positions[k]) begin
+      while (start + longint'(integration - base) * length + longint'(channels) + longint'(positions[k])
+             < pin_index + 64)
+        integration++;
+      index = start + longint'(integration - base) * length + longint'(channels) + longint'(positions[k]);
+      note($sformatf("1PPS at position %0d of the last frame of integration %0d", positions[k], integration));
+      place_pps(index);
+      base = integration + 1;
+      start = index;
+
+      // Read INFO as soon as the packet of the realigned integration is in
+      wait_header(base, "the integration after the realignment");
+      register_read(INFO, value);
+      found = find_header(base);
+      note($sformatf("integration %0d from the realigned frame: header %08h, word 3 %08h, INFO %08h", base,
+                     headers[found].word0, headers[found].word3, value));
+      check(pps_placed(index), $sformatf("the 1PPS for sample %0d was not placed", index));
+      check(headers[found].word3 == reference,
+            $sformatf("integration %0d after a 1PPS at position %0d of the previous one's last frame: word 3 %08h, expected %08h",
+                      base, positions[k], headers[found].word3, reference));
+      check(value == reference,
+            $sformatf("INFO %08h after integration %0d, which started at a realigned frame, expected %08h", value, base,
+                      reference));
+      integration = base + 4;
+    end
+  endtask
+
+  // INTEGRATION_FRAMES written from 6 to 2 in the last two frames of integration 0, and a 1PPS in the
+  // first frame of integration 1 that also cuts the last frame of integration 0
+  task automatic test_frames_cut_change();
+    longint start;
+    longint frame;
+    longint index;
+    int     found;
+    int     positions [3];
+    positions = '{1, 128, 254};
+    ready_mode = READY_HIGH;
+    own_setup(OWN_TONES);
+    if (!need_channels(256, "frames_cut_change"))
+      return;
+    frame = longint'(channels);
+    foreach (positions[k]) begin
+      note($sformatf("INTEGRATION_FRAMES from 6 to 2 at the end of integration 0, 1PPS at position %0d of integration 1",
+                     positions[k]));
+      directed_arm(6, start);
+      wait_sample(start + 4 * frame + 16);
+      command(REG_WRITE, INTEGRATION_FRAMES, 1'b1, 32'd2, DONE, "INTEGRATION_FRAMES 2 in integration 0");
+      check(pin_index < start + 6 * frame - 8,
+            $sformatf("INTEGRATION_FRAMES 2 was answered with sample %0d at the pins, after integration 0 ended", pin_index));
+      index = start + 6 * frame + longint'(positions[k]);
+      place_pps(index);
+      wait_header(2, "after the change of INTEGRATION_FRAMES");
+      check(pps_placed(index), $sformatf("the 1PPS for sample %0d was not placed", index));
+
+      // Each packet gives its own integration's length
+      found = header_of(0, "integration 0");
+      if (found >= 0) begin
+        note($sformatf("integration 0: header %08h, word 1 %08h", headers[found].word0, headers[found].word1));
+        check(headers[found].word1 == 32'd6,
+              $sformatf("integration 0, cut by a 1PPS at position %0d of integration 1: word 1 %08h, expected 00000006",
+                        positions[k], headers[found].word1));
+        check(headers[found].word0[27], $sformatf("integration 0 with its last frame cut: header %08h is not invalid",
+                                                  headers[found].word0));
+      end
+      found = header_of(1, "integration 1");
+      if (found >= 0) begin
+        note($sformatf("integration 1: header %08h, word 1 %08h", headers[found].word0, headers[found].word1));
+        check(headers[found].word1 == 32'd2,
+              $sformatf("integration 1: word 1 %08h, expected 00000002", headers[found].word1));
+        check((headers[found].word0 & (INVALID_FLAG | FAULT_FLAG)) == (INVALID_FLAG | FAULT_FLAG),
+              $sformatf("integration 1 holding the 1PPS: header %08h lacks invalid and the fault bit", headers[found].word0));
+      end
+      found = header_of(2, "integration 2");
+      if (found >= 0)
+        check(headers[found].word1 == 32'd2,
+              $sformatf("integration 2: word 1 %08h, expected 00000002", headers[found].word1));
+    end
+  endtask
+
+  // INTEGRATION_FRAMES written from 3 to 2 two frames before integration 1 ends, then adc_clk stopped
+  // while the last frame of integration 1 is still in the sample path
+  task automatic test_frames_restart_change();
+    longint start;
+    longint frame;
+    longint last;
+    int     found;
+    int     delays [3];
+    delays = '{41, 120, 201};
+    ready_mode = READY_HIGH;
+    own_setup(OWN_TONES);
+    if (!need_channels(256, "frames_restart_change"))
+      return;
+    frame = longint'(channels);
+    foreach (delays[k]) begin
+      note($sformatf("INTEGRATION_FRAMES from 3 to 2 in integration 1, adc_clk stopped %0d cycles after it ends",
+                     delays[k]));
+      directed_arm(3, start);
+      wait_sample(start + 4 * frame + 16);
+      command(REG_WRITE, INTEGRATION_FRAMES, 1'b1, 32'd2, DONE, "INTEGRATION_FRAMES 2 in integration 1");
+      check(pin_index < start + 6 * frame - 8,
+            $sformatf("INTEGRATION_FRAMES 2 was answered with sample %0d at the pins, after integration 1 ended", pin_index));
+
+      // Stop adc_clk for 12 cycles
+      last = start + 6 * frame - 1;
+      wait_sample(last + 1);
+      wait_until(read_port_time(last) + real'(delays[k]) * core_period);
+      adc_skip = 12;
+      note($sformatf("adc_clk stopped %0d cycles after the last sample of integration 1 left the read port", delays[k]));
+      wait_header(2, "after the adc_clk stop");
+
+      // Each packet gives its own integration's length
+      found = header_of(1, "integration 1");
+      if (found >= 0) begin
+        note($sformatf("integration 1: header %08h, word 1 %08h", headers[found].word0, headers[found].word1));
+        check(headers[found].word1 == 32'd3,
+              $sformatf("integration 1, its last frame cut by an adc_clk stop %0d cycles after it ended: word 1 %08h, expected 00000003",
+                        delays[k], headers[found].word1));
+        check(headers[found].word0[27], $sformatf("integration 1 with its last frame cut: header %08h is not invalid",
+                                                  headers[found].word0));
+      end
+      found = header_of(0, "integration 0");
+      if (found >= 0)
+        check(headers[found].word1 == 32'd3,
+              $sformatf("integration 0: word 1 %08h, expected 00000003", headers[found].word1));
+      found = header_of(2, "integration 2");
+      if (found >= 0)
+        check(headers[found].word1 == 32'd2,
+              $sformatf("integration 2: word 1 %08h, expected 00000002", headers[found].word1));
+    end
+  endtask
+
+  // 1PPS events at the given samples from the start of integration 5 cut every frame of it. Its
+  // packet must come, invalid with the fault bit and of full length, and every later integration
+  // keeps its own sequence number.
+  task automatic cut_integration(int frames, int tones, int offsets [$]);
+    longint  start;
+    longint  length;
+    longint  first;
+    longint  index;
+    realtime delay;
+    realtime late;
+    int      found;
+    bit      settled;
+    directed_arm(frames, start);
+    length = longint'(frames * channels);
+    first = start + 5 * length;
+    foreach (offsets[e])
+      place_pps(first + longint'(offsets[e]));
+    note($sformatf("integration 5 from sample %0d cut by %0d 1PPS events, integration 6 from sample %0d", first,
+                   offsets.size(), first + longint'(offsets[offsets.size() - 1])));
+
+    // Time from an integration's last sample at the read port to its header
+    wait_header(3, "before the cut integration");
+    found = find_header(3);
+    delay = header_offer[found] - read_port_time(start + 4 * length - 1);
+    note($sformatf("header of integration 3 offered %0.1f ns after its last sample left the read port", delay));
+    wait_header(8, "after the cut integration");
+    foreach (offsets[e])
+      check(pps_placed(first + longint'(offsets[e])),
+            $sformatf("the 1PPS for sample %0d was not placed", first + longint'(offsets[e])));
+
+    found = header_of(4, "integration 4");
+    if (found >= 0)
+      check(headers[found].word0[27], $sformatf("integration 4 with its last frame cut: header %08h is not invalid",
+                                                headers[found].word0));
+    found = header_of(5, "integration 5");
+    if (found >= 0) begin
+      note($sformatf("integration 5: header %08h, %0d words", headers[found].word0, headers[found].words));
+      check((headers[found].word0 & (INVALID_FLAG | FAULT_FLAG)) == (INVALID_FLAG | FAULT_FLAG),
+            $sformatf("integration 5, every frame cut by a 1PPS: header %08h lacks invalid and the fault bit",
+                      headers[found].word0));
+      check(headers[found].word0[23:16] == 8'd0, $sformatf("integration 5: header %08h has dropped set",
+                                                          headers[found].word0));
+      check_length(found, tones, "integration 5");
+    end
+
+    // Integrations 6 to 8 follow the last event back to back, unsettled while they hold one of its
+    // first three frames
+    for (int integration = 6; integration <= 8; integration++) begin
+      index = first + longint'(offsets[offsets.size() - 1]) + longint'(integration - 5) * length - 1;
+      settled = (integration - 6) * frames >= 3;
+      found = header_of(integration, $sformatf("integration %0d", integration));
+      if (found < 0)
+        continue;
+      late = header_offer[found] - read_port_time(index) - delay;
+      note($sformatf("integration %0d: header %08h offered %0.1f ns after its last sample left the read port",
+                     integration, headers[found].word0, late + delay));
+      check(late > -32.0 * core_period && late < 32.0 * core_period,
+            $sformatf("header %08h with sequence %0d offered %0.1f ns off the end of integration %0d, so it belongs to another integration",
+                      headers[found].word0, integration, late, integration));
+      check(headers[found].word0[27] == !settled,
+            $sformatf("integration %0d: header %08h, expected %s", integration, headers[found].word0,
+                      settled ? "valid" : "invalid through settling"));
+      check(headers[found].word0[23:16] == 8'd0,
+            $sformatf("integration %0d: header %08h has dropped set", integration, headers[found].word0));
+      check_length(found, tones, $sformatf("integration %0d", integration));
+    end
+  endtask
+
+  task automatic test_two_cut_frames();
+    int offsets [$];
+    ready_mode = READY_HIGH;
+    own_setup(40);
+    if (!need_channels(256, "two_cut_frames"))
+      return;
+    offsets = '{223, 450};
+    cut_integration(2, 40, offsets);
+    offsets = '{100, 300};
+    cut_integration(2, 40, offsets);
+  endtask
+
+  task automatic test_four_cut_frames();
+    int offsets [$];
+    ready_mode = READY_HIGH;
+    own_setup(40);
+    if (!need_channels(128, "four_cut_frames"))
+      return;
+    offsets = '{100, 150, 200, 250};
+    cut_integration(4, 40, offsets);
+  endtask
+
+  // 80 tones, with the readout bound met, and 1PPS events at the given offsets from a position in the
+  // first frames of integration 3. The packet of integration 2, whose last frame they cut, must still
+  // be complete.
+  task automatic readout_bound(int frames, int offsets [$], int positions [$]);
+    logic [31:0] value;
+    longint      start;
+    longint      third;
+    int          overruns;
+    int          found;
+    foreach (positions[k]) begin
+      note($sformatf("80 tones, %0d frames, 1PPS at position %0d of integration 3", frames, positions[k]));
+      directed_arm(frames, start);
+      overruns = overrun_trailers;
+      third = start + 3 * longint'(frames * channels);
+      foreach (offsets[e])
+        place_pps(third + longint'(positions[k] + offsets[e]));
+      wait_header(5, "after the 1PPS");
+      foreach (offsets[e])
+        check(pps_placed(third + longint'(positions[k] + offsets[e])),
+              $sformatf("the 1PPS for sample %0d was not placed", third + longint'(positions[k] + offsets[e])));
+      for (int integration = 1; integration <= 4; integration++) begin
+        found = header_of(integration, $sformatf("integration %0d", integration));
+        if (found < 0)
+          continue;
+        note($sformatf("integration %0d: header %08h, %0d words", integration, headers[found].word0,
+                       headers[found].words));
+        check_length(found, MAX_TONES, $sformatf("integration %0d, 1PPS at position %0d of integration 3", integration,
+                                                 positions[k]));
+      end
+      found = header_of(2, "integration 2");
+      if (found >= 0)
+        check(headers[found].word0[27], $sformatf("integration 2 with its last frame cut: header %08h is not invalid",
+                                                  headers[found].word0));
+      check(overrun_trailers == overruns, $sformatf("%0d overrun trailers with m_axis_tready high",
+                                                    overrun_trailers - overruns));
+      register_read(STATUS, value);
+      note($sformatf("STATUS %08h", value));
+      check(!value[OVERRUN], $sformatf("STATUS %08h has overrun set with m_axis_tready high", value));
+      if (value[OVERRUN])
+        command(REG_WRITE, STATUS_CLEAR, 1'b1, 32'(1) << OVERRUN, DONE, "STATUS_CLEAR");
+    end
+  endtask
+
+  task automatic test_bound_one_cut();
+    int offsets [$];
+    int positions [$];
+    ready_mode = READY_HIGH;
+    own_setup(MAX_TONES);
+    if (!need_channels(256, "bound_one_cut"))
+      return;
+    offsets = '{0};
+    positions = '{1, 64, 128, 216, 254};
+    readout_bound(2, offsets, positions);
+  endtask
+
+  task automatic test_bound_three_cuts();
+    int offsets [$];
+    int positions [$];
+    ready_mode = READY_HIGH;
+    own_setup(MAX_TONES);
+    if (!need_channels(128, "bound_three_cuts"))
+      return;
+    offsets = '{0, 50, 100};
+    positions = '{1, 32, 64};
+    readout_bound(4, offsets, positions);
+  endtask
+
   // Stop, let the last packet out and reset every domain, so that the next test starts as after power-up
   task automatic fresh_start(string name);
     logic [31:0] value;
@@ -3245,6 +3706,14 @@ module pcal_tb;
       "swap_iq": test_swap_iq();
       "swap_iq_write": test_swap_iq_write();
       "swap_iq_control": test_swap_iq_control();
+      "arm_after_stop": test_arm_after_stop();
+      "realigned_latency": test_realigned_latency();
+      "frames_cut_change": test_frames_cut_change();
+      "frames_restart_change": test_frames_restart_change();
+      "two_cut_frames": test_two_cut_frames();
+      "four_cut_frames": test_four_cut_frames();
+      "bound_one_cut": test_bound_one_cut();
+      "bound_three_cuts": test_bound_three_cuts();
       default: fail($sformatf("unknown test %s", name));
     endcase
     note($sformatf("%s finished", name));
