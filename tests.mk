@@ -152,7 +152,7 @@ $(UNIT_VERDICTS): $(UNIT_DIR)/%/verdict: $(UNIT_DIR)/sram_quiet.v
 
 # Top-level testbench at 256 channels
 # The sign-off bench runs pcal_tb at its default of 128 channels, so the tests that need 256 run
-# here, one simulation each. The testbench's initial process compiles to one very large function,
+# here, one simulation each, on a copy of the bench whose block takes the bench's CHANNELS. The testbench's initial process compiles to one very large function,
 # which takes the compiler minutes at -O1, so the fast classes are built without optimization.
 BENCH_256_DIR := build/bench-256
 BENCH_256_TESTS := realigned_latency frames_cut_change frames_restart_change two_cut_frames bound_one_cut
@@ -166,8 +166,11 @@ $(BENCH_256_DIR)/sim: tb/pcal_tb.sv tb/pcal_tb_axis_checker.sv $(wildcard rtl/*.
 	@echo "bench-256: building pcal_tb at 256 channels"
 	@rm -f $@
 	@mkdir -p $(@D)
+	@sed 's/^  pcal dut ($$/  pcal #(.CHANNELS (CHANNELS)) dut (/' tb/pcal_tb.sv > $(@D)/pcal_tb.sv
+	@grep -q '^  pcal #(.CHANNELS (CHANNELS)) dut ($$' $(@D)/pcal_tb.sv \
+	  || { echo "bench-256: the block instance of tb/pcal_tb.sv was not found"; exit 1; }
 	@$(BENCH_256_VERILATOR) --top-module pcal_tb -GCHANNELS=256 -Mdir $(@D) -o sim $(UNIT_SOURCES) \
-	  tb/pcal_tb_axis_checker.sv tb/pcal_tb.sv > $(@D)/build.log 2>&1 \
+	  tb/pcal_tb_axis_checker.sv $(@D)/pcal_tb.sv > $(@D)/build.log 2>&1 \
 	  || { grep -m 20 '^%Error' $(@D)/build.log || tail -20 $(@D)/build.log; echo "bench-256: build error"; exit 1; }
 
 # Run each test, which passes on a last line of BENCH PASS and no failure line

@@ -6,9 +6,9 @@ command, register and packet does. It is complete enough to verify the block
 from, and the reference model in ``model/`` follows it bit for bit. Numbers
 here are given once and are not repeated in the other documents.
 
-``CHANNELS`` is the number of FFT channels, a parameter of ``pcal`` (128 by
-default, 256 permitted). ``M`` is log2(``CHANNELS``). A frame is ``CHANNELS``
-consecutive samples.
+``CHANNELS`` is the number of FFT channels, a parameter of ``pcal`` that can
+be 64, 128 (the default) or 256. ``M`` is log2(``CHANNELS``). A frame is
+``CHANNELS`` consecutive samples.
 
 Ports
 -----
@@ -93,6 +93,18 @@ side is filling or reading. The event sets
 settling count. The frame that the restart cuts is not emitted by the FFT,
 so its tones' NCO phases are not advanced. Every frame after a restart is
 therefore unsettled until the next 1PPS event, which restarts the phases.
+After a restart the frame counter starts again at position 0 with the first
+sample read, so the station's next 1PPS is a realignment, and while
+integrations run an alignment fault. A restart while the previous
+integration's last frame is still in the FFT makes that integration invalid
+as well, without the restart bit. How many frame starts the running
+integration counts across two restarts close together is free.
+
+A single missing ``adc_clk`` edge leaves the fill at 1 and is not detected.
+``STATUS.recentred`` stays 0, and the pins-to-read-port latency is one cycle
+shorter until the next restart, which moves every tone phase. You must
+therefore assert ``adc_rst_n`` after a sampler clock fault to restore the
+latency.
 
 Frame position and 1PPS
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,7 +112,9 @@ Frame position and 1PPS
 ``pps_in`` is registered at the pin. A 1PPS event occurs when the pin
 register captures 1 after having held 0. The reference sample of the event is
 the sample loaded into the read port register at the second rising
-``core_clk`` edge after the edge at which the pin register captured 1.
+``core_clk`` edge after the edge at which the pin register captured 1. An
+event whose reference edge loads no sample (the buffer restarting) is
+ignored.
 A frame starts at frame position 0. The event is on a frame boundary when its
 reference sample has frame position 0. Otherwise the frame counter is
 realigned so that the reference sample has position 0. Each frame after a
@@ -244,7 +258,8 @@ boundary) and restarts the settling count. The next 1PPS event that falls on
 a frame boundary starts the first integration at the frame of its reference
 sample. Integrations then follow back to back, each using the accumulator
 bank that the previous one did not, until a ``STOP`` command. A ``STOP``
-lets the running integration finish and then disarms. A ``STOP`` while
+lets the running integration (the one whose samples are entering at the read
+port, ``STATUS.running``) finish and then disarms. A ``STOP`` while
 armed but not running disarms at once.
 
 While integrations run, a 1PPS event off a frame boundary is an alignment
@@ -257,16 +272,32 @@ the realigned frame, is invalid through settling without the fault bit. The FFT
 emits a frame while it takes in the first ``CHANNELS`` - 1 samples of the
 next one, so an event at positions 1 to ``CHANNELS`` - 2 of an integration's
 first frame also cuts the last frame of the one before, which is then invalid
-as well. An event at the last position comes after that frame is emitted and
+as well, without the fault bit. So does an event at positions 1 to
+``CHANNELS`` - 2 of the frame after the last integration of a ``STOP``. An
+event at the last position comes after that frame is emitted and
 leaves the integration before it valid. When one event cuts the last frame of an
 integration and a second one cuts the first frame of the next, each
 integration carries the flag of the event that cut its own frame. The
 values of an invalid integration's result are undefined, and so is the
 accumulator write count of one that contains a cut frame, but its packet has
-the normal format and length. While
+the normal format and length. An integration whose every frame is cut has
+such a packet as well. While
 disarmed, or armed and waiting for the starting event, a 1PPS event off a
 frame boundary realigns the counter and restarts settling without a fault.
-The first integration after an ``ARM`` has sequence number 0.
+The first integration after an ``ARM`` has sequence number 0. Each
+integration keeps its own sequence number and ``INTEGRATION_FRAMES`` from its
+start to its packet, whenever the packet is sent.
+
+The block holds up to four integrations that have started and have not yet
+been handed to the readout. An integration that starts while four are held,
+which takes several 1PPS events within a frame, has no packet. It is counted
+in the ``dropped`` field of the next header, and the next integration is
+invalid.
+
+While ``adc_clk`` is stopped no sample reaches the read port and no frame
+starts. A running integration and a pending ``STOP`` then wait until
+``adc_clk`` runs again, and table commands are refused with status 1
+meanwhile. A core reset clears the integration and the pending ``STOP``.
 
 The block is idle when it is disarmed, the last frame of the last
 integration has been written to the accumulators, and the last word of its
@@ -276,18 +307,38 @@ Result readout
 --------------
 
 When an integration has finished and its last frame has been written, the
-readout reads its bank slot by slot and sends one result packet. Reads take
+readout reads its bank slot by slot and sends one result packet. An
+integration whose last frame is cut, or is not emitted because an event cuts
+the frame after it (see Integration control), is finished 72 ``core_clk``
+cycles after that event, so its packet does not wait for frames of the next
+integration. Reads take
 accumulator cycles that accumulation does not use, and are paced by free
 space in the 16-entry result FIFO and a 16-tone buffer. The free read cycles
 of a frame can come in bursts (for the 80-tone comb at 128 channels, 32 and
-16 cycles), and the buffer takes the reads of a burst, so that the packet
-leaves at one word per ``fmt_clk`` cycle while ``m_axis_tready`` is high. The
-shortest integration, ``512 / CHANNELS`` frames (6.4 us), covers the longest
-packet of 245 words (3.9 us) and the drain of the last frame.
+16 cycles), and the buffer takes the reads of a burst.
+
+During a run of enabled bins in emission order the readout reads nothing, and
+the stream is fed from the words queued when the run started. The buffer and
+the FIFO hold 64 words, and with the FIFO's write register and the ``m_axis``
+output register at least 62 words are queued when a run starts. The shortfall
+comes from a partly sent tone at the head of the buffer and from words that
+have left the FIFO before the core side sees them go. The 62 words last
+992 ns at one word per ``fmt_clk`` cycle. The first read after the run takes
+up to 140 ns to reach ``m_axis`` (six ``core_clk`` cycles into the FIFO and
+up to four ``fmt_clk`` cycles across it, one of them for a late synchronizer
+edge). That leaves 852 ns for the run, which is 68 bins. The packet therefore
+leaves at one word per ``fmt_clk`` cycle while ``m_axis_tready`` is high when
+at most 68 consecutive bins in emission order are enabled. Runs in the first
+frame of the next integration do not count, because that frame reads no old
+words. A longer run can leave idle cycles within a packet, and the packet
+still completes while the bound below holds.
+
+The shortest integration, ``512 / CHANNELS`` frames (6.4 us), covers the
+longest packet of 245 words (3.9 us) and the drain of the last frame.
 
 With ``T`` tones enabled, every frame leaves at least ``CHANNELS - T`` free
-read cycles, and the reads of a bank must end before the next integration
-ends. With ``m_axis_tready`` high, every packet is complete when
+read cycles, and the reads of a bank must end before the integration after
+next begins to write it, which is when the next integration ends. With ``m_axis_tready`` high, every packet is complete when
 ``(INTEGRATION_FRAMES - 1) * (CHANNELS - T)`` is at least ``T``. The bound
 counts ``CHANNELS - T`` free cycles in every frame. The first frame of the
 next integration reads no old words (Accumulator read slot) and leaves more,
@@ -296,15 +347,25 @@ frame is missing. At the
 shortest integration this holds for up to 80 tones at 128 and 256 channels,
 and for up to 56 tones at 64 channels, where the table has only 64 bins.
 With more tones at 64 channels a packet can be abandoned as described below.
+Because a cut frame counts as one frame, 1PPS events can shorten the next
+integration below the bound. When the next integration lasts fewer than
+about ``1.28 (3 T + 5) + 20`` samples at the read port (334 samples for
+80 tones), no readout can finish in it, and the packet is abandoned even
+with ``m_axis_tready`` high.
 From 48 tones at 64 channels the free read cycles, not the stream, set the
 pace of the packet.
 
-If the next integration finishes while the readout of the previous one is
-still running (``m_axis_tready`` held low), the readout of the older bank is
-abandoned. Its packet is closed with a trailer whose ``overrun`` bit is set,
-``STATUS.overrun`` is set, and the abandoned integration is counted in the
-``dropped`` field of the next header. The readout then starts on the newer
-bank.
+A finished integration waits while the packet before it is sent. If a newer
+integration begins to write the bank of a readout that has not yet read
+every slot (``m_axis_tready`` held low), the readout is abandoned. Its packet
+is closed with a trailer whose ``overrun`` bit is set, ``STATUS.overrun`` is
+set, and the abandoned integration is counted in the ``dropped`` field of
+the next header. A readout abandoned before its header entered the result
+FIFO sends no packet and is counted in the same way. A readout that has read
+every slot is not abandoned and waits for ``m_axis_tready``. An integration
+that still waits for its packet when the next one finishes is dropped
+without a packet and counted in the same way. The readout then starts on
+the integration that waits.
 
 Result packet
 ~~~~~~~~~~~~~
@@ -334,7 +395,8 @@ Word   Bits    Content
 5+3s   31:0    imaginary part bits 15:0 in 31:16, real part bits 47:32 in 15:0
 6+3s   31:0    imaginary part of slot ``s``, bits 47:16
 last   31:28   type, 15 for a trailer
-last   27      ``complete``, 1 when every tone word was sent
+last   27      ``complete``, 1 when every tone word was sent, always 0
+               in an aborted trailer
 last   26      ``overrun``
 last   25      ``aborted`` by a reset (see Resets)
 last   24:16   0
@@ -342,13 +404,18 @@ last   15:0    number of words in the packet before the trailer
 =====  ======  =====================================================
 
 ``latency_cycles`` is the latency from the sample pins to the accumulator, in
-``core_clk`` cycles. It is the sum of the pins-to-read-port latency of the
-elastic buffer (5 cycles, from the sample's capture edge to the read port
-register, with ``CONTROL.sync_edge`` at 0) and a count, taken by a counter in
-the block, of the cycles from the reference sample of the integration's first
-frame leaving the read port register to the write of that frame's first
-emitted bin into the accumulator (made whether or not the bin is enabled).
-The specification's limit is ``CHANNELS + 48``.
+``core_clk`` cycles. It is the sum of 5 cycles for the elastic buffer (the
+latency from the sample's capture edge to the read port register with
+``CONTROL.sync_edge`` at 0, added whatever ``sync_edge`` holds) and a count,
+taken by a counter in the block, of the cycles from the reference sample of
+the integration's first frame leaving the read port register to the write of
+that frame's first emitted bin into the accumulator (made whether or not the
+bin is enabled). The pipeline is fixed, so the figure is ``CHANNELS + 45``
+for every integration that is measured. An integration whose first frame is
+cut and never emitted reports the last value measured, or 0 if none was
+measured since the core reset. The specification's limit is ``CHANNELS + 48``.
+``INFO`` takes the value of an integration when the integration is handed to
+the readout.
 
 Configuration stream
 --------------------
@@ -369,12 +436,17 @@ Code   Command         Data   Action
                               idle only
 6      ``TONE_READ``   no     read the tone table word of bin ``address``,
                               idle only
-7      ``ARM``         no     arm integrations
-8      ``STOP``        no     stop after the running integration
+7      ``ARM``         no     arm integrations, ``address`` ignored
+8      ``STOP``        no     stop after the running integration,
+                              ``address`` ignored
 =====  ==============  =====  ============================================
 
 The command word holds the code in bits 31:28, zeros in bits 27:16 and
 ``address`` in bits 15:0. Bits 27:16 are ignored.
+
+A command is executed as soon as it is decoded, even while its response
+cannot yet enter the result FIFO. The next command is decoded only after both
+words of that response have entered it.
 
 A response packet has two words. The second carries ``tlast``.
 
@@ -416,7 +488,8 @@ Address  Register                Acc.  Content
 =======  ======================  ====  =======================================
 0        ``CONTROL``             rw    bit 0 ``sync_edge``, bit 1 ``swap_iq``;
                                        other bits read 0
-1        ``INTEGRATION_FRAMES``  rw    bits 23:0, bits 31:24 ignored; values below
+1        ``INTEGRATION_FRAMES``  rw    bits 23:0, bits 31:24 ignored and read
+                                       as 0; values below
                                        ``512 / CHANNELS`` (4 at 128 channels)
                                        are refused with status 6; reset value
                                        625000
@@ -463,8 +536,10 @@ Table writes against a draining integration
 
 Responses and results on ``m_axis``
    Packets are never interleaved. When both a response and a result packet
-   are waiting at a packet boundary, the response goes first. The order of a
-   response relative to a result packet is otherwise free.
+   are waiting at a packet boundary, the response goes first. The decoder
+   offers no response in the cycle after it has handed over the last word of
+   one, so a waiting result packet waits behind at most one response. The
+   order of a response relative to a result packet is otherwise free.
 
 Hardware table clearing
    After ``core_rst_n`` the tone table is cleared by ``CHANNELS`` port 0
@@ -482,6 +557,13 @@ configuration FIFO and the result FIFO) are brought back into step by a
 handshake, in which the side in the other domain clears itself on its own
 clock. No port accepts a transfer while the logic behind it is in reset or
 while its crossing is closed for the handshake.
+
+``core_clk`` must not stop outside a core reset. The elastic buffer keeps
+filling while it is stopped, and a stop whose length is not a multiple of 16
+cycles can leave the fill, taken modulo the pointer range, within 1 to 7. The
+pins-to-read-port latency then moves by the remainder without a restart or
+``STATUS.recentred``. An ``adc_rst_n`` or ``core_rst_n`` after the stop
+restores it.
 
 FIFO handshake
 ~~~~~~~~~~~~~~
@@ -553,7 +635,12 @@ Each reset alone
    FIFO are lost. The transmitter sends the words that it took from the
    result FIFO before it closed. A word that it offers is held until
    accepted, and if its packet is not finished, the transmitter then closes it
-   with a trailer whose ``aborted`` bit is set. Results in flight are lost.
+   with a trailer whose ``aborted`` bit is set. A response cut after its first
+   word therefore ends with the word ``0xf2000001``, which a ``COEF_READ`` or
+   ``TONE_READ`` can also return as data. The reset clears
+   ``STATUS.coef_written``, so when a read returns that word you read
+   ``STATUS`` and repeat the read if ``coef_written`` is 0. Results in flight
+   are lost.
    Commands accepted after ``s_axis_tready`` rises wait in the configuration
    FIFO until the tone table has been cleared.
 
@@ -567,8 +654,12 @@ Each reset alone
    is executed, and its response is sent after the reset unless its first
    word had already entered the result FIFO, in which case the response is
    lost. A result packet being read out is abandoned and counted in
-   ``dropped``. A finished integration whose packet has not started is read
-   out after the reset. Packets already in the FIFO are lost and not counted.
+   ``dropped``. A finished integration whose packet has not started waits,
+   and its packet starts as soon as the core side of the result FIFO has
+   reopened (after a response that is waiting as well). If a second
+   integration finishes meanwhile, the older one is abandoned as an overrun
+   (``STATUS.overrun``, counted in ``dropped``) and the newer one is read out.
+   Packets already in the FIFO are lost and not counted.
    The next word on ``m_axis`` is the start of a packet. Integration and
    accumulation go on.
 

@@ -95,6 +95,8 @@ module pcal #(
   logic              last_end;
   logic              end_bank;
   logic              first_write;
+  logic              claim;
+  logic              claim_bank;
   logic              accumulator_busy;
 
   // Readout
@@ -357,6 +359,8 @@ module pcal #(
     .last_end      (last_end),
     .end_bank      (end_bank),
     .first_write   (first_write),
+    .claim         (claim),
+    .claim_bank    (claim_bank),
     .busy          (accumulator_busy)
   );
 
@@ -378,6 +382,8 @@ module pcal #(
     .done_frames        (done_frames),
     .done_latency       (done_latency),
     .tone_count         (tone_count),
+    .claim              (claim),
+    .claim_bank         (claim_bank),
     .rd_req             (read_request),
     .rd_bank            (read_bank),
     .rd_slot            (read_slot),

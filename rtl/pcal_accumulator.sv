@@ -29,6 +29,8 @@ module pcal_accumulator #(
   output logic            last_end,
   output logic            end_bank,
   output logic            first_write,
+  output logic            claim,
+  output logic            claim_bank,
   output logic            busy
 );
 
@@ -318,6 +320,17 @@ module pcal_accumulator #(
     s6_im_low <= s5_im_low;
     s6_re_high <= re_high_sum;
     s6_im_high <= im_high_sum;
+  end
+
+  // Announce a write to a bank to the readout, four cycles before it is made
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim <= 1'b0;
+      claim_bank <= 1'b0;
+    end else begin
+      claim <= s1_write;
+      claim_bank <= s1_tag[TAG_BANK];
+    end
   end
 
   // Report writes and frame ends to the integration ledger

@@ -276,6 +276,7 @@ module pcal_frame_control #(
   localparam int LEDGER_DEPTH = 4;
   localparam int LEDGER_POINTER = $clog2(LEDGER_DEPTH);
   localparam logic [9:0] CLOSE_DELAY = 10'd72;
+  localparam logic [M-1:0] LAST_POSITION = M'(CHANNELS - 1);
 
   logic [9:0]                cycle_count;
   logic [LEDGER_DEPTH-1:0]   entry_valid;
@@ -366,8 +367,8 @@ module pcal_frame_control #(
     end
   end
 
-  // Watch the frame after a complete last frame, whose early cut stops that
-  // frame's emission in the FFT
+  // Watch the frame after a complete last frame. A cut at its positions 1 to
+  // CHANNELS - 2 stops the emission of that last frame in the FFT.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       watching <= 1'b0;
@@ -429,7 +430,7 @@ module pcal_frame_control #(
         entry_timed[watch_entry] <= 1'b1;
         entry_close[watch_entry] <= close_at;
       end else if (watching && frame_start) begin
-        if (boundary_start) begin
+        if (boundary_start | (realign & (position == LAST_POSITION))) begin
           entry_emitted[watch_entry] <= 1'b1;
         end else begin
           entry_timed[watch_entry] <= 1'b1;

@@ -19,6 +19,8 @@ module pcal_readout #(
   input  logic [15:0] done_latency,
 
   input  logic [7:0]  tone_count,
+  input  logic        claim,
+  input  logic        claim_bank,
 
   output logic        rd_req,
   output logic        rd_bank,
@@ -71,7 +73,18 @@ module pcal_readout #(
   logic [7:0]  dropped;
   logic        output_result;
 
-  // Capture the finished integration
+  // Hold the finished integration until its packet starts, and the packet's
+  // integration while it is sent
+  logic        next_bank;
+  logic        next_invalid;
+  logic        next_fault;
+  logic        next_recentre;
+  logic [7:0]  next_tones;
+  logic [23:0] next_frames;
+  logic [31:0] next_updates;
+  logic [15:0] next_latency;
+  logic [7:0]  next_sequence;
+  logic        next_clk;
   logic        head_bank;
   logic        head_invalid;
   logic        head_fault;
@@ -82,10 +95,42 @@ module pcal_readout #(
   logic [15:0] head_latency;
   logic [7:0]  head_sequence;
   logic        head_clk;
+  logic        packet_start;
+
+  pcal_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (done),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bank <= 1'b0;
+      next_invalid <= 1'b0;
+      next_fault <= 1'b0;
+      next_recentre <= 1'b0;
+      next_tones <= 8'd0;
+      next_frames <= 24'd0;
+      next_updates <= 32'd0;
+      next_latency <= 16'd0;
+      next_sequence <= 8'd0;
+    end else begin
+      next_bank <= done_bank;
+      next_invalid <= done_invalid;
+      next_fault <= done_fault;
+      next_recentre <= done_recentre;
+      next_tones <= tone_count;
+      next_frames <= done_frames;
+      next_updates <= done_updates;
+      next_latency <= done_latency;
+      next_sequence <= done_sequence;
+    end
+  end
 
   pcal_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (done),
+    .enable      (packet_start),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -102,15 +147,15 @@ module pcal_readout #(
       head_latency <= 16'd0;
       head_sequence <= 8'd0;
     end else begin
-      head_bank <= done_bank;
-      head_invalid <= done_invalid;
-      head_fault <= done_fault;
-      head_recentre <= done_recentre;
-      head_tones <= tone_count;
-      head_frames <= done_frames;
-      head_updates <= done_updates;
-      head_latency <= done_latency;
-      head_sequence <= done_sequence;
+      head_bank <= next_bank;
+      head_invalid <= next_invalid;
+      head_fault <= next_fault;
+      head_recentre <= next_recentre;
+      head_tones <= next_tones;
+      head_frames <= next_frames;
+      head_updates <= next_updates;
+      head_latency <= next_latency;
+      head_sequence <= next_sequence;
     end
   end
 
@@ -209,7 +254,7 @@ module pcal_readout #(
 
   // Advance the packet
   logic       in_packet;
-  logic       unstarted;
+  logic       bank_claimed;
   state_t     state_next;
   logic       pending_next;
   logic [9:0] word_count_next;
@@ -222,7 +267,10 @@ module pcal_readout #(
   logic       overrun_event;
 
   assign in_packet = (state == HEADER) | (state == TONES) | (state == TRAILER);
-  assign unstarted = pending | ((state == HEADER) & (word_count == 10'd0) & ~commit);
+  // A newer integration's write to the bank before every slot is read ends the packet
+  assign bank_claimed = claim & (claim_bank == head_bank) & ((state == HEADER) | (state == TONES))
+                      & ((read_slot < head_tones) | (in_flight != 2'd0)) & ~fifo_in_reset;
+  assign packet_start = (state == BOUNDARY) & (state_next == HEADER);
 
   // Keep a response whose first word waits in the write register at a FIFO
   // reset, because the command side has already given that word up. A
@@ -308,23 +356,26 @@ module pcal_readout #(
       end
     endcase
 
-    // Drop an integration that has not started, or close the running packet
-    // early, because the next integration is about to overwrite its bank.
+    // Drop a finished integration that still waits when the next one finishes
     if (done) begin
       pending_next = 1'b1;
-      if (unstarted) begin
+      if (pending) begin
         drop_count = drop_count + 2'd1;
         overrun_event = 1'b1;
-        if (state == HEADER) begin
-          state_next = BOUNDARY;
-          flush = 1'b1;
-        end
-      end else if (((state == HEADER) || (state == TONES)) && (state_next != TRAILER) && !fifo_in_reset) begin
+      end
+    end
+
+    // Abandon the packet whose bank a newer integration has begun to write.
+    // A header that has not entered the FIFO is dropped without a trailer.
+    if (bank_claimed && (state_next != TRAILER)) begin
+      flush = 1'b1;
+      drop_count = drop_count + 2'd1;
+      overrun_event = 1'b1;
+      if ((state == HEADER) && (word_count == 10'd0) && !commit) begin
+        state_next = BOUNDARY;
+      end else begin
         state_next = TRAILER;
         trailer_overrun_next = 1'b1;
-        flush = 1'b1;
-        drop_count = drop_count + 2'd1;
-        overrun_event = 1'b1;
       end
     end
 
@@ -340,8 +391,12 @@ module pcal_readout #(
           state_next = BOUNDARY;
           flush = 1'b1;
           // An overrun trailer's packet was counted when it was closed
-          if (word_count == 10'd0) begin
+          // An unstarted packet is sent again unless a newer integration has
+          // replaced it in the waiting registers
+          if ((word_count == 10'd0) && !pending && !done) begin
             pending_next = 1'b1;
+          end else if (word_count == 10'd0) begin
+            drop_count = drop_count + 2'd1;
           end else if (!((state == TRAILER) && trailer_overrun)) begin
             drop_count = drop_count + 2'd1;
           end
@@ -400,7 +455,7 @@ module pcal_readout #(
   logic                        reading;
   logic [SLOT_POINTER_WIDTH:0] occupancy;
 
-  assign reading = ((state == HEADER) | (state == TONES)) & ~done & ~fifo_in_reset;
+  assign reading = ((state == HEADER) | (state == TONES)) & ~bank_claimed & ~fifo_in_reset;
   assign occupancy = buffer_count + (SLOT_POINTER_WIDTH+1)'(in_flight);
   assign rd_req = reading & (read_slot < head_tones) & (occupancy < (SLOT_POINTER_WIDTH+1)'(SLOT_DEPTH));
   assign rd_bank = head_bank;

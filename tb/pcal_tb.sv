@@ -101,9 +101,7 @@ module pcal_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  pcal #(
-    .CHANNELS (CHANNELS)
-  ) dut (
+  pcal dut (
     .adc_clk       (adc_clk),
     .adc_rst_n     (adc_rst_n),
     .adc_data_i    (adc_data_i),

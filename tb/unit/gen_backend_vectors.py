@@ -18,8 +18,13 @@ TAG_BANK = 1 << 4
 TAG_UNSETTLED = 1 << 5
 TAG_FAULT = 1 << 6
 TAG_RECENTRE = 1 << 7
-TAG_BACK_FAULT = 1 << 8
-TAG_BACK_RECENTRE = 1 << 9
+
+# Accumulator pulses, one bit each in the pulse vectors
+PULSE_FIRST = 1 << 0
+PULSE_BANK = 1 << 1
+PULSE_LAST_END = 1 << 2
+PULSE_FRAME_END = 1 << 3
+PULSE_WRITE = 1 << 4
 
 READOUT_COMPLETE = 0
 READOUT_ABANDONED = 1
@@ -99,7 +104,7 @@ def selector_vectors(rng, channels, tones, comb, out):
     cuts = {4: 1, 7: 2, 9: 3, 12: 4, 15: 5, 18: 6, 21: 37}
     restarts = {0, 11, 22, 33}
     for f in range(40):
-        tag = rng.getrandbits(10) & ~TAG_RESTART
+        tag = rng.getrandbits(8) & ~TAG_RESTART
         if f in restarts:
             tag |= TAG_RESTART
         length = cuts.get(f, channels)
@@ -112,7 +117,7 @@ def selector_vectors(rng, channels, tones, comb, out):
             # keeps every later value as it was.
             if f in (2, 19) and rng.random() < 0.2:
                 gap_index = rng.randrange(channels)
-                rng.getrandbits(10)
+                rng.getrandbits(8)
                 inputs.append((0, gap_index, inputs[-1][2], 0, 0))
             re = random_part(rng, width)
             im = random_part(rng, width)
@@ -152,8 +157,8 @@ def selector_vectors(rng, channels, tones, comb, out):
                for e, s, i, t, yr, yi in expected], 24)
 
 
-# Accumulator integrations in both banks, with flags, cut and missing frames, cut
-# last frames and events handed back by the FFT
+# Accumulator integrations in both banks, with flags, cut and missing frames and
+# cut last frames
 def accumulator_vectors(rng, channels, tones, comb, shortest, out):
     m = channels.bit_length() - 1
     width = 16 + m
@@ -163,21 +168,22 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
         enabled = sorted(set(range(6)) | set(rng.sample(range(6, channels), tones - 6)))
 
     # List the frames as (tag, length), one integration after another, and
-    # each integration's INTEGRATION_FRAMES and whole frames
+    # each integration's INTEGRATION_FRAMES, whole frames and flags
     schedule = []
     settings = []
 
-    def idle(count, extra=0):
+    def idle(count):
         for _ in range(count):
-            schedule.append((rng.getrandbits(1) * TAG_RESTART | extra, channels))
+            schedule.append((rng.getrandbits(1) * TAG_RESTART, channels))
 
-    def integration(bank, count, extra=None, cut_frame=None, cut_last=None, drop=()):
+    def integration(bank, count, extra=None, cut_frame=None, cut_last=None, drop=(), losses=0):
         # Lengthen to the shortest integration in whole frames, with plain
         # frames before the last, so that the frame numbers of the calls below
         # keep their place
         shortened = len(drop) + len(cut_frame or {}) + int(cut_last is not None)
         frames = max(count, shortest + shortened)
         whole = 0
+        flags = 0
         for n in range(frames):
             if n == frames - 1:
                 f = count - 1
@@ -194,6 +200,7 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
                 tag |= TAG_LAST
             if extra and f in extra:
                 tag |= extra[f]
+            flags |= tag
             length = channels
             if cut_frame is not None and f in cut_frame:
                 length = cut_frame[f]
@@ -201,7 +208,9 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
                 length = cut_last
             schedule.append((tag, length))
             whole += int(length == channels)
-        settings.append(dict(frames=frames, whole=whole))
+        settings.append(dict(frames=frames, whole=whole, losses=losses,
+                             unsettled=int(bool(flags & TAG_UNSETTLED)), fault=int(bool(flags & TAG_FAULT)),
+                             recentre=int(bool(flags & TAG_RECENTRE))))
 
     idle(2)
     integration(0, 5)
@@ -214,32 +223,29 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
     integration(1, 6, extra={0: TAG_FAULT | TAG_UNSETTLED, 1: TAG_UNSETTLED, 2: TAG_UNSETTLED})
     idle(1)
     integration(0, 4)
-    integration(1, 5)
+    integration(1, 5, losses=3)
 
-    # Close a cut integration by a first frame with its own fault and a
-    # handed-back restart, then hand events to running integrations
+    # Close a cut integration by a first frame, then run whole integrations
     integration(0, 4, cut_last=min(70, channels - 10))
-    integration(1, 4, extra={0: TAG_FAULT | TAG_BACK_RECENTRE})
-    integration(0, 4, extra={2: TAG_BACK_FAULT})
-    integration(1, 4, extra={0: TAG_BACK_RECENTRE})
+    integration(1, 4, extra={0: TAG_FAULT})
+    integration(0, 4)
+    integration(1, 4)
 
-    # Close a cut integration by an idle frame, then idle with a handed-back restart
+    # Close a cut integration by idle frames
     integration(0, 4, cut_last=50)
-    idle(1, extra=TAG_BACK_FAULT)
-    idle(1, extra=TAG_BACK_RECENTRE)
-    integration(1, 4, extra={1: TAG_BACK_FAULT | TAG_BACK_RECENTRE | TAG_RECENTRE})
+    idle(2)
+    integration(1, 4, extra={1: TAG_RECENTRE})
     integration(0, 4)
 
     # Close a cut integration by the second frame of the next one, whose first
-    # frame is missing, with its own restart and a handed-back one
+    # frame is missing
     integration(1, 4, cut_last=40)
-    integration(0, 4, drop={0}, extra={1: TAG_RECENTRE | TAG_BACK_RECENTRE})
+    integration(0, 4, drop={0}, extra={1: TAG_RECENTRE})
     integration(1, 4)
 
-    # Repeat with faults in the other banks, after a last frame that is
-    # missing altogether
+    # Repeat in the other banks, after a last frame that is missing altogether
     integration(0, 4, drop={3})
-    integration(1, 4, drop={0}, extra={1: TAG_FAULT | TAG_BACK_FAULT})
+    integration(1, 4, drop={0}, extra={1: TAG_FAULT})
     integration(0, 4)
     idle(2)
 
@@ -256,20 +262,17 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
             if is_enabled:
                 slot += 1
 
-    # Model the accumulation with the done rules of the write stage
+    # Model the accumulation and the pulses that follow the write stage, six
+    # cycles after a bin enters. The bench closes each integration as the
+    # integration ledger does: at the last_end of a whole last frame, and
+    # otherwise in the cycle before the writes of the frame that ends it.
     banks = [[(0, 0)] * 128 for _ in range(2)]
-    done_events = []
-    first_events = []
+    pulses = {}
+    closes = []
     run = None
-    own_handed = False
-    back_handed = False
-    handed_back = 0
-    continued = []
 
-    def close(cycle, bank, invalid, fault, recentre, slots=None):
-        run["done"] = len(done_events)
-        done_events.append(dict(cycle=cycle + 6, bank=bank, invalid=invalid, fault=fault, recentre=recentre,
-                                updates=run["updates"], slots=slots))
+    def close(cycle, emitted, slots=None):
+        closes.append(dict(cycle=cycle, bank=run["bank"], emitted=emitted, slots=slots))
 
     for cycle, (valid, is_enabled, slot, index, tag, re, im) in enumerate(inputs):
         if not valid:
@@ -278,68 +281,61 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
         first = bool(tag & TAG_FIRST)
         bank = int(bool(tag & TAG_BANK))
         frame_start = index == 0
-        if frame_start and first:
-            first_events.append(cycle + 6)
+        at = cycle + 6
 
-        # Close the open integration when a frame of another one, or of none,
-        # starts. The frame's own events go with it only when the frame is a
-        # first frame or integrates nothing, its handed-back events always.
-        case = None
         if frame_start:
             other = not integrate or first or (run is not None and bank != run["bank"])
-            cut_end = run is not None and other
-            own_handed = cut_end and (first or not integrate)
-            back_handed = cut_end
-            if cut_end:
-                own_fault = own_handed and bool(tag & TAG_FAULT)
-                own_recentre = own_handed and bool(tag & TAG_RECENTRE)
-                back_fault = bool(tag & TAG_BACK_FAULT)
-                back_recentre = bool(tag & TAG_BACK_RECENTRE)
-                handed_back += int(back_fault or back_recentre)
-                if integrate and not first:
-                    case = dict(tag=tag, closed=run, clean=not (run["fault"] or run["recentre"]))
-                    continued.append(case)
-                close(cycle, run["bank"], 1, run["fault"] | int(own_fault or back_fault),
-                      run["recentre"] | int(own_recentre or back_recentre))
+            if run is not None and other:
+                close(at - 1, False)
                 run = None
-
-            # Start an integration on its first frame, or on any frame of it
-            # when none is open because its first frame was missing
             if integrate and run is None:
-                run = dict(invalid=0, fault=0, recentre=0, updates=0, bank=bank)
-                if case:
-                    case["opened"] = run
+                run = dict(bank=bank)
 
-        # Count the rest against this frame's own integration
-        if integrate:
-            fault = (bool(tag & TAG_FAULT) and not own_handed) or (bool(tag & TAG_BACK_FAULT) and not back_handed)
-            recentre = ((bool(tag & TAG_RECENTRE) and not own_handed)
-                        or (bool(tag & TAG_BACK_RECENTRE) and not back_handed))
-            run["invalid"] |= int(bool(tag & TAG_UNSETTLED) or fault or recentre)
-            run["fault"] |= int(fault)
-            run["recentre"] |= int(recentre)
-            if is_enabled:
-                run["updates"] += 1
-                old_re, old_im = (0, 0) if first else banks[bank][slot]
-                banks[bank][slot] = ((old_re + re) & MASK48, (old_im + im) & MASK48)
-            if tag & TAG_LAST and index == channels - 1:
-                close(cycle, bank, run["invalid"], run["fault"], run["recentre"], list(banks[bank][:tones]))
-                run = None
-    print(f"  accumulator: {len(done_events)} integrations, {handed_back} closed with handed-back events")
-    assert handed_back > 0, "no integration is closed with handed-back events"
+        bits = 0
+        if integrate and is_enabled:
+            bits |= PULSE_WRITE
+            old_re, old_im = (0, 0) if first else banks[bank][slot]
+            banks[bank][slot] = ((old_re + re) & MASK48, (old_im + im) & MASK48)
+        if integrate and index == channels - 1:
+            bits |= PULSE_FRAME_END | (bank * PULSE_BANK)
+            if tag & TAG_LAST:
+                bits |= PULSE_LAST_END
+        if frame_start and first:
+            bits |= PULSE_FIRST
+        if bits:
+            pulses[at] = bits
 
-    # Require both cut ends by a continuing frame, and check where each bit went
-    for own_bit, back_bit, flag in ((TAG_RECENTRE, TAG_BACK_RECENTRE, "recentre"),
-                                    (TAG_FAULT, TAG_BACK_FAULT, "fault")):
-        cases = [c for c in continued if c["tag"] & own_bit and c["tag"] & back_bit and c["clean"]]
-        assert cases, f"no cut end by a continuing frame with its own and a handed-back {flag} bit"
-        for case in cases:
-            closed = done_events[case["closed"]["done"]]
-            opened = done_events[case["opened"]["done"]]
-            assert closed[flag] == 1 and closed["invalid"] == 1, (flag, closed)
-            assert opened[flag] == 1 and opened["invalid"] == 1, (flag, opened)
-            print(f"  accumulator: {flag} cut end by a continuing frame closes integration {case['closed']['done']}"
-                  f" and reports integration {case['opened']['done']} invalid")
+        if integrate and tag & TAG_LAST and index == channels - 1:
+            close(at, True, list(banks[bank][:tones]))
+            run = None
+
+    # Count the writes and whole frames in each close's window, as the ledger
+    # does. The slot values are compared where every frame was whole.
+    assert len(settings) == len(closes), (len(settings), len(closes))
+    done_events = []
+    previous = -1
+    sequence = 0
+    for n, (c, setting) in enumerate(zip(closes, settings)):
+        window = [bits for at, bits in pulses.items() if previous < at <= c["cycle"]]
+        updates = sum(1 for bits in window if bits & PULSE_WRITE)
+        whole = sum(1 for bits in window if bits & PULSE_FRAME_END)
+        assert whole == setting["whole"], (n, whole, setting)
+        previous = c["cycle"]
+        # Number the integrations again from an ARM before the eighth
+        if n == 8:
+            sequence = 0
+        invalid = int(setting["unsettled"] or setting["fault"] or setting["recentre"] or setting["losses"] != 0
+                      or whole != setting["frames"])
+        done_events.append(dict(cycle=c["cycle"] + 1, close=c["cycle"], emitted=int(c["emitted"]), bank=c["bank"],
+                                defined=int(c["emitted"] and whole == setting["frames"]),
+                                unsettled=setting["unsettled"], invalid=invalid, fault=setting["fault"],
+                                recentre=setting["recentre"], losses=setting["losses"], sequence=sequence,
+                                latency=channels + 45 + rng.randrange(4), frames=setting["frames"],
+                                updates=updates, slots=c["slots"]))
+        sequence = (sequence + 1) & 0xFF
+    emitted = sum(d["emitted"] for d in done_events)
+    print(f"  accumulator: {len(done_events)} integrations, {emitted} closed at their last_end,"
+          f" {sum(d['defined'] for d in done_events)} with values to compare, {len(pulses)} pulse cycles")
 
     # Sort each readout by what the interface allows. A packet must complete
     # when no integration follows, or when the next one leaves it at least
@@ -374,19 +370,22 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
               [(v << 92) | (e << 88) | (s << 80) | (i << 72) | (t << 56) | ((re & MASK24) << 32) | (im & MASK24)
                for v, e, s, i, t, re, im in inputs], 24)
     write_hex(out / "acc_done.hex",
-              [(d["cycle"] << 48) | (d["bank"] << 44) | (d["invalid"] << 40) | (d["fault"] << 36)
-               | (d["recentre"] << 32) | d["updates"] for d in done_events], 20)
+              [(d["close"] << 112) | (d["unsettled"] << 109) | (d["emitted"] << 108) | (d["bank"] << 104)
+               | (d["defined"] << 100)
+               | (d["invalid"] << 96) | (d["fault"] << 92) | (d["recentre"] << 88) | (d["losses"] << 80)
+               | (d["sequence"] << 72) | (d["latency"] << 56) | (d["frames"] << 32) | d["updates"]
+               for d in done_events], 36)
     slots = []
     for d in done_events:
         for k in range(tones):
             re, im = d["slots"][k] if d["slots"] else (0, 0)
             slots.append((re << 48) | im)
     write_hex(out / "acc_slots.hex", slots, 24)
-    write_hex(out / "acc_first.hex", first_events, 8)
+    write_hex(out / "acc_pulses.hex", [(at << 8) | bits for at, bits in sorted(pulses.items())], 10)
     write_hex(out / "acc_readout.hex", [(o << 28) | (s["frames"] & MASK24) for o, s in zip(outcomes, settings)], 8)
 
 
-# Readout events, responses, ready phases, FIFO resets and arms
+# Readout events, responses, ready phases and FIFO resets
 def readout_vectors(rng, channels, tones, out):
     events = []
     responses = []
@@ -394,14 +393,13 @@ def readout_vectors(rng, channels, tones, out):
     resets = []
     arms = []
 
-    def event(cycle, count):
-        events.append(dict(cycle=cycle, tones=count))
+    def event(cycle, count, losses=0):
+        events.append(dict(cycle=cycle, tones=count, losses=losses))
 
     # Normal traffic with responses in between
     cycle = 200
-    arms.append(100)
     for n in range(6):
-        event(cycle, [tones, tones, 3, 0, tones, 1][n])
+        event(cycle, [tones, tones, 3, 0, tones, 1][n], [0, 2, 0, 1, 0, 0][n])
         cycle += 560
     ready_phases.append((0, 1))
 
@@ -428,6 +426,16 @@ def readout_vectors(rng, channels, tones, out):
     for n in range(4):
         event(cycle, tones)
         cycle += 512
+
+    # Drop an integration with lost ones behind a held stream, so that the
+    # next header's dropped count saturates
+    ready_phases.append((cycle, 2))
+    event(cycle + 50, tones)
+    event(cycle + 610, 2, 200)
+    event(cycle + 620, 2, 100)
+    ready_phases.append((cycle + 700, 0))
+    event(cycle + 1300, 2)
+    cycle += 1900
 
     for c in range(150, cycle + 700, 97):
         if rng.random() < 0.5:
@@ -484,7 +492,8 @@ def readout_vectors(rng, channels, tones, out):
     ready_phases.append((cycle + 720, 0))
     event(cycle + 1300, 2)
 
-    sequence = 0
+    # Number the integrations across 255 to 0, and again from each ARM
+    sequence = 250
     arm_index = 0
     event_words = []
     slot_words = []
@@ -493,11 +502,12 @@ def readout_vectors(rng, channels, tones, out):
             sequence = 0
             arm_index += 1
         invalid = rng.getrandbits(1) if n % 3 == 1 else 0
+        invalid |= int(e["losses"] != 0)
         fault = rng.getrandbits(1) if invalid else 0
         recentre = rng.getrandbits(1) if invalid else 0
         word = ((e["cycle"] << 128) | ((n & 1) << 124) | (invalid << 122) | (fault << 121) | (recentre << 120)
                 | (e["tones"] << 112) | (sequence << 104) | (rng.getrandbits(24) << 80)
-                | (rng.getrandbits(32) << 48) | (rng.getrandbits(16) << 32))
+                | (rng.getrandbits(32) << 48) | (rng.getrandbits(16) << 32) | (e["losses"] << 24))
         event_words.append(word)
         sequence = (sequence + 1) & 0xFF
         for k in range(e["tones"]):
@@ -508,7 +518,6 @@ def readout_vectors(rng, channels, tones, out):
     write_hex(out / "ro_responses.hex", [(c << 64) | (w0 << 32) | w1 for c, w0, w1 in responses], 24)
     write_hex(out / "ro_ready.hex", [(c << 8) | mode for c, mode in ready_phases], 10)
     write_hex(out / "ro_resets.hex", [(c << 16) | length for c, length in resets], 12)
-    write_hex(out / "ro_arms.hex", arms, 8)
 
 
 def main():

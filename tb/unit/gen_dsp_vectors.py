@@ -305,10 +305,6 @@ TAG_FAULT = 1 << 6
 TAG_RECENTRE = 1 << 7
 
 
-def continues(tag):
-    return bool(tag & TAG_INTEGRATE) and not tag & TAG_FIRST
-
-
 def events(tag):
     return (tag >> 6) & 3
 
@@ -321,7 +317,7 @@ def fft_vectors(n_points, generator, directory):
             ("run_to", min(100, n_points - 10)), ("gap", 1), ("run_to", 5), ("realign", 0), ("frames", 4)]
 
     # Cut the last frame of one integration and the first of the next, then
-    # emit a frame that continues the second. Both events belong elsewhere.
+    # emit a frame that continues the second. Neither event reaches it.
     plan += [("tag", TAG_INTEGRATE | TAG_LAST | TAG_RECENTRE), ("run_to", 57), ("realign", 0),
              ("tag", TAG_INTEGRATE | TAG_FIRST | TAG_BANK | TAG_RESTART | TAG_FAULT), ("run_to", 30),
              ("gap", 2), ("tag", TAG_INTEGRATE | TAG_BANK), ("frames", 2)]
@@ -356,38 +352,30 @@ def fft_vectors(n_points, generator, directory):
             samples.append((sample_value(generator, 15), sample_value(generator, 15)))
 
     # Frame bookkeeping as seen at the input. A frame that is cut short is
-    # not emitted, and its fault and restart bits go to the next emitted frame,
-    # in bits 7:6 when they belong to that frame's integration and in bits 9:8
-    # when they belong to another one or none.
+    # not emitted, and an emitted frame keeps its own tag. Bit 8 of a ready
+    # frame marks one that follows a dropped frame with event bits, so that
+    # the bench can show that those events are not passed on.
     running = 0
     pending_tag = 0
     pending_emitted = True
-    carried_same = 0
-    carried_other = 0
+    dropped_events = 0
     ready = {}
-    handed_back = 0
+    after_dropped = 0
     for cycle, (valid, position) in enumerate(stream):
         previous = stream[cycle - 1][1] if cycle > 0 else 0
         if position == 0:
             if valid:
                 if not pending_emitted:
-                    if not continues(tags[cycle]):
-                        carried_other |= carried_same | events(pending_tag)
-                        carried_same = 0
-                    elif continues(pending_tag):
-                        carried_same |= events(pending_tag)
-                    else:
-                        carried_other |= events(pending_tag)
+                    dropped_events |= events(pending_tag)
                 pending_emitted = False
             running = valid
             pending_tag = tags[cycle]
         else:
             running = running & valid & (position == (previous + 1) % n_points)
         if position == n_points - 1 and running:
-            ready[cycle] = (carried_other << 8) | ((events(pending_tag) | carried_same) << 6) | (pending_tag & 0x3F)
-            handed_back += bool(carried_other)
-            carried_same = 0
-            carried_other = 0
+            ready[cycle] = (int(dropped_events != 0) << 8) | pending_tag
+            after_dropped += int(dropped_events != 0)
+            dropped_events = 0
             pending_emitted = True
 
     # Output stream, cycle by cycle
@@ -429,7 +417,7 @@ def fft_vectors(n_points, generator, directory):
     write_hex(directory / f"fft_{n_points}_stimulus.hex", stimulus, 16)
     write_hex(directory / f"fft_{n_points}_expected.hex", expected, 24)
     print(f"  FFT {n_points}: {cycles} cycles, {frame_count} frames started, {checked} checked bins, "
-          f"{handed_back} frames with bits 9:8 set, "
+          f"{after_dropped} emitted after a dropped frame with events, "
           f"index 0 due {n_points} + {FFT_EXTRA_LATENCY} cycles after position 0")
 
 

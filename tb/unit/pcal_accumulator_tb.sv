@@ -20,7 +20,7 @@ module pcal_accumulator_tb;
   logic [16+M-1:0] in_re = '0;
   logic [16+M-1:0] in_im = '0;
   logic [M-1:0]    in_index = '0;
-  logic [9:0]      in_tag = '0;
+  logic [7:0]      in_tag = '0;
   logic            rd_req = 1'b0;
   logic            rd_bank = 1'b0;
   logic [6:0]      rd_slot = '0;
@@ -28,12 +28,10 @@ module pcal_accumulator_tb;
   logic            rd_valid;
   logic [47:0]     rd_re;
   logic [47:0]     rd_im;
-  logic            done;
-  logic            done_bank;
-  logic            done_invalid;
-  logic            done_fault;
-  logic            done_recentre;
-  logic [31:0]     done_updates;
+  logic            write_event;
+  logic            frame_end;
+  logic            last_end;
+  logic            end_bank;
   logic            first_write;
   logic            busy;
 
@@ -41,22 +39,28 @@ module pcal_accumulator_tb;
 
   always #6.25 clk = ~clk;
 
-  logic [95:0] input_words [0:32767];
-  logic [79:0] done_words [0:63];
-  logic [95:0] slot_words [0:8191];
-  logic [31:0] first_words [0:63];
+  logic [95:0]  input_words [0:32767];
+  logic [143:0] done_words [0:63];
+  logic [95:0]  slot_words [0:8191];
+  logic [39:0]  pulse_words [0:32767];
 
   int tones;
   int cycle = 0;
   int errors = 0;
   int done_seen = 0;
-  int first_seen = 0;
+  int pulse_seen = 0;
+  int writes_seen = 0;
+  int frame_ends_seen = 0;
+  int last_ends_seen = 0;
+  int firsts_seen = 0;
   int slots_compared = 0;
   int grants = 0;
   int denied = 0;
 
   int driven_count = 0;
   int start_cycle = -1;
+  logic done = 1'b0;
+  logic done_bank = 1'b0;
 
   // Count cycles from the first driven input, the model's cycle 0
   always @(posedge clk) begin
@@ -66,41 +70,47 @@ module pcal_accumulator_tb;
     end
   end
 
-  // Check done pulses and their report
+  // Check every pulse cycle against the model
   always @(posedge clk) begin
-    if (rst_n && done) begin
-      logic [79:0] word;
-      word = done_words[done_seen + 1];
-      if (done_seen >= int'(done_words[0])) begin
-        $display("ERROR: unexpected done in cycle %0d", cycle - 1);
-        errors++;
-      end else begin
-        if (cycle - 1 - start_cycle != int'(word[79:48])) begin
-          $display("ERROR: done %0d in cycle %0d, expected %0d", done_seen, cycle - 1 - start_cycle, word[79:48]);
-          errors++;
-        end
-        if (done_bank !== word[44] || done_invalid !== word[40] || done_fault !== word[36]
-            || done_recentre !== word[32] || done_updates !== word[31:0]) begin
-          $display("ERROR: done %0d bank/invalid/fault/recentre/updates %0d/%0d/%0d/%0d/%0d, expected %0d/%0d/%0d/%0d/%0d",
-                   done_seen, done_bank, done_invalid, done_fault, done_recentre, done_updates,
-                   word[44], word[40], word[36], word[32], word[31:0]);
-          errors++;
-        end
-        $display("accumulator: done %0d in cycle %0d, bank %0d, invalid %0d, fault %0d, recentre %0d, %0d updates",
-                 done_seen, cycle - 1 - start_cycle, done_bank, done_invalid, done_fault, done_recentre, done_updates);
+    if (rst_n && start_cycle >= 0) begin
+      logic [4:0] seen;
+      logic [4:0] wanted;
+      int now;
+      now = cycle - 1 - start_cycle;
+      seen = {write_event, frame_end, last_end, frame_end & end_bank, first_write};
+      wanted = '0;
+      if (pulse_seen < int'(pulse_words[0]) && int'(pulse_words[pulse_seen + 1][39:8]) == now) begin
+        wanted = pulse_words[pulse_seen + 1][4:0];
+        pulse_seen++;
       end
-      done_seen++;
+      if (seen !== wanted) begin
+        $display("ERROR: cycle %0d write/frame_end/last_end/bank/first_write %05b, expected %05b", now, seen,
+                 wanted);
+        errors++;
+      end
+      writes_seen += int'(write_event);
+      frame_ends_seen += int'(frame_end);
+      last_ends_seen += int'(last_end);
+      firsts_seen += int'(first_write);
     end
   end
 
-  // Check the latency stop pulses
+  // Close each integration where the integration ledger would, so that its bank is read
   always @(posedge clk) begin
-    if (rst_n && first_write) begin
-      if (first_seen >= int'(first_words[0]) || cycle - 1 - start_cycle != int'(first_words[first_seen + 1])) begin
-        $display("ERROR: first_write in cycle %0d, expected %0d", cycle - 1 - start_cycle, first_words[first_seen + 1]);
-        errors++;
+    if (rst_n && start_cycle >= 0) begin
+      logic [143:0] word;
+      word = done_words[done_seen + 1];
+      done <= 1'b0;
+      if (done_seen < int'(done_words[0]) && cycle - 1 - start_cycle == int'(word[143:112])) begin
+        if (word[108] && !(last_end && end_bank == word[104])) begin
+          $display("ERROR: integration %0d closes in cycle %0d without the last_end of bank %0d", done_seen,
+                   cycle - 1 - start_cycle, word[104]);
+          errors++;
+        end
+        done <= 1'b1;
+        done_bank <= word[104];
+        done_seen++;
       end
-      first_seen++;
     end
   end
 
@@ -165,7 +175,7 @@ module pcal_accumulator_tb;
             errors++;
           end
           expected = slot_words[event_number * tones + slot + 1];
-          if (!done_words[event_number + 1][40]) begin
+          if (done_words[event_number + 1][100]) begin
             if (rd_re !== expected[95:48] || rd_im !== expected[47:0]) begin
               $display("ERROR: integration %0d slot %0d read %012x %012x, expected %012x %012x", event_number,
                        slot, rd_re, rd_im, expected[95:48], expected[47:0]);
@@ -212,7 +222,7 @@ module pcal_accumulator_tb;
     $readmemh({VECTORS, "/acc_input.hex"}, input_words);
     $readmemh({VECTORS, "/acc_done.hex"}, done_words);
     $readmemh({VECTORS, "/acc_slots.hex"}, slot_words);
-    $readmemh({VECTORS, "/acc_first.hex"}, first_words);
+    $readmemh({VECTORS, "/acc_pulses.hex"}, pulse_words);
     count = int'(input_words[0]);
     tones = int'(slot_words[0]) / int'(done_words[0]);
     $display("accumulator: %0d channels, %0d tones, %0d input cycles, %0d integrations", CHANNELS, tones, count,
@@ -230,7 +240,7 @@ module pcal_accumulator_tb;
       in_enabled <= word[88];
       in_slot <= word[86:80];
       in_index <= word[72 +: M];
-      in_tag <= word[56 +: 10];
+      in_tag <= word[56 +: 8];
       in_re <= word[32 +: 16+M];
       in_im <= word[0 +: 16+M];
       driven_count <= n;
@@ -251,9 +261,13 @@ module pcal_accumulator_tb;
       $display("ERROR: busy still high at the end");
       errors++;
     end
-    if (done_seen != int'(done_words[0]) || first_seen != int'(first_words[0])) begin
-      $display("ERROR: %0d done and %0d first_write pulses, expected %0d and %0d", done_seen, first_seen,
-               int'(done_words[0]), int'(first_words[0]));
+    if (done_seen != int'(done_words[0]) || pulse_seen != int'(pulse_words[0])) begin
+      $display("ERROR: %0d integrations and %0d pulse cycles seen, expected %0d and %0d", done_seen, pulse_seen,
+               int'(done_words[0]), int'(pulse_words[0]));
+      errors++;
+    end
+    if (writes_seen == 0 || frame_ends_seen == 0 || last_ends_seen == 0 || firsts_seen == 0) begin
+      $display("ERROR: a pulse was never seen");
       errors++;
     end
     if (job_event.size() != 0 || granted_cycle.size() != 0) begin
@@ -262,6 +276,8 @@ module pcal_accumulator_tb;
     end
     $display("accumulator: %0d integrations, %0d slots compared, %0d grants, %0d refused for a collision",
              done_seen, slots_compared, grants, denied);
+    $display("accumulator: %0d pulse cycles checked, %0d writes, %0d frame ends, %0d last ends, %0d first writes",
+             pulse_seen, writes_seen, frame_ends_seen, last_ends_seen, firsts_seen);
     if (errors == 0) begin
       $display("PASS pcal_accumulator_tb");
     end else begin

@@ -20,7 +20,7 @@ module pcal_backend_tb;
   logic [16+M-1:0] in_re = '0;
   logic [16+M-1:0] in_im = '0;
   logic [M-1:0]    in_index = '0;
-  logic [9:0]      in_tag = '0;
+  logic [7:0]      in_tag = '0;
   logic            rd_req;
   logic            rd_bank;
   logic [6:0]      rd_slot;
@@ -28,13 +28,21 @@ module pcal_backend_tb;
   logic            rd_valid;
   logic [47:0]     rd_re;
   logic [47:0]     rd_im;
-  logic            done;
-  logic            done_bank;
-  logic            done_invalid;
-  logic            done_fault;
-  logic            done_recentre;
-  logic [31:0]     done_updates;
+  logic            write_event;
+  logic            frame_end;
+  logic            last_end;
+  logic            end_bank;
   logic            first_write;
+  logic            done = 1'b0;
+  logic            done_bank = 1'b0;
+  logic            done_invalid = 1'b0;
+  logic            done_fault = 1'b0;
+  logic            done_recentre = 1'b0;
+  logic [31:0]     done_updates = '0;
+  logic [7:0]      done_sequence = '0;
+  logic [7:0]      done_losses = '0;
+  logic [23:0]     done_frames = '0;
+  logic [15:0]     done_latency = '0;
   logic            busy;
   logic            resp_ready;
   logic            fifo_valid;
@@ -42,18 +50,17 @@ module pcal_backend_tb;
   logic [32:0]     fifo_data;
   logic            overrun;
   logic            idle;
-  logic [23:0]     frames_setting = '0;
 
   pcal_accumulator #(.CHANNELS(CHANNELS)) u_accumulator (
     .clk, .rst_n, .scan_en(1'b0), .in_valid, .in_enabled, .in_slot, .in_re, .in_im, .in_index, .in_tag,
     .rd_req, .rd_bank, .rd_slot, .rd_grant, .rd_valid, .rd_re, .rd_im,
-    .done, .done_bank, .done_invalid, .done_fault, .done_recentre, .done_updates, .first_write, .busy
+    .write_event, .frame_end, .last_end, .end_bank, .first_write, .busy
   );
 
   pcal_readout #(.CHANNELS(CHANNELS)) u_readout (
     .clk, .rst_n, .scan_en(1'b0),
     .done, .done_bank, .done_invalid, .done_fault, .done_recentre, .done_updates,
-    .tone_count(8'(tones)), .integration_frames(frames_setting), .latency_cycles(16'd173), .arm(1'b0),
+    .done_sequence, .done_losses, .done_frames, .done_latency, .tone_count(8'(tones)),
     .rd_req, .rd_bank, .rd_slot, .rd_grant, .rd_valid, .rd_re, .rd_im,
     .resp_valid(1'b0), .resp_ready, .resp_data(33'd0),
     .fifo_valid, .fifo_ready, .fifo_data, .fifo_in_reset(1'b0),
@@ -63,7 +70,7 @@ module pcal_backend_tb;
   always #6.25 clk = ~clk;
 
   logic [95:0] input_words [0:32767];
-  logic [79:0] done_words [0:63];
+  logic [143:0] done_words [0:63];
   logic [95:0] slot_words [0:8191];
   logic [31:0] readout_words [0:63];
 
@@ -71,7 +78,7 @@ module pcal_backend_tb;
   int packets = 0;
   int slots_compared = 0;
   int word_number = 0;
-  int sequence_number = 0;
+  int packet_number = 0;
   int complete_packets = 0;
   int abandoned_packets = 0;
   int dropped_since_header = 0;
@@ -79,77 +86,141 @@ module pcal_backend_tb;
   int done_seen = 0;
   int cycles_since_done = 0;
   int trailers_written = 0;
+  int driven_count = 0;
+  int start_cycle = -1;
+  int closes = 0;
+  int window_updates = 0;
+  int window_frames = 0;
   logic [32:0] sink [$];
+
+  int cycle_count = 0;
+
+  // Count cycles from the first driven input, the model's cycle 0
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (driven_count == 1 && start_cycle < 0) begin
+      start_cycle = cycle_count - 1;
+    end
+  end
+
+  // Model the integration ledger on the accumulator pulses. An integration
+  // whose last frame is whole closes at the last_end of its bank, any other
+  // at its cycle from the vectors. The writes and whole frames between two
+  // closes are the closing integration's.
+  always @(posedge clk) begin
+    if (rst_n && start_cycle >= 0) begin
+      logic [143:0] word;
+      logic         closing;
+      int           now;
+      int           updates;
+      int           frames;
+      now = cycle_count - 1 - start_cycle;
+      word = done_words[closes + 1];
+      closing = 1'b0;
+      if (closes < int'(done_words[0])) begin
+        closing = word[108] ? (last_end && end_bank == word[104]) : (now == int'(word[143:112]));
+      end
+      updates = window_updates + int'(write_event);
+      frames = window_frames + int'(frame_end);
+      done <= closing;
+      if (closing) begin
+        if (now != int'(word[143:112])) begin
+          $display("ERROR: integration %0d closes in cycle %0d, expected %0d", closes, now, word[143:112]);
+          errors++;
+        end
+        done_bank <= word[104];
+        done_invalid <= word[109] | word[92] | word[88] | (word[87:80] != 8'd0) | (frames != int'(word[55:32]));
+        done_fault <= word[92];
+        done_recentre <= word[88];
+        done_updates <= 32'(updates);
+        done_sequence <= word[79:72];
+        done_losses <= word[87:80];
+        done_frames <= word[55:32];
+        done_latency <= word[71:56];
+        closes++;
+        updates = 0;
+        frames = 0;
+      end
+      window_updates = updates;
+      window_frames = frames;
+    end
+  end
 
   // Check each result packet against the model of its integration
   task automatic check_word(input logic [32:0] word);
     logic [95:0] slot;
-    logic [79:0] report;
+    logic [143:0] report;
     logic [31:0] setting;
     logic [31:0] expected;
     bit          complete;
-    report = done_words[sequence_number + 1];
-    setting = readout_words[sequence_number + 1];
+    report = done_words[packet_number + 1];
+    setting = readout_words[packet_number + 1];
     if (word[32]) begin
       // Close the packet as complete or abandoned
       complete = (word_number == 4 + 3 * tones);
       if (word[31:0] != {4'd15, complete, !complete, 1'b0, 9'd0, 16'(word_number)}) begin
-        $display("ERROR: packet %0d trailer %08x after %0d words", sequence_number, word[31:0], word_number);
+        $display("ERROR: packet %0d trailer %08x after %0d words", packet_number, word[31:0], word_number);
         errors++;
       end
       if (complete && int'(setting[31:28]) == READOUT_ABANDONED) begin
-        $display("ERROR: packet %0d complete, but its bank has fewer free read cycles than tones", sequence_number);
+        $display("ERROR: packet %0d complete, but its bank has fewer free read cycles than tones", packet_number);
         errors++;
       end
       if (!complete && int'(setting[31:28]) == READOUT_COMPLETE) begin
         $display("ERROR: packet %0d abandoned after %0d words, but the interface requires it complete",
-                 sequence_number, word_number);
+                 packet_number, word_number);
         errors++;
       end
       if (complete) begin
         complete_packets++;
-        $display("backend: packet %0d checked, invalid %0d", sequence_number, report[40]);
+        $display("backend: packet %0d checked, invalid %0d", packet_number, report[96]);
       end else begin
         abandoned_packets++;
         dropped_since_header++;
-        $display("backend: packet %0d checked, invalid %0d, abandoned after %0d words", sequence_number, report[40],
+        $display("backend: packet %0d checked, invalid %0d, abandoned after %0d words", packet_number, report[96],
                  word_number);
       end
       packets++;
-      sequence_number++;
+      packet_number++;
       word_number = 0;
       return;
     end
 
     if (word_number == 0) begin
-      if (word[31:28] != 4'd2 || word[7:0] != 8'(sequence_number) || word[27] != report[40]
-          || word[26] != report[36] || word[25] != report[32] || word[23:16] != 8'(dropped_since_header)) begin
-        $display("ERROR: packet %0d header %08x, %0d dropped since the last header", sequence_number, word[31:0],
-                 dropped_since_header);
+      if (word[31:28] != 4'd2 || word[7:0] != report[79:72] || word[27] != report[96] || word[26] != report[92]
+          || word[25] != report[88] || word[23:16] != 8'(dropped_since_header + int'(report[87:80]))) begin
+        $display("ERROR: packet %0d header %08x, %0d dropped since the last header and %0d lost", packet_number,
+                 word[31:0], dropped_since_header, report[87:80]);
         errors++;
       end
       dropped_since_header = 0;
     end else if (word_number == 1) begin
-      if (word[31:0] != {8'd0, setting[23:0]}) begin
-        $display("ERROR: packet %0d frame count word %08x, expected %08x", sequence_number, word[31:0],
-                 {8'd0, setting[23:0]});
+      if (word[31:0] != {8'd0, report[55:32]}) begin
+        $display("ERROR: packet %0d frame count word %08x, expected %08x", packet_number, word[31:0],
+                 {8'd0, report[55:32]});
         errors++;
       end
     end else if (word_number == 2) begin
       if (word[31:0] != report[31:0]) begin
-        $display("ERROR: packet %0d update count %0d, expected %0d", sequence_number, word[31:0], report[31:0]);
+        $display("ERROR: packet %0d update count %0d, expected %0d", packet_number, word[31:0], report[31:0]);
+        errors++;
+      end
+    end else if (word_number == 3) begin
+      if (word[31:0] != {16'(CHANNELS), report[71:56]}) begin
+        $display("ERROR: packet %0d latency word %08x, expected %08x", packet_number, word[31:0],
+                 {16'(CHANNELS), report[71:56]});
         errors++;
       end
     end else if (word_number >= 4 && word_number < 4 + 3 * tones) begin
-      slot = slot_words[sequence_number * tones + (word_number - 4) / 3 + 1];
+      slot = slot_words[packet_number * tones + (word_number - 4) / 3 + 1];
       case ((word_number - 4) % 3)
         0: expected = slot[79:48];
         1: expected = {slot[15:0], slot[95:80]};
         default: expected = slot[47:16];
       endcase
-      if (!report[40]) begin
+      if (report[100]) begin
         if (word[31:0] != expected) begin
-          $display("ERROR: packet %0d word %0d is %08x, expected %08x", sequence_number, word_number, word[31:0],
+          $display("ERROR: packet %0d word %0d is %08x, expected %08x", packet_number, word_number, word[31:0],
                    expected);
           errors++;
         end
@@ -158,7 +229,7 @@ module pcal_backend_tb;
         end
       end
     end else if (word_number >= 4 + 3 * tones) begin
-      $display("ERROR: packet %0d last flag missing on word %0d", sequence_number, word_number);
+      $display("ERROR: packet %0d last flag missing on word %0d", packet_number, word_number);
       errors++;
     end
     word_number++;
@@ -203,7 +274,6 @@ module pcal_backend_tb;
 
   initial begin
     int count;
-    int setting_index;
     $readmemh({VECTORS, "/acc_input.hex"}, input_words);
     $readmemh({VECTORS, "/acc_done.hex"}, done_words);
     $readmemh({VECTORS, "/acc_slots.hex"}, slot_words);
@@ -217,21 +287,15 @@ module pcal_backend_tb;
     rst_n <= 1'b1;
     @(posedge clk);
 
-    // Present each integration's frame count from the cycle that closes it, as the
-    // frame control holds it for the readout
-    setting_index = 1;
     for (int n = 1; n <= count; n++) begin
       logic [95:0] word;
       word = input_words[n];
-      if (setting_index <= int'(readout_words[0]) && n - 1 == int'(done_words[setting_index][79:48]) - 6) begin
-        frames_setting <= readout_words[setting_index][23:0];
-        setting_index++;
-      end
+      driven_count <= n;
       in_valid <= word[92];
       in_enabled <= word[88];
       in_slot <= word[86:80];
       in_index <= word[72 +: M];
-      in_tag <= word[56 +: 10];
+      in_tag <= word[56 +: 8];
       in_re <= word[32 +: 16+M];
       in_im <= word[0 +: 16+M];
       @(posedge clk);
@@ -239,8 +303,9 @@ module pcal_backend_tb;
     in_valid <= 1'b0;
     repeat (1000) @(posedge clk);
 
-    if (packets != int'(done_words[0]) || !idle || busy) begin
-      $display("ERROR: %0d packets of %0d, idle %0d, busy %0d", packets, int'(done_words[0]), idle, busy);
+    if (closes != int'(done_words[0]) || packets != int'(done_words[0]) || !idle || busy) begin
+      $display("ERROR: %0d closes and %0d packets of %0d, idle %0d, busy %0d", closes, packets, int'(done_words[0]),
+               idle, busy);
       errors++;
     end
     if (overrun_pulses != abandoned_packets) begin

@@ -40,6 +40,7 @@ module pcal_config_tb;
   logic [31:0] tone_rdata = POISON;
 
   logic        sync_edge;
+  logic        swap_iq;
   logic [23:0] integration_frames;
   logic [7:0]  tone_count;
   logic        arm;
@@ -99,6 +100,7 @@ module pcal_config_tb;
     .tone_wdata         (tone_wdata),
     .tone_rdata         (tone_rdata),
     .sync_edge          (sync_edge),
+    .swap_iq            (swap_iq),
     .integration_frames (integration_frames),
     .tone_count         (tone_count),
     .arm                (arm),
@@ -303,7 +305,7 @@ module pcal_config_tb;
     reg_write(16'd0, 32'h0000_0001, 8'd0);
     reg_read(16'd0, 8'd0, 32'd1);
     reg_write(16'd0, 32'hFFFF_FFFE, 8'd0);
-    reg_read(16'd0, 8'd0, 32'd0);
+    reg_read(16'd0, 8'd0, 32'd2);
     reg_write(16'd1, 32'd3, 8'd6);
     reg_write(16'd1, 32'd0, 8'd6);
     reg_write(16'd1, 32'h0100_0000, 8'd6);
@@ -321,6 +323,7 @@ module pcal_config_tb;
     reg_read(16'hFFFF, 8'd4, 32'd0);
     settle();
     expect_value("sync_edge", int'(sync_edge), 0);
+    expect_value("swap_iq", int'(swap_iq), 1);
     expect_value("integration_frames", int'(integration_frames), 24'hFF_FFFF);
 
     // Sticky status bits
@@ -358,7 +361,7 @@ module pcal_config_tb;
     send(4'd0, 16'd0, 1, 32'd0, 8'd2, 32'd0);
     send(4'd9, 16'd3, 2, 32'd0, 8'd2, 32'd0);
     send(4'd15, 16'hABCD, 4, 32'd0, 8'd2, 32'd0);
-    reg_read(16'd0, 8'd0, 32'd0);
+    reg_read(16'd0, 8'd0, 32'd2);
     settle();
     expect_value("arm pulses after a long ARM", arm_pulses, 0);
     expect_value("tone word 9 kept", int'(tone_table[9]), 0);
@@ -477,6 +480,7 @@ module pcal_config_tb;
     reg_read(16'd4, 8'd0, {16'd128, 16'd173});
     settle();
     expect_value("sync_edge at the end", int'(sync_edge), 1);
+    expect_value("swap_iq at the end", int'(swap_iq), 0);
 
     if (errors == 0) begin
       $display("PASS pcal_config_tb (%0d checks)", checks);

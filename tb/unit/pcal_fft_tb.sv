@@ -18,7 +18,7 @@ module pcal_fft_tb;
   logic [WIDTH-1:0] out_re;
   logic [WIDTH-1:0] out_im;
   logic [M-1:0]     out_index;
-  logic [9:0]       out_tag;
+  logic [7:0]       out_tag;
 
   logic [63:0]      stimulus [MAX_CYCLES];
   logic [95:0]      expected [MAX_CYCLES];
@@ -28,9 +28,9 @@ module pcal_fft_tb;
   int               bin_checks = 0;
   int               index_checks = 0;
   int               valid_bins = 0;
-  int               handed_back_bins = 0;
+  int               after_dropped_bins = 0;
   logic             tag_settled;
-  logic [9:0]       previous_tag;
+  logic [7:0]       previous_tag;
   int               tag_cycles = 0;
   int               tag_changes = 0;
   int               tag_starts = 0;
@@ -101,13 +101,13 @@ module pcal_fft_tb;
 
     if (word[89]) begin
       bin_checks++;
-      if (word[64 +: 2] != 2'b00) begin
-        handed_back_bins++;
+      if (word[64]) begin
+        after_dropped_bins++;
       end
-      if (out_re !== word[32 +: WIDTH] || out_im !== word[0 +: WIDTH] || out_tag !== word[56 +: 10]) begin
+      if (out_re !== word[32 +: WIDTH] || out_im !== word[0 +: WIDTH] || out_tag !== word[56 +: 8]) begin
         errors++;
         $display("cycle %0d index %0d: bin %h %h tag %h, expected %h %h %h", cycle, out_index,
-                 out_re, out_im, out_tag, word[32 +: WIDTH], word[0 +: WIDTH], word[56 +: 10]);
+                 out_re, out_im, out_tag, word[32 +: WIDTH], word[0 +: WIDTH], word[56 +: 8]);
       end
     end
   endtask
@@ -145,13 +145,14 @@ module pcal_fft_tb;
 
     $display("pcal_fft_tb: %0d bins and %0d index cycles checked, %0d valid bins seen, %0d errors",
              bin_checks, index_checks, valid_bins, errors);
-    $display("pcal_fft_tb: %0d bins checked with events handed back (tag bits 9:8)", handed_back_bins);
+    $display("pcal_fft_tb: %0d bins checked after a dropped frame with events, each with its own frame's tag",
+             after_dropped_bins);
     $display("pcal_fft_tb: tag rule checked in %0d cycles, %0d tag changes, %0d of them at a frame start",
              tag_cycles, tag_changes, tag_starts);
     if (tag_starts == 0) begin
       $display("pcal_fft_tb: no tag change at a frame start, so the tag rule was not exercised");
     end
-    if (errors == 0 && bin_checks > 0 && bin_checks == valid_bins && handed_back_bins > 0 && tag_starts > 0) begin
+    if (errors == 0 && bin_checks > 0 && bin_checks == valid_bins && after_dropped_bins > 0 && tag_starts > 0) begin
       $display("PASS");
     end else begin
       $display("FAIL");

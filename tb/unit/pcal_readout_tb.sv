@@ -18,10 +18,11 @@ module pcal_readout_tb;
   logic        done_fault = 1'b0;
   logic        done_recentre = 1'b0;
   logic [31:0] done_updates = '0;
+  logic [7:0]  done_sequence = '0;
+  logic [7:0]  done_losses = '0;
+  logic [23:0] done_frames = '0;
+  logic [15:0] done_latency = '0;
   logic [7:0]  tone_count = '0;
-  logic [23:0] integration_frames = '0;
-  logic [15:0] latency_cycles = '0;
-  logic        arm = 1'b0;
   logic        rd_req;
   logic        rd_bank;
   logic [6:0]  rd_slot;
@@ -48,7 +49,6 @@ module pcal_readout_tb;
   logic [95:0]  response_words [0:255];
   logic [39:0]  ready_words [0:31];
   logic [47:0]  reset_words [0:31];
-  logic [31:0]  arm_words [0:15];
   int           slot_base [64];
 
   int cycle = 0;
@@ -64,6 +64,10 @@ module pcal_readout_tb;
 
   function automatic int event_tones(int n);
     return int'(event_words[n + 1][119:112]);
+  endfunction
+
+  function automatic int event_losses(int n);
+    return int'(event_words[n + 1][31:24]);
   endfunction
 
   function automatic logic [95:0] event_slot(int n, int slot);
@@ -144,6 +148,8 @@ module pcal_readout_tb;
   int     responses_seen = 0;
   int     responses_lost = 0;
   int     dropped_max = 0;
+  int     saturated_headers = 0;
+  int     loss_headers = 0;
   int     overrun_pulses = 0;
   int     priority_checks = 0;
   logic   expect_response = 1'b0;
@@ -201,8 +207,15 @@ module pcal_readout_tb;
           packet_kind = 3;
         end else begin
           expected_dropped = pending_drops + (found - next_event) - lost_complete;
+          for (int n = next_event; n <= found; n++) begin
+            expected_dropped += event_losses(n);
+          end
+          if (expected_dropped != pending_drops + (found - next_event) - lost_complete) begin
+            loss_headers++;
+          end
           if (expected_dropped > 255) begin
             expected_dropped = 255;
+            saturated_headers++;
           end
           if (int'(data[23:16]) != expected_dropped) begin
             $display("ERROR: event %0d header dropped %0d, expected %0d%s", found, data[23:16], expected_dropped,
@@ -423,7 +436,6 @@ module pcal_readout_tb;
 
       // Finish integrations
       done <= 1'b0;
-      arm <= 1'b0;
       for (int n = 0; n < event_count; n++) begin
         if (cycle == event_cycle(n)) begin
           logic [159:0] word;
@@ -434,20 +446,17 @@ module pcal_readout_tb;
           done_fault <= word[121];
           done_recentre <= word[120];
           tone_count <= word[119:112];
-          integration_frames <= word[103:80];
+          done_sequence <= word[111:104];
+          done_frames <= word[103:80];
           done_updates <= word[79:48];
-          latency_cycles <= word[47:32];
+          done_latency <= word[47:32];
+          done_losses <= word[31:24];
           for (int slot = 0; slot < 128; slot++) begin
             bank_data[word[124]][slot] <= (slot < event_tones(n)) ? event_slot(n, slot) : {$urandom, $urandom, $urandom};
             bank_data[~word[124]][slot] <= {$urandom, $urandom, $urandom};
           end
           $display("readout: cycle %0d, integration %0d done, %0d tones, %0d words in the FIFO", cycle, n,
                    event_tones(n), sink.size());
-        end
-      end
-      for (int n = 1; n <= int'(arm_words[0]); n++) begin
-        if (cycle == int'(arm_words[n])) begin
-          arm <= 1'b1;
         end
       end
 
@@ -503,7 +512,6 @@ module pcal_readout_tb;
     $readmemh({VECTORS, "/ro_responses.hex"}, response_words);
     $readmemh({VECTORS, "/ro_ready.hex"}, ready_words);
     $readmemh({VECTORS, "/ro_resets.hex"}, reset_words);
-    $readmemh({VECTORS, "/ro_arms.hex"}, arm_words);
     event_count = int'(event_words[0]);
     base = 0;
     for (int n = 0; n < event_count; n++) begin
@@ -567,6 +575,12 @@ module pcal_readout_tb;
     end
     $display("readout: %0d complete packets, %0d overrun trailers, %0d overrun pulses, dropped up to %0d",
              complete_packets, overrun_trailers, overrun_pulses, dropped_max);
+    $display("readout: %0d headers with integrations lost in the ledger, %0d of them saturated", loss_headers,
+             saturated_headers);
+    if (loss_headers == 0 || saturated_headers == 0) begin
+      $display("ERROR: ledger losses not exercised");
+      errors++;
+    end
     $display("readout: %0d responses seen, %0d lost in FIFO resets, %0d priority checks", responses_seen,
              responses_lost, priority_checks);
     $display("readout: FIFO resets with a trailer in the write register %0d, an overrun trailer there %0d, a trailer last in the FIFO %0d",

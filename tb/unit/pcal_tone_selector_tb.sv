@@ -15,14 +15,14 @@ module pcal_tone_selector_tb;
   logic [15+M-1:0] in_re = '0;
   logic [15+M-1:0] in_im = '0;
   logic [M-1:0]    in_index = '0;
-  logic [9:0]      in_tag = '0;
+  logic [7:0]      in_tag = '0;
   logic            out_valid;
   logic            out_enabled;
   logic [6:0]      out_slot;
   logic [16+M-1:0] out_re;
   logic [16+M-1:0] out_im;
   logic [M-1:0]    out_index;
-  logic [9:0]      out_tag;
+  logic [7:0]      out_tag;
   logic            tone_en = 1'b0;
   logic            tone_we = 1'b0;
   logic [7:0]      tone_addr = '0;
@@ -76,7 +76,7 @@ module pcal_tone_selector_tb;
 
   // Arm the tag check at the first valid bin after reset
   logic       tag_settled;
-  logic [9:0] previous_tag;
+  logic [7:0] previous_tag;
   int         tag_cycles = 0;
   int         tag_changes = 0;
   int         tag_starts = 0;
@@ -101,7 +101,7 @@ module pcal_tone_selector_tb;
         if (out_valid === 1'b1 && out_index === '0) begin
           tag_starts++;
         end else begin
-          $display("ERROR: cycle %0d tag %03x after %03x at valid %b index %0d, outside a frame start",
+          $display("ERROR: cycle %0d tag %02x after %02x at valid %b index %0d, outside a frame start",
                    cycle - 1, out_tag, previous_tag, out_valid, out_index);
           errors++;
         end
@@ -120,9 +120,9 @@ module pcal_tone_selector_tb;
         $display("ERROR: bin %0d latency %0d", next_expected, cycle - 1 - issued);
         errors++;
       end
-      if (out_enabled !== word[88] || out_index !== word[72 +: M] || out_tag !== word[56 +: 10]) begin
-        $display("ERROR: bin %0d enabled/index/tag %0d/%0d/%03x, expected %0d/%0d/%03x", next_expected,
-                 out_enabled, out_index, out_tag, word[88], word[72 +: M], word[56 +: 10]);
+      if (out_enabled !== word[88] || out_index !== word[72 +: M] || out_tag !== word[56 +: 8]) begin
+        $display("ERROR: bin %0d enabled/index/tag %0d/%0d/%02x, expected %0d/%0d/%02x", next_expected,
+                 out_enabled, out_index, out_tag, word[88], word[72 +: M], word[56 +: 8]);
         errors++;
       end else if (out_enabled) begin
         if (out_slot !== word[86:80] || out_re !== word[32 +: 16+M] || out_im !== word[0 +: 16+M]) begin
@@ -181,7 +181,7 @@ module pcal_tone_selector_tb;
       word = input_words[n];
       in_valid <= word[88];
       in_index <= word[72 +: M];
-      in_tag <= word[56 +: 10];
+      in_tag <= word[56 +: 8];
       in_re <= word[32 +: 15+M];
       in_im <= word[0 +: 15+M];
       if (word[88] && word[72 +: M] == '0) begin
