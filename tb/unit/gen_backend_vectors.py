@@ -25,6 +25,8 @@ PULSE_BANK = 1 << 1
 PULSE_LAST_END = 1 << 2
 PULSE_FRAME_END = 1 << 3
 PULSE_WRITE = 1 << 4
+PULSE_CLAIM = 1 << 5
+PULSE_CLAIM_BANK = 1 << 6
 
 READOUT_COMPLETE = 0
 READOUT_ABANDONED = 1
@@ -263,7 +265,8 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
                 slot += 1
 
     # Model the accumulation and the pulses that follow the write stage, six
-    # cycles after a bin enters. The bench closes each integration as the
+    # cycles after a bin enters, with the claim of each write four cycles
+    # ahead of it. The bench closes each integration as the
     # integration ledger does: at the last_end of a whole last frame, and
     # otherwise in the cycle before the writes of the frame that ends it.
     banks = [[(0, 0)] * 128 for _ in range(2)]
@@ -294,6 +297,7 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
         bits = 0
         if integrate and is_enabled:
             bits |= PULSE_WRITE
+            pulses[at - 4] = pulses.get(at - 4, 0) | PULSE_CLAIM | (bank * PULSE_CLAIM_BANK)
             old_re, old_im = (0, 0) if first else banks[bank][slot]
             banks[bank][slot] = ((old_re + re) & MASK48, (old_im + im) & MASK48)
         if integrate and index == channels - 1:
@@ -303,7 +307,7 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
         if frame_start and first:
             bits |= PULSE_FIRST
         if bits:
-            pulses[at] = bits
+            pulses[at] = pulses.get(at, 0) | bits
 
         if integrate and tag & TAG_LAST and index == channels - 1:
             close(at, True, list(banks[bank][:tones]))
@@ -339,21 +343,24 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
 
     # Sort each readout by what the interface allows. A packet must complete
     # when no integration follows, or when the next one leaves it at least
-    # (whole frames - 1) * (CHANNELS - T) free read cycles. It must be abandoned
-    # when fewer than T cycles between its done and the next, widened by the
-    # pipeline depth, leave the read port free of accumulation, which reads in
-    # every enabled bin of an integrating frame but the first.
+    # (whole frames - 1) * (CHANNELS - T) free read cycles. It cannot complete,
+    # so it is abandoned or dropped without a packet, when fewer than T cycles
+    # between its done and the first claim of its bank by a newer integration,
+    # widened by the pipeline depth, leave the read port free of accumulation,
+    # which reads in every enabled bin of an integrating frame but the first.
     assert len(settings) == len(done_events), (len(settings), len(done_events))
     margin = 16
     busy = [valid and is_enabled and bool(tag & TAG_INTEGRATE) and not tag & TAG_FIRST
             for valid, is_enabled, slot, index, tag, re, im in inputs]
+    claims = sorted((at, int(bool(bits & PULSE_CLAIM_BANK))) for at, bits in pulses.items() if bits & PULSE_CLAIM)
     outcomes = []
     for n, d in enumerate(done_events):
         if n + 1 == len(done_events):
             outcomes.append(READOUT_COMPLETE)
             continue
-        following = done_events[n + 1]["cycle"]
-        free = sum(1 for cycle in range(max(0, d["cycle"] - margin), following + margin)
+        claimed = [at for at, bank in claims if at > d["close"] and bank == d["bank"]]
+        end = claimed[0] if claimed else len(busy)
+        free = sum(1 for cycle in range(max(0, d["cycle"] - margin), end + margin)
                    if cycle >= len(busy) or not busy[cycle])
         covered = (settings[n + 1]["whole"] - 1) * (channels - tones) >= tones
         assert not (covered and free < tones), (n, free)
@@ -363,8 +370,8 @@ def accumulator_vectors(rng, channels, tones, comb, shortest, out):
             outcomes.append(READOUT_ABANDONED)
         else:
             outcomes.append(READOUT_EITHER)
-    print(f"  readout: {outcomes.count(READOUT_COMPLETE)} must complete, {outcomes.count(READOUT_ABANDONED)} must be"
-          f" abandoned, {outcomes.count(READOUT_EITHER)} may be either")
+    print(f"  readout: {outcomes.count(READOUT_COMPLETE)} must complete, {outcomes.count(READOUT_ABANDONED)} cannot"
+          f" complete, {outcomes.count(READOUT_EITHER)} may be either")
 
     write_hex(out / "acc_input.hex",
               [(v << 92) | (e << 88) | (s << 80) | (i << 72) | (t << 56) | ((re & MASK24) << 32) | (im & MASK24)
@@ -475,8 +482,11 @@ def readout_vectors(rng, channels, tones, out):
     cycle += 1200
 
     # Close a held packet by overrun, then move its trailer into the write register
+    # The packet has more slots than the slot buffer, so that the claim of its
+    # bank after the next done finds slots left.
+    held = max(tones, 40)
     ready_phases.append((cycle, 2))
-    event(cycle + 50, tones)
+    event(cycle + 50, held)
     event(cycle + 610, 2)
     ready_phases.append((cycle + 630, 3))
     resets.append((cycle + 670, 12))
@@ -486,7 +496,7 @@ def readout_vectors(rng, channels, tones, out):
 
     # Reset while that overrun trailer still waits behind a tone word
     ready_phases.append((cycle, 2))
-    event(cycle + 50, tones)
+    event(cycle + 50, held)
     event(cycle + 610, 2)
     resets.append((cycle + 670, 12))
     ready_phases.append((cycle + 720, 0))

@@ -33,6 +33,8 @@ module pcal_accumulator_tb;
   logic            last_end;
   logic            end_bank;
   logic            first_write;
+  logic            claim;
+  logic            claim_bank;
   logic            busy;
 
   pcal_accumulator #(.CHANNELS(CHANNELS)) dut (.*);
@@ -53,6 +55,8 @@ module pcal_accumulator_tb;
   int frame_ends_seen = 0;
   int last_ends_seen = 0;
   int firsts_seen = 0;
+  int claims_seen = 0;
+  int bank_claims_seen = 0;
   int slots_compared = 0;
   int grants = 0;
   int denied = 0;
@@ -73,21 +77,23 @@ module pcal_accumulator_tb;
   // Check every pulse cycle against the model
   always @(posedge clk) begin
     if (rst_n && start_cycle >= 0) begin
-      logic [4:0] seen;
-      logic [4:0] wanted;
+      logic [6:0] seen;
+      logic [6:0] wanted;
       int now;
       now = cycle - 1 - start_cycle;
-      seen = {write_event, frame_end, last_end, frame_end & end_bank, first_write};
+      seen = {claim & claim_bank, claim, write_event, frame_end, last_end, frame_end & end_bank, first_write};
       wanted = '0;
       if (pulse_seen < int'(pulse_words[0]) && int'(pulse_words[pulse_seen + 1][39:8]) == now) begin
-        wanted = pulse_words[pulse_seen + 1][4:0];
+        wanted = pulse_words[pulse_seen + 1][6:0];
         pulse_seen++;
       end
       if (seen !== wanted) begin
-        $display("ERROR: cycle %0d write/frame_end/last_end/bank/first_write %05b, expected %05b", now, seen,
-                 wanted);
+        $display("ERROR: cycle %0d claim bank/claim/write/frame_end/last_end/bank/first_write %07b, expected %07b",
+                 now, seen, wanted);
         errors++;
       end
+      claims_seen += int'(claim);
+      bank_claims_seen += int'(claim & claim_bank);
       writes_seen += int'(write_event);
       frame_ends_seen += int'(frame_end);
       last_ends_seen += int'(last_end);
@@ -266,7 +272,8 @@ module pcal_accumulator_tb;
                int'(done_words[0]), int'(pulse_words[0]));
       errors++;
     end
-    if (writes_seen == 0 || frame_ends_seen == 0 || last_ends_seen == 0 || firsts_seen == 0) begin
+    if (writes_seen == 0 || frame_ends_seen == 0 || last_ends_seen == 0 || firsts_seen == 0 || claims_seen == 0
+        || bank_claims_seen == 0 || bank_claims_seen == claims_seen) begin
       $display("ERROR: a pulse was never seen");
       errors++;
     end
@@ -278,6 +285,11 @@ module pcal_accumulator_tb;
              done_seen, slots_compared, grants, denied);
     $display("accumulator: %0d pulse cycles checked, %0d writes, %0d frame ends, %0d last ends, %0d first writes",
              pulse_seen, writes_seen, frame_ends_seen, last_ends_seen, firsts_seen);
+    $display("accumulator: %0d claims, %0d of them of bank 1", claims_seen, bank_claims_seen);
+    if (claims_seen != writes_seen) begin
+      $display("ERROR: %0d claims for %0d writes", claims_seen, writes_seen);
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS pcal_accumulator_tb");
     end else begin

@@ -11,6 +11,14 @@ module pcal_backend_tb;
   localparam int READOUT_COMPLETE = 0;
   localparam int READOUT_ABANDONED = 1;
 
+  localparam int OUTCOME_COMPLETE = 0;
+  localparam int OUTCOME_ABANDONED = 1;
+  localparam int OUTCOME_DROPPED = 2;
+
+  localparam logic [2:0] STATE_BOUNDARY = 3'd0;
+  localparam logic [2:0] STATE_HEADER = 3'd3;
+  localparam logic [2:0] STATE_TONES = 3'd4;
+
   int              tones;
   logic            clk = 1'b0;
   logic            rst_n = 1'b0;
@@ -33,6 +41,8 @@ module pcal_backend_tb;
   logic            last_end;
   logic            end_bank;
   logic            first_write;
+  logic            claim;
+  logic            claim_bank;
   logic            done = 1'b0;
   logic            done_bank = 1'b0;
   logic            done_invalid = 1'b0;
@@ -54,13 +64,13 @@ module pcal_backend_tb;
   pcal_accumulator #(.CHANNELS(CHANNELS)) u_accumulator (
     .clk, .rst_n, .scan_en(1'b0), .in_valid, .in_enabled, .in_slot, .in_re, .in_im, .in_index, .in_tag,
     .rd_req, .rd_bank, .rd_slot, .rd_grant, .rd_valid, .rd_re, .rd_im,
-    .write_event, .frame_end, .last_end, .end_bank, .first_write, .busy
+    .write_event, .frame_end, .last_end, .end_bank, .first_write, .claim, .claim_bank, .busy
   );
 
   pcal_readout #(.CHANNELS(CHANNELS)) u_readout (
     .clk, .rst_n, .scan_en(1'b0),
     .done, .done_bank, .done_invalid, .done_fault, .done_recentre, .done_updates,
-    .done_sequence, .done_losses, .done_frames, .done_latency, .tone_count(8'(tones)),
+    .done_sequence, .done_losses, .done_frames, .done_latency, .tone_count(8'(tones)), .claim, .claim_bank,
     .rd_req, .rd_bank, .rd_slot, .rd_grant, .rd_valid, .rd_re, .rd_im,
     .resp_valid(1'b0), .resp_ready, .resp_data(33'd0),
     .fifo_valid, .fifo_ready, .fifo_data, .fifo_in_reset(1'b0),
@@ -83,9 +93,7 @@ module pcal_backend_tb;
   int abandoned_packets = 0;
   int dropped_since_header = 0;
   int overrun_pulses = 0;
-  int done_seen = 0;
-  int cycles_since_done = 0;
-  int trailers_written = 0;
+  int dropped_packets = 0;
   int driven_count = 0;
   int start_cycle = -1;
   int closes = 0;
@@ -146,6 +154,102 @@ module pcal_backend_tb;
     end
   end
 
+  // Model each integration's outcome from the claims and reads between the units
+  // A packet is abandoned when a claim of its bank meets a slot not yet granted or a read
+  // still in flight, and a finished integration that still waits at the next done is
+  // dropped. The readout's state only marks where a packet starts and which words it reads.
+  int          outcome [64];
+  int          model_done = 0;
+  int          model_waiting = -1;
+  int          model_current = -1;
+  int          model_grants = 0;
+  int          model_in_flight = 0;
+  int          model_words = 0;
+  int          model_abandoned = -1;
+  int          claims_survived = 0;
+  int          claims_abandoning = 0;
+  logic        overrun_due = 1'b0;
+  logic        load_open = 1'b0;
+  logic [2:0]  previous_state = STATE_BOUNDARY;
+
+  initial begin
+    foreach (outcome[n]) begin
+      outcome[n] = OUTCOME_COMPLETE;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic       abandoning;
+      logic [2:0] state;
+      state = u_readout.state;
+
+      // Count the words of the current packet that entered the write register
+      if (load_open && fifo_valid) begin
+        model_words++;
+      end
+
+      // Settle an abandoned packet's form once its last commit is known
+      if (model_abandoned >= 0) begin
+        outcome[model_abandoned] = (model_words == 0) ? OUTCOME_DROPPED : OUTCOME_ABANDONED;
+        model_abandoned = -1;
+      end
+
+      // Check the overrun pulse of the previous cycle
+      if (overrun !== overrun_due) begin
+        $display("ERROR: overrun %0d in cycle %0d, the model expects %0d", overrun, cycle_count - 1, overrun_due);
+        errors++;
+      end
+
+      // Start the packet of the waiting integration
+      if (state == STATE_HEADER && previous_state == STATE_BOUNDARY) begin
+        if (model_waiting < 0) begin
+          $display("ERROR: packet started in cycle %0d with no integration waiting", cycle_count - 1);
+          errors++;
+        end
+        model_current = model_waiting;
+        model_waiting = -1;
+        model_grants = 0;
+        model_words = 0;
+      end
+
+      // Abandon on a claim of the packet's bank with reads left
+      abandoning = 1'b0;
+      if (claim && model_current >= 0 && claim_bank == done_words[model_current + 1][104]
+          && (state == STATE_HEADER || state == STATE_TONES)) begin
+        if (model_grants < tones || model_in_flight != 0) begin
+          abandoning = 1'b1;
+          claims_abandoning++;
+          model_abandoned = model_current;
+          $display("backend: cycle %0d, claim of bank %0d abandons packet %0d after %0d grants, %0d in flight",
+                   cycle_count - 1, claim_bank, model_current, model_grants, model_in_flight);
+          model_current = -1;
+        end else begin
+          claims_survived++;
+        end
+      end
+
+      // Drop a finished integration that still waits at the next done
+      if (done) begin
+        if (model_waiting >= 0) begin
+          outcome[model_waiting] = OUTCOME_DROPPED;
+          abandoning = 1'b1;
+          $display("backend: cycle %0d, integration %0d dropped while waiting", cycle_count - 1, model_waiting);
+        end
+        model_waiting = model_done;
+        model_done++;
+      end
+
+      if (rd_grant) begin
+        model_grants++;
+      end
+      model_in_flight += int'(rd_grant) - int'(rd_valid);
+      overrun_due = abandoning;
+      load_open = !fifo_valid || fifo_ready;
+      previous_state = state;
+    end
+  end
+
   // Check each result packet against the model of its integration
   task automatic check_word(input logic [32:0] word);
     logic [95:0] slot;
@@ -153,6 +257,19 @@ module pcal_backend_tb;
     logic [31:0] setting;
     logic [31:0] expected;
     bit          complete;
+    // Pass over the integrations dropped without a packet
+    if (word_number == 0 && !word[32]) begin
+      while (packet_number < int'(done_words[0]) && outcome[packet_number] == OUTCOME_DROPPED) begin
+        if (int'(readout_words[packet_number + 1][31:28]) == READOUT_COMPLETE) begin
+          $display("ERROR: integration %0d dropped without a packet, but the interface requires it complete",
+                   packet_number);
+          errors++;
+        end
+        dropped_since_header++;
+        dropped_packets++;
+        packet_number++;
+      end
+    end
     report = done_words[packet_number + 1];
     setting = readout_words[packet_number + 1];
     if (word[32]) begin
@@ -164,6 +281,13 @@ module pcal_backend_tb;
       end
       if (complete && int'(setting[31:28]) == READOUT_ABANDONED) begin
         $display("ERROR: packet %0d complete, but its bank has fewer free read cycles than tones", packet_number);
+        errors++;
+      end
+      if (complete != (outcome[packet_number] == OUTCOME_COMPLETE)) begin
+        $display("ERROR: packet %0d %s after %0d words, but the model expects %s", packet_number,
+                 complete ? "complete" : "abandoned", word_number,
+                 (outcome[packet_number] == OUTCOME_COMPLETE) ? "it complete" :
+                 (outcome[packet_number] == OUTCOME_ABANDONED) ? "an overrun trailer" : "no packet");
         errors++;
       end
       if (!complete && int'(setting[31:28]) == READOUT_COMPLETE) begin
@@ -238,36 +362,15 @@ module pcal_backend_tb;
   // Model the result FIFO and a stream taking about 0.78 words per cycle
   always @(posedge clk) begin
     if (rst_n) begin
-      if (done) begin
-        done_seen++;
-        cycles_since_done = 0;
-      end else begin
-        cycles_since_done++;
-      end
-
-      // Close a packet by overrun only once the next integration has finished
       if (fifo_valid && fifo_ready) begin
         sink.push_back(fifo_data);
-        if (fifo_data[32]) begin
-          if (fifo_data[26] && done_seen < trailers_written + 2) begin
-            $display("ERROR: packet %0d closed by overrun after %0d done pulses", trailers_written, done_seen);
-            errors++;
-          end
-          trailers_written++;
-        end
       end
       if (sink.size() > 0 && $urandom_range(99) < 78) begin
         check_word(sink.pop_front());
       end
       fifo_ready <= (sink.size() < 16);
-
-      // Expect the overrun event just after the done that abandons a packet
       if (overrun) begin
         overrun_pulses++;
-        if (cycles_since_done > 4) begin
-          $display("ERROR: overrun %0d cycles after the last done", cycles_since_done);
-          errors++;
-        end
       end
     end
   end
@@ -303,17 +406,24 @@ module pcal_backend_tb;
     in_valid <= 1'b0;
     repeat (1000) @(posedge clk);
 
-    if (closes != int'(done_words[0]) || packets != int'(done_words[0]) || !idle || busy) begin
-      $display("ERROR: %0d closes and %0d packets of %0d, idle %0d, busy %0d", closes, packets, int'(done_words[0]),
-               idle, busy);
+    while (packet_number < int'(done_words[0]) && outcome[packet_number] == OUTCOME_DROPPED) begin
+      dropped_packets++;
+      packet_number++;
+    end
+    if (closes != int'(done_words[0]) || packets + dropped_packets != int'(done_words[0]) || !idle || busy) begin
+      $display("ERROR: %0d closes, %0d packets and %0d dropped of %0d, idle %0d, busy %0d", closes, packets,
+               dropped_packets, int'(done_words[0]), idle, busy);
       errors++;
     end
-    if (overrun_pulses != abandoned_packets) begin
-      $display("ERROR: %0d overrun events for %0d abandoned packets", overrun_pulses, abandoned_packets);
+    if (overrun_pulses != abandoned_packets + dropped_packets) begin
+      $display("ERROR: %0d overrun events for %0d abandoned and %0d dropped integrations", overrun_pulses,
+               abandoned_packets, dropped_packets);
       errors++;
     end
-    $display("backend: %0d packets, %0d complete, %0d abandoned, %0d overrun events, %0d slots compared", packets,
-             complete_packets, abandoned_packets, overrun_pulses, slots_compared);
+    $display("backend: %0d packets, %0d complete, %0d abandoned, %0d dropped, %0d overrun events, %0d slots compared",
+             packets, complete_packets, abandoned_packets, dropped_packets, overrun_pulses, slots_compared);
+    $display("backend: %0d claims of a packet's bank after its last read, %0d with reads left", claims_survived,
+             claims_abandoning);
     if (errors == 0) begin
       $display("PASS pcal_backend_tb");
     end else begin

@@ -9,6 +9,10 @@ module pcal_readout_tb;
   localparam int FIFO_DEPTH = 16;
   localparam int READ_LATENCY = 3;
 
+  localparam int OUTCOME_COMPLETE = 0;
+  localparam int OUTCOME_ABANDONED = 1;
+  localparam int OUTCOME_DROPPED = 2;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
@@ -23,6 +27,8 @@ module pcal_readout_tb;
   logic [23:0] done_frames = '0;
   logic [15:0] done_latency = '0;
   logic [7:0]  tone_count = '0;
+  logic        claim = 1'b0;
+  logic        claim_bank = 1'b0;
   logic        rd_req;
   logic        rd_bank;
   logic [6:0]  rd_slot;
@@ -44,16 +50,30 @@ module pcal_readout_tb;
 
   always #6.25 clk = ~clk;
 
-  logic [159:0] event_words [0:63];
+  logic [159:0] event_words [0:127];
   logic [95:0]  slot_words [0:8191];
   logic [95:0]  response_words [0:255];
-  logic [39:0]  ready_words [0:31];
-  logic [47:0]  reset_words [0:31];
-  int           slot_base [64];
+  logic [39:0]  ready_words [0:63];
+  logic [47:0]  reset_words [0:63];
+  int           slot_base [128];
 
   int cycle = 0;
   int errors = 0;
   int event_count;
+  int vector_events;
+  int read_whole;
+  int cut_by_claim;
+  int after_cut;
+  int held_packet;
+  int replaced;
+  int replacing;
+  int before_unsent;
+  int unsent;
+  int after_unsent;
+  int resent;
+  int reset_dropped;
+  int after_reset_drop;
+  int slot_count;
   int end_cycle;
   int tail_cycle;
 
@@ -91,6 +111,149 @@ module pcal_readout_tb;
     read_data[0] <= bank_data[rd_bank][rd_slot];
     for (int i = 1; i < READ_LATENCY; i++) begin
       read_data[i] <= read_data[i - 1];
+    end
+  end
+
+  // Claims of a bank by a newer integration's writes
+  typedef struct {
+    int   from;
+    int   to;
+    logic bank;
+  } claim_run_t;
+
+  claim_run_t claim_list [$];
+  int         claim_index = 0;
+  int         claim_from = 0;
+  int         claim_to = 0;
+  logic       claim_auto_bank = 1'b0;
+
+  // Model each integration's outcome from the claims, grants and commits
+  // A packet is abandoned when a claim of its bank meets a slot not yet granted or a read in
+  // flight, and an integration that still waits at the next done is dropped. The readout's
+  // state only marks where a packet starts and where a FIFO reset finds it.
+  int          outcome [128];
+  int          seen_outcome [128];
+  int          model_done = 0;
+  int          model_waiting = -1;
+  int          model_current = -1;
+  int          model_grants = 0;
+  int          model_in_flight = 0;
+  int          model_words = 0;
+  int          model_abandoned = -1;
+  int          claims_survived = 0;
+  int          claims_survived_held = 0;
+  int          claims_abandoning = 0;
+  int          waiting_drops = 0;
+  int          unsent_drops = 0;
+  int          reset_resends = 0;
+  int          reset_drops = 0;
+  logic        overrun_due = 1'b0;
+  logic        load_open = 1'b0;
+  logic        model_reset = 1'b0;
+  logic [2:0]  previous_state = 3'd0;
+
+  localparam int SEEN_NONE = -1;
+  localparam int SEEN_HEADER = 3;
+
+  initial begin
+    foreach (outcome[n]) begin
+      outcome[n] = OUTCOME_COMPLETE;
+      seen_outcome[n] = SEEN_NONE;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      logic       abandoning;
+      logic [2:0] state;
+      state = dut.state;
+
+      // Count the words of the current packet that entered the write register
+      if (load_open && fifo_valid && !model_reset && previous_state inside {3'd3, 3'd4, 3'd5}) begin
+        model_words++;
+      end
+
+      // Settle an abandoned packet's form once its last commit is known
+      if (model_abandoned >= 0) begin
+        outcome[model_abandoned] = (model_words == 0) ? OUTCOME_DROPPED : OUTCOME_ABANDONED;
+        if (model_words == 0) begin
+          unsent_drops++;
+        end
+        model_abandoned = -1;
+      end
+
+      // Check the overrun pulse of the previous cycle
+      if (overrun !== overrun_due) begin
+        $display("ERROR: overrun %0d in cycle %0d, the model expects %0d", overrun, cycle - 1, overrun_due);
+        errors++;
+      end
+
+      // Start the packet of the waiting integration
+      if (state == 3'd3 && previous_state == 3'd0) begin
+        if (model_waiting < 0) begin
+          $display("ERROR: packet started in cycle %0d with no integration waiting", cycle - 1);
+          errors++;
+        end
+        model_current = model_waiting;
+        model_waiting = -1;
+        model_grants = 0;
+        model_words = 0;
+      end
+
+      // Abandon on a claim of the packet's bank with reads left
+      abandoning = 1'b0;
+      if (claim && !fifo_in_reset && model_current >= 0 && claim_bank == event_words[model_current + 1][124]
+          && (state == 3'd3 || state == 3'd4)) begin
+        if (model_grants < event_tones(model_current) || model_in_flight != 0) begin
+          abandoning = 1'b1;
+          claims_abandoning++;
+          model_abandoned = model_current;
+          $display("readout: cycle %0d, claim of bank %0d abandons integration %0d after %0d grants, %0d in flight",
+                   cycle - 1, claim_bank, model_current, model_grants, model_in_flight);
+          model_current = -1;
+        end else begin
+          claims_survived++;
+          if (!fifo_ready && ready_mode == 2) begin
+            claims_survived_held++;
+          end
+        end
+      end
+
+      // Send an unstarted packet again after a FIFO reset, unless a newer integration waits
+      if (fifo_in_reset && model_current >= 0 && state inside {3'd3, 3'd4, 3'd5}) begin
+        if (model_words == 0 && model_waiting < 0 && !done) begin
+          model_waiting = model_current;
+          reset_resends++;
+          $display("readout: cycle %0d, integration %0d sent again after the FIFO reset", cycle - 1, model_current);
+        end else if (model_words == 0) begin
+          outcome[model_current] = OUTCOME_DROPPED;
+          reset_drops++;
+          $display("readout: cycle %0d, integration %0d dropped in the FIFO reset behind a newer one", cycle - 1,
+                   model_current);
+        end
+        model_current = -1;
+      end
+
+      // Drop a finished integration that still waits at the next done
+      if (done) begin
+        if (model_waiting >= 0) begin
+          outcome[model_waiting] = OUTCOME_DROPPED;
+          abandoning = 1'b1;
+          waiting_drops++;
+          $display("readout: cycle %0d, integration %0d dropped while waiting", cycle - 1, model_waiting);
+        end
+        model_waiting = model_done;
+        model_done++;
+      end
+
+      if (rd_grant) begin
+        model_grants++;
+      end
+      model_in_flight += int'(rd_grant) - int'(rd_valid);
+      overrun_due = abandoning;
+      load_open = !fifo_valid || fifo_ready;
+      model_reset = fifo_in_reset;
+      previous_state = state;
     end
   end
 
@@ -230,6 +393,12 @@ module pcal_readout_tb;
             $display("ERROR: event %0d header word 0 %08x", found, data);
             errors++;
           end
+          if (outcome[found] == OUTCOME_DROPPED) begin
+            $display("ERROR: header of integration %0d, which the model drops without a packet, in cycle %0d", found,
+                     cycle);
+            errors++;
+          end
+          seen_outcome[found] = SEEN_HEADER;
           pending_drops = 0;
           lost_complete = 0;
           next_event = found + 1;
@@ -266,9 +435,20 @@ module pcal_readout_tb;
         end
         if (data[27] && !data[26] && packet_words == 4 + 3 * tones) begin
           complete_packets++;
+          seen_outcome[packet_event] = OUTCOME_COMPLETE;
+          if (outcome[packet_event] != OUTCOME_COMPLETE) begin
+            $display("ERROR: event %0d complete, but the model abandons it", packet_event);
+            errors++;
+          end
         end else if (!data[27] && data[26] && packet_words < 4 + 3 * tones) begin
           overrun_trailers++;
           pending_drops++;
+          seen_outcome[packet_event] = OUTCOME_ABANDONED;
+          if (outcome[packet_event] != OUTCOME_ABANDONED) begin
+            $display("ERROR: event %0d closed by an overrun trailer after %0d words, but the model expects %s",
+                     packet_event, packet_words, (outcome[packet_event] == OUTCOME_COMPLETE) ? "it complete" : "no packet");
+            errors++;
+          end
         end else begin
           $display("ERROR: event %0d trailer flags %08x after %0d words", packet_event, data, packet_words);
           errors++;
@@ -453,10 +633,36 @@ module pcal_readout_tb;
           done_losses <= word[31:24];
           for (int slot = 0; slot < 128; slot++) begin
             bank_data[word[124]][slot] <= (slot < event_tones(n)) ? event_slot(n, slot) : {$urandom, $urandom, $urandom};
-            bank_data[~word[124]][slot] <= {$urandom, $urandom, $urandom};
+          end
+          if (n < vector_events) begin
+            claim_from = cycle + 5;
+            claim_to = (n + 1 < vector_events) ? event_cycle(n + 1) - 4 : tail_cycle;
+            claim_auto_bank = ~word[124];
           end
           $display("readout: cycle %0d, integration %0d done, %0d tones, %0d words in the FIFO", cycle, n,
                    event_tones(n), sink.size());
+        end
+      end
+
+      // Claim the bank of the integration after the last done in half of each frame, as its
+      // writes would, then the directed claims
+      claim <= 1'b0;
+      if (cycle >= claim_from && cycle < claim_to && ((cycle - claim_from) % CHANNELS) < CHANNELS / 2) begin
+        claim <= 1'b1;
+        claim_bank <= claim_auto_bank;
+      end
+      while (claim_index < claim_list.size() && claim_list[claim_index].to <= cycle) begin
+        claim_index++;
+      end
+      if (claim_index < claim_list.size() && cycle >= claim_list[claim_index].from) begin
+        claim <= 1'b1;
+        claim_bank <= claim_list[claim_index].bank;
+      end
+
+      // Overwrite a claimed bank, so that a slot read after its claim cannot match
+      if (claim) begin
+        for (int slot = 0; slot < 128; slot++) begin
+          bank_data[claim_bank][slot] <= {$urandom, $urandom, $urandom};
         end
       end
 
@@ -495,6 +701,38 @@ module pcal_readout_tb;
     reset_words[n] = {32'(at), 16'(length)};
   endtask
 
+  task automatic add_claim(int from, int to, logic bank);
+    claim_run_t run;
+    run.from = from;
+    run.to = to;
+    run.bank = bank;
+    claim_list.push_back(run);
+  endtask
+
+  // Append an integration with random slots, numbered after the last one
+  function automatic int add_event(int at, int count, logic bank);
+    int n;
+    logic [7:0] number;
+    n = event_count;
+    number = event_words[n][111:104] + 8'd1;
+    event_words[n + 1] = {32'(at), 3'b0, bank, 1'b0, 3'b0, 8'(count), number, 24'($urandom), $urandom,
+                          16'($urandom), 8'd0, 24'd0};
+    slot_base[n] = slot_count;
+    for (int k = 0; k < count; k++) begin
+      slot_words[slot_count + k + 1] = {$urandom, $urandom, $urandom};
+    end
+    slot_count += count;
+    event_count++;
+    return n;
+  endfunction
+
+  task automatic expect_outcome(int n, int wanted, string name);
+    if (seen_outcome[n] != wanted) begin
+      $display("ERROR: %s, integration %0d ended as %0d, expected %0d", name, n, seen_outcome[n], wanted);
+      errors++;
+    end
+  endtask
+
   // Number the added responses in their first word, so that each is told apart
   task automatic add_responses(int at, int count);
     int n;
@@ -513,11 +751,13 @@ module pcal_readout_tb;
     $readmemh({VECTORS, "/ro_ready.hex"}, ready_words);
     $readmemh({VECTORS, "/ro_resets.hex"}, reset_words);
     event_count = int'(event_words[0]);
+    vector_events = event_count;
     base = 0;
     for (int n = 0; n < event_count; n++) begin
       slot_base[n] = base;
       base += event_tones(n);
     end
+    slot_count = base;
 
     // Directed FIFO resets with a response at the write register
     // These follow the vectors, with the stream held. Eight responses fill
@@ -545,7 +785,61 @@ module pcal_readout_tb;
     add_reset(tail_cycle + 1300, 12);
     add_ready(tail_cycle + 1400, 0);
     add_responses(tail_cycle + 1700, 1);
-    end_cycle = tail_cycle + 2700;
+    base = tail_cycle + 2700;
+
+    // Directed claims and drops, with the stream held
+    // A packet of 12 tones is read whole into the slot buffer and waits in TONES, while one
+    // of 40 tones still has slots to read. A packet of 4 tones leaves its trailer in the
+    // write register, so that the next packet waits in HEADER before its first word.
+
+    // Keep a packet whose slots are all read through a claim and a long hold
+    add_ready(base, 2);
+    read_whole = add_event(base + 50, 12, 1'b0);
+    add_claim(base + 400, base + 440, 1'b0);
+    add_ready(base + 2400, 0);
+    base += 3000;
+
+    // Close a packet with slots left by an overrun trailer
+    add_ready(base, 2);
+    cut_by_claim = add_event(base + 50, 40, 1'b1);
+    add_claim(base + 400, base + 420, 1'b1);
+    add_ready(base + 600, 0);
+    after_cut = add_event(base + 1200, 2, 1'b0);
+    base += 2000;
+
+    // Drop a waiting integration at a newer done
+    add_ready(base, 2);
+    held_packet = add_event(base + 50, 40, 1'b0);
+    replaced = add_event(base + 300, 2, 1'b1);
+    replacing = add_event(base + 500, 2, 1'b1);
+    add_ready(base + 700, 0);
+    base += 2000;
+
+    // Drop a packet whose header has not entered the FIFO
+    add_ready(base, 2);
+    before_unsent = add_event(base + 50, 4, 1'b0);
+    unsent = add_event(base + 300, 40, 1'b1);
+    add_claim(base + 500, base + 520, 1'b1);
+    add_ready(base + 700, 0);
+    after_unsent = add_event(base + 1300, 2, 1'b0);
+    base += 2000;
+
+    // Send an unstarted packet again after a FIFO reset
+    add_ready(base, 2);
+    void'(add_event(base + 50, 4, 1'b0));
+    resent = add_event(base + 300, 40, 1'b1);
+    add_reset(base + 500, 12);
+    add_ready(base + 600, 0);
+    base += 2000;
+
+    // Drop it instead when a newer integration waits at the reset
+    add_ready(base, 2);
+    void'(add_event(base + 50, 4, 1'b0));
+    reset_dropped = add_event(base + 300, 40, 1'b1);
+    after_reset_drop = add_event(base + 400, 2, 1'b0);
+    add_reset(base + 500, 12);
+    add_ready(base + 600, 0);
+    end_cycle = base + 2000;
     $display("readout: %0d integrations, %0d responses, %0d FIFO resets", event_count, int'(response_words[0]),
              int'(reset_words[0]));
 
@@ -602,6 +896,27 @@ module pcal_readout_tb;
       $display("ERROR: a FIFO reset case with a response was not reached");
       errors++;
     end
+    $display("readout: claims after the last read %0d (%0d with the stream held), claims with reads left %0d",
+             claims_survived, claims_survived_held, claims_abandoning);
+    $display("readout: waiting integrations dropped %0d, headers dropped unsent %0d, sent again after a FIFO reset %0d, dropped there %0d",
+             waiting_drops, unsent_drops, reset_resends, reset_drops);
+    if (claims_survived_held == 0 || claims_abandoning == 0 || waiting_drops == 0 || unsent_drops == 0 ||
+        reset_resends == 0 || reset_drops == 0) begin
+      $display("ERROR: a claim or drop case was not reached");
+      errors++;
+    end
+    expect_outcome(read_whole, OUTCOME_COMPLETE, "claim after the last read");
+    expect_outcome(cut_by_claim, OUTCOME_ABANDONED, "claim with slots left");
+    expect_outcome(after_cut, OUTCOME_COMPLETE, "packet after the overrun trailer");
+    expect_outcome(held_packet, OUTCOME_COMPLETE, "packet held through two dones");
+    expect_outcome(replaced, SEEN_NONE, "waiting integration at a newer done");
+    expect_outcome(replacing, OUTCOME_COMPLETE, "newer integration after a drop");
+    expect_outcome(before_unsent, OUTCOME_COMPLETE, "packet ahead of an unsent header");
+    expect_outcome(unsent, SEEN_NONE, "claim before the header entered the FIFO");
+    expect_outcome(after_unsent, OUTCOME_COMPLETE, "packet after an unsent header");
+    expect_outcome(resent, OUTCOME_COMPLETE, "unstarted packet at a FIFO reset");
+    expect_outcome(reset_dropped, SEEN_NONE, "unstarted packet at a FIFO reset behind a newer integration");
+    expect_outcome(after_reset_drop, OUTCOME_COMPLETE, "newer integration after the FIFO reset");
     if (errors == 0) begin
       $display("PASS pcal_readout_tb");
     end else begin
