@@ -200,7 +200,10 @@ closed for the handshake.
 Hold each reset low for at least 160 ns, with all three clocks running. You
 may drive the three resets from one source or separately, and release them in
 any order. A handshake needs the clocks of both its domains, so a stopped
-clock keeps the ports of the other domain closed until it runs again. The
+clock keeps the ports of the other domain closed until it runs again.
+``core_clk`` must not stop outside a core reset, because the elastic buffer
+keeps filling meanwhile and the sample latency can move without a restart.
+An ``adc_rst_n`` or ``core_rst_n`` after such a stop restores it. The
 steps of the handshake, what each reset alone does and how long each port
 takes to recover are given in the interface specification, section Resets.
 
@@ -364,7 +367,8 @@ Hold buffers
 Hold buffers are accounted by cause against the budget of 8% of the
 standard-cell area. ``flow/report_timing.tcl`` finds every buffer that the
 repair inserted for hold (instances named ``holdN``) and follows its chain of
-hold buffers to both ends. A chain with a port at either end counts as I/O,
+hold buffers to both ends. A chain with a port, or one of the port buffers that the flow puts on every
+port, at either end counts as I/O,
 one that ends on an SRAM input as macro pins, one that ends on a scan input
 (``SCD``) as scan chains, and any other as within a domain. The standard-cell
 area leaves out the macros, taps, end caps, fill and decap cells.

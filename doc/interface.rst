@@ -311,7 +311,8 @@ readout reads its bank slot by slot and sends one result packet. An
 integration whose last frame is cut, or is not emitted because an event cuts
 the frame after it (see Integration control), is finished 72 ``core_clk``
 cycles after that event, so its packet does not wait for frames of the next
-integration. Reads take
+integration. For a buffer restart that cuts the last frame itself, the
+72 cycles count from the first sample read after the restart. Reads take
 accumulator cycles that accumulation does not use, and are paced by free
 space in the 16-entry result FIFO and a 16-tone buffer. The free read cycles
 of a frame can come in bursts (for the 80-tone comb at 128 channels, 32 and

@@ -34,7 +34,7 @@ Module                      Function                                    Latency 
 ==========================  ==========================================  ==============
 ``pcal_sample_capture``     pin registers of the sample bus             5, with the
 ``pcal_elastic_buffer``     8 x 16-bit buffer with Gray pointers        buffer
-``pcal_frame_control``      frame position, 1PPS, integration control   1
+``pcal_frame_control``      frame position, 1PPS, integration ledger    1
 ``pcal_pfb_fir``            4-tap polyphase filter, I and Q             7
 ``pcal_fft``                radix-2^2 SDF FFT, bit-reversed output      CHANNELS + 18
 ``pcal_tone_selector``      tone table, NCO, rotation                   8
@@ -65,6 +65,34 @@ latency repeats from one reset to the next as long as the ``adc_clk`` edge is
 clear of the synchronizer's sampling edge. Where it is not, you move the
 sampling edge with ``CONTROL.sync_edge``. The 1PPS reference sample is defined
 at the read port, where the remaining latency is exact.
+
+Integration bookkeeping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample path from the read port to the accumulator write is about
+``CHANNELS + 40`` cycles long, more than a frame, and the FFT drops every
+frame that a realignment or a buffer restart cuts. So an integration can
+start, and even end, at the read port before the previous one's frames reach
+the accumulator, and some integrations never have a frame emitted. The values
+that belong to an integration therefore travel with it in a ledger in
+``pcal_frame_control``, not with its frames. Each integration gets an entry
+when it starts at the read port, holding its sequence number,
+``INTEGRATION_FRAMES``, bank, unsettled, fault and restart flags and start
+time. The accumulator reports its writes, complete frames and last bins
+(index ``CHANNELS`` - 1), and the entries close in order. An integration
+whose last frame is emitted closes at the write of that frame's last bin. Any
+other closes 72 cycles after the event that cut its last frame, or cut the
+emission of that frame in the FFT, which comes after its last write (about
+41 cycles after the event) and before the next integration's first write
+(``CHANNELS + 39`` cycles after it). The writes and complete frames counted
+between two closes belong to the integration that closes, and the latency is
+taken from the entry's start time to the first write of its first frame.
+Four entries cover every case with fewer than four integration ends within
+the sample path's length.
+
+The readout keeps a closed integration waiting while the packet before it is
+sent, and abandons a packet only when the integration after next announces a
+write to its bank before every slot has been read.
 
 Memories
 --------

@@ -253,13 +253,22 @@ module pcal_tb;
   // adc_clk rises a quarter period after core_clk, away from both core edges
   int adc_skip = 0;
 
+  // Moments at which an adc reset or a stop of adc_clk began, each of which can restart the buffer
+  realtime restart_times [$];
+
   task automatic run_adc_clock();
+    bit stopped;
+    stopped = 1'b0;
     #(core_period / 2 + core_period / 4);
     forever begin
       if (adc_skip > 0) begin
+        if (!stopped)
+          restart_times.push_back($realtime);
+        stopped = 1'b1;
         adc_skip--;
         #(core_period);
       end else begin
+        stopped = 1'b0;
         adc_clk = 1'b1;
         #(core_period / 2);
         adc_clk = 1'b0;
@@ -359,8 +368,10 @@ module pcal_tb;
       core_fall_edges = 0;
       core_recovering = 1'b0;
     end
-    if (adc)
+    if (adc) begin
       adc_rst_n = 1'b0;
+      restart_times.push_back($realtime);
+    end
     if (fmt) begin
       fmt_rst_n = 1'b0;
       fmt_recovering = 1'b0;
@@ -731,6 +742,7 @@ module pcal_tb;
 
   int          ready_mode = READY_RANDOM;
   int          ready_credit = 0;
+  realtime     ready_held_until = -1.0e9;
   int          stall_left = 0;
   bit          offer_pending = 1'b0;
   realtime     offer_time = 0;
@@ -802,6 +814,8 @@ module pcal_tb;
       @(posedge fmt_clk);
       #(1.0);
       m_axis_tready = next_ready();
+      if (!m_axis_tready && ready_mode != READY_RANDOM)
+        ready_held_until = $realtime;
     end
   endtask
 
@@ -1348,6 +1362,7 @@ module pcal_tb;
   bit          own_active = 1'b0;
   longint      epoch_start = 0;
   realtime     epoch_delay = -1.0;
+  realtime     close_advance = 0;
   int          own_latency = -1;
   realtime     last_window_end = 0;
   bit          own_previous_valid = 1'b0;
@@ -1569,6 +1584,28 @@ module pcal_tb;
     return int'(((phase + longint'(channels / 2)) / longint'(channels)) % (grid_period / longint'(channels)));
   endfunction
 
+  // An integration whose last frame, or that frame's emission, is cut closes 72 cycles after the cut,
+  // so its packet comes early. Such a close is recognized by a buffer restart that began up to
+  // RESTART_REACH before it (reset pulse and refill), or a 1PPS reference sample at it. Neither can
+  // lie there after a normal close, because it would cut the emission of the last frame.
+  localparam int CLOSE_DELAY = 72;
+  localparam realtime RESTART_REACH = 600.0;
+
+  // Packets offered within this time of m_axis_tready being held may have waited in the block
+  localparam realtime HOLD_DRAIN = 2000.0;
+
+  function automatic string early_close_cause(realtime at);
+    for (int r = restart_times.size() - 1; r >= 0; r--)
+      if (at - restart_times[r] > -3.0 * core_period && at - restart_times[r] < RESTART_REACH)
+        return $sformatf("buffer restart begun %0.1f ns before", at - restart_times[r]);
+    foreach (pps_log_time[p])
+      if (at - (pps_log_time[p] + 2.0 * core_period) > -3.0 * core_period
+          && at - (pps_log_time[p] + 2.0 * core_period) < 6.0 * core_period)
+        return $sformatf("1PPS for sample %0d, %0.1f ns from its reference sample", pps_log_index[p],
+                         at - (pps_log_time[p] + 2.0 * core_period));
+    return "";
+  endfunction
+
   function automatic void own_result(realtime offered, int count);
     logic [31:0] head;
     int          tones;
@@ -1579,6 +1616,9 @@ module pcal_tb;
     realtime     window_end;
     realtime     window_start;
     realtime     end_of_first;
+    realtime     length;
+    int          steps;
+    string       cause;
     bit          disturbed;
     realtime     margin;
     int          offset;
@@ -1605,16 +1645,36 @@ module pcal_tb;
       check(head[7:0] == 8'd0, $sformatf("first header after ARM %08h has a non-zero sequence number", head));
       check(epoch_delay > frame_time && epoch_delay < 2.0 * frame_time + 100.0 * core_period,
             "the first integration did not start at the frame of the second 1PPS after ARM");
+      close_advance = real'(int'(rx_words[3][15:0]) - 5 - CLOSE_DELAY) * core_period;
     end
-    // Integrations run back to back, so one starts where the previous ended, even after a realignment
-    window_end = offered - epoch_delay;
-    window_start = window_end - real'(frames) * frame_time;
-    if (own_previous_valid && head[7:0] == own_previous_sequence + 8'd1 && last_window_end < window_end)
-      window_start = last_window_end;
+
+    // Place the window from the offer. Integrations run back to back, so one starts where the previous
+    // ended, even after a realignment.
+    length = real'(frames) * frame_time;
+    steps = int'(head[7:0] - own_previous_sequence);
+    cause = "";
+    if (own_previous_valid && offered < ready_held_until + HOLD_DRAIN) begin
+      // Follow the previous window by whole integrations, because the packet may have waited
+      window_start = last_window_end + real'(steps - 1) * length;
+      window_end = window_start + length;
+      cause = "following the previous window after m_axis_tready was held";
+    end else begin
+      window_end = offered - epoch_delay;
+      if (head[27])
+        cause = early_close_cause(window_end + close_advance);
+      if (cause != "") begin
+        window_end += close_advance;
+        cause = {"closed early by the ", cause};
+      end
+      window_start = window_end - length;
+      if (own_previous_valid && steps == 1 && last_window_end < window_end)
+        window_start = last_window_end;
+    end
     own_previous_valid = 1'b1;
     own_previous_sequence = head[7:0];
     last_window_end = window_end;
-    note($sformatf("sequence %0d integrated from %0.1f to %0.1f ns", head[7:0], window_start, window_end));
+    note($sformatf("sequence %0d integrated from %0.1f to %0.1f ns%s", head[7:0], window_start, window_end,
+                   cause == "" ? "" : {", ", cause}));
 
     // An integration that holds an event is invalid and names it
     margin = 32.0 * core_period;
@@ -2596,35 +2656,83 @@ module pcal_tb;
     check_all_events_seen();
   endtask
 
-  task automatic test_overrun();
-    int packets;
-    int ids [$];
-    own_start(OWN_TONES);
-    note("m_axis_tready held low across two integrations");
-    packets = result_packets;
-    while (result_packets == packets)
-      @(posedge fmt_clk);
-    overrun_allowed = 1'b1;
+  // Hold m_axis_tready low from the first word of the next result packet for a number of integrations.
+  // The held packet's header takes the index given back.
+  task automatic hold_result_packet(real integrations, output int held, output realtime released);
+    while (rx_open)
+      @(posedge fmt_strobe);
+    held = headers.size();
+    wait_packet_open(1);
     ready_mode = READY_LOW;
-    #(2.5 * real'(own_frames * channels) * core_period);
+    #(integrations * real'(own_frames * channels) * core_period);
     ready_mode = READY_RANDOM;
-    wait_results(3, "after the overrun");
-    check(overrun_trailers >= 1, "no overrun trailer after m_axis_tready was held low");
-    check(max_dropped >= 1, "no header counted the dropped integrations");
-    overrun_allowed = 1'b0;
+    released = $realtime;
+  endtask
+
+  // Check the packet that follows a held one: its sequence step, dropped count and completion
+  function automatic void check_next_header(int index, int step, int dropped, string what);
+    header_t held;
+    header_t next;
+    held = headers[index];
+    next = headers[index + 1];
+    check(next.word0[31:28] == 4'd2 && next.word0[7:0] == held.word0[7:0] + 8'(step)
+          && int'(next.word0[23:16]) == dropped && next.complete,
+          $sformatf("%s: header %08h after held header %08h, expected sequence %0d, dropped %0d and a complete packet",
+                    what, next.word0, held.word0, held.word0[7:0] + 8'(step), dropped));
+  endfunction
+
+  task automatic test_overrun();
+    int      packets;
+    int      trailers;
+    int      held;
+    int      first;
+    int      ids [$];
+    realtime released;
+    realtime length;
+    logic [31:0] value;
+    own_start(OWN_TONES);
+    length = real'(own_frames * channels) * core_period;
+
+    // The held packet has read all its slots, so it waits, and the integration that finishes during the
+    // hold waits behind it. Nothing is lost.
+    note("m_axis_tready held low for 1.5 integrations from the start of a packet");
+    trailers = overrun_trailers;
+    hold_result_packet(1.5, held, released);
+    wait_results(2, "after the hold of 1.5 integrations");
+    check(headers[held].complete, $sformatf("held packet %08h is not complete", headers[held].word0));
+    check_next_header(held, 1, 0, "hold of 1.5 integrations");
+    check(header_offer[held + 1] < released + HOLD_DRAIN,
+          $sformatf("the integration after the held packet was not waiting at the release: offered %0.1f ns after it",
+                    header_offer[held + 1] - released));
+    check(overrun_trailers == trailers, "overrun trailer after a hold of 1.5 integrations");
+    register_read(STATUS, value);
+    check(!value[OVERRUN], $sformatf("STATUS %08h has overrun set after a hold that lost nothing", value));
+
+    // A second integration finishing during the hold replaces the waiting one, which is dropped without
+    // a packet
+    note("m_axis_tready held low for 2.5 integrations from the start of a packet");
+    trailers = overrun_trailers;
+    hold_result_packet(2.5, held, released);
+    wait_results(2, "after the hold of 2.5 integrations");
+    check(headers[held].complete, $sformatf("held packet %08h is not complete", headers[held].word0));
+    check_next_header(held, 2, 1, "hold of 2.5 integrations");
+    check(overrun_trailers == trailers, "overrun trailer after a hold of 2.5 integrations");
     check_sticky(OVERRUN, "overrun");
     packets = clean_packets;
-    wait_results(2, "after the overrun");
-    check(clean_packets > packets, "no valid integration after the overrun");
+    wait_results(2, "after the dropped integration");
+    check(clean_packets > packets, "no valid integration after the dropped integration");
 
     // Responses fill the result FIFO at a packet boundary, so the packets that follow cannot start.
-    // Ten responses leave one waiting, and nine fill the FIFO and both stream registers exactly.
-    overrun_allowed = 1'b1;
+    // Ten responses leave one waiting, so no packet starts and each finished integration replaces the
+    // waiting one. Nine fill the FIFO and both stream registers exactly, so the next packet reads all
+    // its slots and waits, and its header counts every integration dropped until it leaves.
     for (int fillers = 10; fillers >= 9; fillers--) begin
       note($sformatf("m_axis_tready held low behind %0d responses", fillers));
       packets = result_packets;
       while (result_packets == packets)
         @(posedge fmt_clk);
+      trailers = overrun_trailers;
+      first = headers.size();
       ready_mode = READY_LOW;
       ids.delete();
       for (int i = 0; i < fillers; i++) begin
@@ -2632,10 +2740,10 @@ module pcal_tb;
         ids.push_back(next_command_id - 1);
       end
       if (fillers == 10) begin
-        #(3.0 * real'(own_frames * channels) * core_period);
+        #(3.0 * length);
       end else begin
         // Hold long enough for the dropped count to saturate
-        #(258.0 * real'(own_frames * channels) * core_period);
+        #(258.0 * length);
         saturated_drop = 1'b1;
       end
       ready_mode = READY_RANDOM;
@@ -2643,13 +2751,53 @@ module pcal_tb;
         expect_status(ids[i], BAD_ADDRESS, "filler response held behind m_axis_tready");
       wait_results(2, "after m_axis_tready was released");
       check(!saturated_drop, "no header after the long hold");
+      if (fillers == 10) begin
+        check(int'(headers[first].word0[23:16]) >= 1 && headers[first].complete,
+              $sformatf("header %08h after a hold of 3 integrations behind responses does not count a drop",
+                        headers[first].word0));
+      end else begin
+        check(headers[first].complete, $sformatf("held packet %08h is not complete", headers[first].word0));
+        check_next_header(first, 1, 0, "hold behind 9 responses");
+      end
+      check(overrun_trailers == trailers, $sformatf("overrun trailer after a hold behind %0d responses", fillers));
       check_sticky(OVERRUN, "overrun");
       packets = clean_packets;
       wait_results(2, "after the responses");
       check(clean_packets > packets, "no valid integration after the responses");
     end
-    overrun_allowed = 1'b0;
     check(max_dropped == 255, $sformatf("the dropped count reached %0d, not 255", max_dropped));
+
+    // With more tones than the tone buffer holds, the held readout cannot read every slot before the
+    // integration after next writes its bank, so it is abandoned with an overrun trailer
+    note("40 tones, m_axis_tready held low for 1.5 integrations from the start of a packet");
+    command(STOP, 16'h0, 1'b0, 32'h0, DONE, "STOP");
+    wait_idle("after STOP");
+    choose_tones(40);
+    ids.delete();
+    for (int b = 0; b < channels; b++)
+      if (tone_table[b][31])
+        ids.push_back(queue_command(TONE_WRITE, 16'(b), 1'b1, tone_table[b]));
+    foreach (ids[i])
+      expect_status(ids[i], DONE, "tone write");
+    register_read(STATUS, value);
+    check(int'(value[15:8]) == 40, $sformatf("STATUS %08h after writing 40 tones", value));
+    update_slots();
+    compute_reference();
+    own_arm(0);
+    wait_results(2, "first integrations with 40 tones");
+    overrun_allowed = 1'b1;
+    trailers = overrun_trailers;
+    hold_result_packet(1.5, held, released);
+    wait_results(2, "after the hold with 40 tones");
+    overrun_allowed = 1'b0;
+    check(!headers[held].complete && headers[held].words < 16'(3 * 40 + 5) && overrun_trailers == trailers + 1,
+          $sformatf("held packet %08h of 40 tones ended after %0d words with %0d overrun trailers",
+                    headers[held].word0, headers[held].words, overrun_trailers - trailers));
+    check_next_header(held, 1, 1, "hold with 40 tones");
+    check_sticky(OVERRUN, "overrun");
+    packets = clean_packets;
+    wait_results(2, "after the abandoned packet");
+    check(clean_packets > packets, "no valid integration after the abandoned packet");
   endtask
 
   // A table access in each phase of stopping is refused, or accepted once the block is idle
