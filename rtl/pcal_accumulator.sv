@@ -175,7 +175,9 @@ module pcal_accumulator #(
   logic [31:0] unused_rdata_1;
   logic [31:0] unused_rdata_2;
 
-  pcal_sram_256x32 u_acc_0 (
+  pcal_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_acc_0 (
     .clk      (clk),
     .p0_en    (s6_write),
     .p0_we    (1'b1),
@@ -187,7 +189,9 @@ module pcal_accumulator #(
     .p1_rdata (word_a)
   );
 
-  pcal_sram_256x32 u_acc_1 (
+  pcal_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_acc_1 (
     .clk      (clk),
     .p0_en    (s6_write),
     .p0_we    (1'b1),
@@ -199,7 +203,9 @@ module pcal_accumulator #(
     .p1_rdata (word_b)
   );
 
-  pcal_sram_256x32 u_acc_2 (
+  pcal_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_acc_2 (
     .clk      (clk),
     .p0_en    (s6_write),
     .p0_we    (1'b1),

@@ -163,7 +163,9 @@ module pcal_fft #(
   end
 
   // First delay, CHANNELS/2 complex words
-  pcal_sram_256x32 u_fft_delay (
+  pcal_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_fft_delay (
     .clk      (clk),
     .p0_en    (1'b1),
     .p0_we    (1'b1),

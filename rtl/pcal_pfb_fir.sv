@@ -223,7 +223,9 @@ module pcal_pfb_fir #(
   end
 
   // History and coefficient tables
-  pcal_sram_256x32 u_hist_i (
+  pcal_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_hist_i (
     .clk      (clk),
     .p0_en    (valid_4),
     .p0_we    (1'b1),
@@ -235,7 +237,9 @@ module pcal_pfb_fir #(
     .p1_rdata (history_i_data)
   );
 
-  pcal_sram_256x32 u_hist_q (
+  pcal_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_hist_q (
     .clk      (clk),
     .p0_en    (valid_4),
     .p0_we    (1'b1),

@@ -1,6 +1,8 @@
 // SRAM wrapper
 
-module pcal_sram_256x32 (
+module pcal_sram_256x32 #(
+  parameter bit PORT0_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        p0_en,
   input  logic        p0_we,
@@ -45,8 +47,17 @@ module pcal_sram_256x32 (
   // Register the read data with no logic after the macro.
   // The macro drives dout after the falling edge, so this path has half a cycle.
   always_ff @(posedge clk) begin
-    p0_rdata <= p0_dout;
     p1_rdata <= p1_dout;
+  end
+
+  // Leave port 0's data unregistered where nothing reads it.
+  // Registers there would be scan flip-flops wired to the crowded pin edge of the macro.
+  if (PORT0_READ) begin : gen_port0_read
+    always_ff @(posedge clk) begin
+      p0_rdata <= p0_dout;
+    end
+  end else begin : gen_port0_write_only
+    assign p0_rdata = '0;
   end
 
 endmodule

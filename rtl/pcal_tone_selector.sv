@@ -141,7 +141,9 @@ module pcal_tone_selector #(
     .p1_rdata (offset_word)
   );
 
-  pcal_sram_256x32 u_tone_phase (
+  pcal_sram_256x32 #(
+    .PORT0_READ (1'b0)
+  ) u_tone_phase (
     .clk      (clk),
     .p0_en    (s4_enabled),
     .p0_we    (1'b1),
