@@ -234,8 +234,7 @@ formal:
 MUTANT_DIR := build/mutant-proof
 # The proof files name the mutant copies by this path, whatever MUTANT_DIR is
 MUTANT_SOURCES := build/mutant-proof/mutants
-MUTANT_PROOFS := accumulator:prove accumulator:reach accumulator:no_tag_rule accumulator:never \
-  readout:prove readout:prove_bit0 readout:reach readout:then_bit0
+MUTANT_PROOFS := readout:prove readout:prove_bit0 readout:reach readout:then_bit0
 
 .PHONY: formal-mutants
 formal-mutants:

@@ -3808,6 +3808,197 @@ module pcal_tb;
     readout_bound(4, offsets, positions);
   endtask
 
+  // Drive 1PPS events at the given reference samples from the pin, one cycle high each, so that two
+  // events can be two samples apart. The generator needs about 8 cycles a pulse, so it is kept busy
+  // for the burst, and a pulse asked of it meanwhile fails the run rather than reach the pin.
+  task automatic pps_burst(longint indices [$]);
+    check(!grid_on && pps_queue.size() == 0 && !pps_busy, "the 1PPS generator is not idle before the burst");
+    pps_busy = 1'b1;
+    foreach (indices[e]) begin
+      wait_sample(indices[e] + 1);
+      check(pin_index == indices[e] + 2, $sformatf("the burst 1PPS for sample %0d came too late", indices[e]));
+      @(posedge core_clk);
+      #(1.0);
+      pps_in = 1'b1;
+      @(posedge core_clk);
+      pps_log_index.push_back(indices[e]);
+      pps_log_time.push_back($realtime);
+      #(1.0);
+      pps_in = 1'b0;
+    end
+    repeat (2) @(posedge core_clk);
+    pps_busy = 1'b0;
+  endtask
+
+  // Number the integrations from the one starting at the given sample, and find those that start
+  // while four are held. Every event starts a frame. An integration is handed over 72 cycles after
+  // the event that cut its last frame or that frame's emission, and otherwise once its last frame is
+  // written, which is taken as CHANNELS to CHANNELS + 48 cycles after it ends.
+  function automatic void ledger_losses(longint start, int frames, longint events [$], output int lost [$]);
+    longint frame_starts [$];
+    longint handed_from [$];
+    longint handed_to [$];
+    bit     dropped [$];
+    longint index;
+    longint first;
+    longint next;
+    longint cut;
+    int     held;
+    lost.delete();
+
+    // List the frame starts
+    index = start;
+    while (index < events[0]) begin
+      frame_starts.push_back(index);
+      index += longint'(channels);
+    end
+    foreach (events[e])
+      frame_starts.push_back(events[e]);
+    for (int f = 1; f <= 3 * frames; f++)
+      frame_starts.push_back(events[events.size() - 1] + longint'(f * channels));
+
+    // Count the integrations held at each start
+    for (int k = 0; (k + 1) * frames < frame_starts.size(); k++) begin
+      first = frame_starts[k * frames];
+      next = frame_starts[(k + 1) * frames];
+      held = 0;
+      for (int i = 0; i < k; i++) begin
+        if (dropped[i])
+          continue;
+        if (first >= handed_from[i] - 4 && first <= handed_to[i] + 4)
+          fail($sformatf("integration %0d starts at sample %0d, within 4 cycles of the hand-over of integration %0d",
+                         k, first, i));
+        if (handed_to[i] > first)
+          held++;
+      end
+      dropped.push_back(held >= 4);
+      if (held >= 4)
+        lost.push_back(k);
+
+      // Place its hand-over
+      cut = -1;
+      foreach (events[e])
+        if (cut < 0 && events[e] >= next && events[e] <= next + longint'(channels - 2))
+          cut = events[e];
+      if (cut >= 0) begin
+        handed_from.push_back(cut + CLOSE_DELAY);
+        handed_to.push_back(cut + CLOSE_DELAY);
+      end else begin
+        handed_from.push_back(next + longint'(channels));
+        handed_to.push_back(next + longint'(channels + 48));
+      end
+      if (next >= events[0] - longint'(frames * channels) && first <= events[events.size() - 1])
+        note($sformatf("integration %0d: samples %0d to %0d, %0d held at its start, %s%s", k, first, next - 1, held,
+                       cut >= 0 ? $sformatf("handed over at sample %0d", cut + CLOSE_DELAY)
+                                : $sformatf("handed over from sample %0d", next + longint'(channels)),
+                       word_mark(held >= 4, ", lost")));
+    end
+  endfunction
+
+  // Events a few samples apart from position 40 of the last frame of integration 3. Each one starts a
+  // frame, so integrations end every four events while the first of them is still held.
+  task automatic ledger_burst(int spacings [$], int count);
+    longint  start;
+    longint  index;
+    longint  events [$];
+    int      lost [$];
+    int      last_held;
+    int      counting;
+    int      found;
+    int      next;
+    string   text;
+    header_t header;
+    directed_arm(4, start);
+    index = start + 3 * 4 * longint'(channels) + 3 * longint'(channels) + 40;
+    for (int e = 0; e < count; e++) begin
+      events.push_back(index);
+      index += longint'(spacings[e % spacings.size()]);
+    end
+    text = "";
+    foreach (spacings[s])
+      text = {text, s == 0 ? "" : ", ", $sformatf("%0d", spacings[s])};
+    note($sformatf("%0d 1PPS events at samples %0d to %0d, spaced %s samples in turn", count, events[0],
+                   events[count - 1], text));
+    ledger_losses(start, 4, events, lost);
+    if (lost.size() == 0) begin
+      fail("no integration of the burst starts with four held");
+      return;
+    end
+    foreach (lost[i])
+      check(lost[i] == lost[0] + i, $sformatf("lost integrations %0d and %0d are not consecutive", lost[0], lost[i]));
+    last_held = lost[0] - 1;
+    counting = lost[lost.size() - 1] + 1;
+    note($sformatf("integrations %0d to %0d expected lost, integration %0d to count them", lost[0],
+                   lost[lost.size() - 1], counting));
+
+    // Send the burst and wait for settled integrations
+    pps_burst(events);
+    note($sformatf("burst sent, first event captured at %0.1f ns, last at %0.1f ns",
+                   pps_log_time[pps_log_time.size() - count], pps_log_time[pps_log_time.size() - 1]));
+    wait_header(counting + 3, "after the burst");
+    for (int i = directed_first; i < headers.size(); i++)
+      note($sformatf("sequence %0d: header %08h, dropped %0d%s%s, %0d words, offered at %0.1f ns",
+                     headers[i].word0[7:0], headers[i].word0, headers[i].word0[23:16],
+                     word_mark(headers[i].word0[27], ", invalid"), word_mark(headers[i].word0[26], ", fault"),
+                     headers[i].words, header_offer[i]));
+
+    // Check that no lost integration has a packet
+    foreach (lost[i])
+      check(find_header(lost[i]) < 0, $sformatf("integration %0d, started with four held, has a packet", lost[i]));
+
+    // Check the integrations that the burst ended
+    for (int k = 3; k <= last_held; k++) begin
+      found = find_header(k);
+      if (found < 0) begin
+        note($sformatf("integration %0d has no packet", k));
+        continue;
+      end
+      check((headers[found].word0 & (INVALID_FLAG | FAULT_FLAG)) == (INVALID_FLAG | FAULT_FLAG),
+            $sformatf("integration %0d, its last frame cut by the burst: header %08h lacks invalid and the fault bit",
+                      k, headers[found].word0));
+    end
+
+    // Check that the packet after that of the last held integration counts the lost ones
+    found = header_of(last_held, "the last integration held before the loss");
+    next = header_of(counting, "the integration after the loss");
+    if (found >= 0 && next >= 0) begin
+      header = headers[next];
+      check(next == found + 1, $sformatf("the packet of integration %0d is followed by that of %0d, expected %0d",
+                                         last_held, headers[found + 1].word0[7:0], counting));
+      check(int'(header.word0[23:16]) == lost.size(),
+            $sformatf("integration %0d after %0d lost: header %08h has dropped %0d", counting, lost.size(), header.word0,
+                      header.word0[23:16]));
+      check(header.word0[27], $sformatf("integration %0d after the loss: header %08h is not invalid", counting,
+                                        header.word0));
+    end
+
+    // Check that the integrations that follow are valid, in order and complete
+    for (int k = counting + 1; k <= counting + 3; k++) begin
+      found = header_of(k, $sformatf("integration %0d", k));
+      if (found < 0)
+        continue;
+      header = headers[found];
+      check(headers[found - 1].word0[7:0] == 8'(k - 1),
+            $sformatf("integration %0d: header %08h follows sequence %0d", k, header.word0, headers[found - 1].word0[7:0]));
+      check(header.word0[27:25] == 3'b000 && header.word0[23:16] == 8'd0,
+            $sformatf("integration %0d after the burst: header %08h is not valid with dropped 0", k, header.word0));
+      check_length(found, own_tone_count, $sformatf("integration %0d", k));
+    end
+  endtask
+
+  // One burst loses one integration and lets the next one start within it. The other loses two.
+  task automatic test_ledger_full();
+    int spacings [$];
+    ready_mode = READY_HIGH;
+    own_setup(2);
+    if (!need_channels(128, "ledger_full"))
+      return;
+    spacings = '{5};
+    ledger_burst(spacings, 17);
+    spacings = '{2, 3, 4, 5};
+    ledger_burst(spacings, 17);
+  endtask
+
   // Stop, let the last packet out and reset every domain, so that the next test starts as after power-up
   task automatic fresh_start(string name);
     logic [31:0] value;
@@ -3860,6 +4051,7 @@ module pcal_tb;
       "four_cut_frames": test_four_cut_frames();
       "bound_one_cut": test_bound_one_cut();
       "bound_three_cuts": test_bound_three_cuts();
+      "ledger_full": test_ledger_full();
       default: fail($sformatf("unknown test %s", name));
     endcase
     note($sformatf("%s finished", name));

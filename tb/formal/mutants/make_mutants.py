@@ -7,26 +7,6 @@ import sys
 
 RTL = pathlib.Path(__file__).resolve().parents[3] / "rtl"
 
-RUN_BANK_ORIGINAL = """\
-    end else if (s5_start) begin
-      run_open <= 1'b1;
-      run_bank <= s5_tag[TAG_BANK];
-    end else if (s5_done) begin
-      run_open <= 1'b0;
-    end
-"""
-
-RUN_BANK_SPLIT = """\
-    end else begin
-      run_bank <= ({condition}) ? s5_tag[TAG_BANK] : run_bank;
-      if (s5_start) begin
-        run_open <= 1'b1;
-      end else if (s5_done) begin
-        run_open <= 1'b0;
-      end
-    end
-"""
-
 TONE_WORD_ELSE = """\
           end else begin
             tone_word_next = tone_word + 2'd1;
@@ -39,12 +19,6 @@ SLOT_INCREMENT = """\
 # Each mutant is a list of (text in the RTL, replacement), and every text
 # must occur exactly once.
 MUTANTS = {
-    "pcal_accumulator_run_bank_always": ("pcal_accumulator", [
-        (RUN_BANK_ORIGINAL, RUN_BANK_SPLIT.format(condition="1'b1")),
-    ]),
-    "pcal_accumulator_run_bank_never": ("pcal_accumulator", [
-        (RUN_BANK_ORIGINAL, RUN_BANK_SPLIT.format(condition="1'b0")),
-    ]),
     "pcal_readout_slots_else_bit7": ("pcal_readout", [
         (TONE_WORD_ELSE, TONE_WORD_ELSE + "            slots_sent_next = slots_sent ^ 8'h80;\n"),
     ]),

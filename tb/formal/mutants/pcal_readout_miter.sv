@@ -11,10 +11,13 @@ module pcal_readout_miter #(
   input  logic        done_fault,
   input  logic        done_recentre,
   input  logic [31:0] done_updates,
+  input  logic [7:0]  done_sequence,
+  input  logic [7:0]  done_losses,
+  input  logic [23:0] done_frames,
+  input  logic [15:0] done_latency,
   input  logic [7:0]  tone_count,
-  input  logic [23:0] integration_frames,
-  input  logic [15:0] latency_cycles,
-  input  logic        arm,
+  input  logic        claim,
+  input  logic        claim_bank,
   input  logic        rd_grant,
   input  logic        rd_valid,
   input  logic [47:0] rd_re,
@@ -72,10 +75,13 @@ module pcal_readout_miter #(
     .done_fault         (done_fault),
     .done_recentre      (done_recentre),
     .done_updates       (done_updates),
+    .done_sequence      (done_sequence),
+    .done_losses        (done_losses),
+    .done_frames        (done_frames),
+    .done_latency       (done_latency),
     .tone_count         (tone_count),
-    .integration_frames (integration_frames),
-    .latency_cycles     (latency_cycles),
-    .arm                (arm),
+    .claim              (claim),
+    .claim_bank         (claim_bank),
     .rd_req             (original_rd_req),
     .rd_bank            (original_rd_bank),
     .rd_slot            (original_rd_slot),
@@ -106,10 +112,13 @@ module pcal_readout_miter #(
     .done_fault         (done_fault),
     .done_recentre      (done_recentre),
     .done_updates       (done_updates),
+    .done_sequence      (done_sequence),
+    .done_losses        (done_losses),
+    .done_frames        (done_frames),
+    .done_latency       (done_latency),
     .tone_count         (tone_count),
-    .integration_frames (integration_frames),
-    .latency_cycles     (latency_cycles),
-    .arm                (arm),
+    .claim              (claim),
+    .claim_bank         (claim_bank),
     .rd_req             (mutant_rd_req),
     .rd_bank            (mutant_rd_bank),
     .rd_slot            (mutant_rd_slot),
@@ -144,6 +153,21 @@ module pcal_readout_miter #(
     end
   end
 
+`ifdef SHORT_PACKET
+  // Narrow the inputs to a packet of two tones on an open stream, so that the
+  // bounded check reaches the mutant's difference within its depth
+  always_comb begin
+    if (!initial_step) begin
+      assume (rst_n);
+    end
+    assume (tone_count == 8'd2);
+    assume (!claim);
+    assume (!resp_valid);
+    assume (!fifo_in_reset);
+    assume (fifo_ready);
+  end
+`endif
+
   for (genvar entry = 0; entry < SLOT_DEPTH; entry++) begin : gen_start
     always_comb begin
       if (initial_step) begin
@@ -176,7 +200,15 @@ module pcal_readout_miter #(
     assert (mutant.trailer_overrun == original.trailer_overrun);
     assert (mutant.response_started == original.response_started);
     assert (mutant.dropped == original.dropped);
-    assert (mutant.sequence_number == original.sequence_number);
+    assert (mutant.next_bank == original.next_bank);
+    assert (mutant.next_invalid == original.next_invalid);
+    assert (mutant.next_fault == original.next_fault);
+    assert (mutant.next_recentre == original.next_recentre);
+    assert (mutant.next_tones == original.next_tones);
+    assert (mutant.next_frames == original.next_frames);
+    assert (mutant.next_updates == original.next_updates);
+    assert (mutant.next_latency == original.next_latency);
+    assert (mutant.next_sequence == original.next_sequence);
     assert (mutant.output_result == original.output_result);
     assert (mutant.head_bank == original.head_bank);
     assert (mutant.head_invalid == original.head_invalid);

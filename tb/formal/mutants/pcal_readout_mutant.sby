@@ -24,7 +24,7 @@ read_verilog -sv -formal formal_clock.sv
 prove: read_slang --top pcal_readout_miter sdlclkp_model.sv pcal_clock_gate.sv pcal_readout.sv pcal_readout_slots_else_bit7.sv pcal_readout_miter.sv
 prove_bit0: read_slang -D SLOT_FLIP=8'h01 --top pcal_readout_miter sdlclkp_model.sv pcal_clock_gate.sv pcal_readout.sv pcal_readout_slots_else_bit0.sv pcal_readout_miter.sv
 reach: read_slang --top pcal_readout_miter sdlclkp_model.sv pcal_clock_gate.sv pcal_readout.sv pcal_readout_slots_else_bit7.sv pcal_readout_miter.sv
-then_bit0: read_slang -D OUTPUTS_ONLY --top pcal_readout_miter sdlclkp_model.sv pcal_clock_gate.sv pcal_readout.sv pcal_readout_slots_then_bit0.sv pcal_readout_miter.sv
+then_bit0: read_slang -D OUTPUTS_ONLY -D SHORT_PACKET --top pcal_readout_miter sdlclkp_model.sv pcal_clock_gate.sv pcal_readout.sv pcal_readout_slots_then_bit0.sv pcal_readout_miter.sv
 prep -top pcal_readout_miter
 
 [files]
