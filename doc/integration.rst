@@ -332,17 +332,13 @@ them. The design plan gives their mix and placement (section Spare cells).
 I and Q exchange
 ----------------
 
-Release 1.5 is to be release 1.4 with one functional change made in metal
-alone on its spare cells. The change is written and verified in simulation,
-and its layout is not done yet. ``CONTROL`` bit 1, ``swap_iq``, exchanges I and Q of every
-sample on its way into the polyphase filter, for a sampler whose outputs reach
-the block exchanged. It is 0 after a core reset, so the block behaves as
-release 1.4 until you set it. A ``REG_WRITE`` to ``CONTROL`` writes both bits,
-so repeat ``sync_edge`` in bit 0. The interface specification gives the
-sample from which a write takes effect, and you must discard an integration
-that spans the write (section I and Q exchange). The pins, the outline, the
-cells and their places are those of release 1.4. The hand-off views of
-release 1.5 are written from its own layout.
+``CONTROL`` bit 1, ``swap_iq``, exchanges I and Q of every sample on its way
+into the polyphase filter, for a sampler whose outputs reach the block
+exchanged. It is 0 after a core reset. A ``REG_WRITE`` to ``CONTROL`` writes
+both bits, so repeat ``sync_edge`` in bit 0. The interface specification
+gives the sample from which a write takes effect, and you must discard an
+integration that spans the write (section I and Q exchange). Release 1.5 has
+the bit in its RTL and is laid out again. Release 1.4 reads it as 0.
 
 Figures that rest on the SRAM model
 -----------------------------------
