@@ -373,19 +373,19 @@ area leaves out the macros, taps, end caps, fill and decap cells.
 ``6_final_timing_shift_fast.txt`` and judges the share.
 
 ==============================  =====  ==========
-Cause (route-14)                Cells  Area (um2)
+Cause (route-17)                Cells  Area (um2)
 ==============================  =====  ==========
 Macro pins                      0      0
-Scan chains                     182    1822
-I/O                             7      70
-Within a domain                 62     621
-Total                           251    2512
+Scan chains                     155    1551
+I/O                             20     200
+Within a domain                 35     350
+Total                           210    2102
 ==============================  =====  ==========
 
-The total is 0.35% of the 720,694 um2 of standard cells, the same in both
-modes. The scan chains row counts every hold buffer before a scan input,
-between trees or within one, so it is an upper bound on the buffers caused by
-chains between trees.
+The total is 0.28% of the 741,975 um2 of standard cells in run route-17, the
+same in both modes. The scan chains row counts every hold buffer before a
+scan input, between trees or within one, so it is an upper bound on the
+buffers caused by chains between trees.
 
 Hand-off views
 --------------
