@@ -44,10 +44,10 @@
     "data": ["tests/cases"],
     "seconds": 4,
     "plusargs": [
-      "+test=workload,four_cut_frames",
+      "+test=workload",
       "+test=tone_offset,swap_iq,swap_iq_control",
       "+test=max_tones,swap_iq_write",
-      "+test=pps_align,arm_after_stop,ledger_full",
+      "+test=pps_align,arm_after_stop,ledger_full,four_cut_frames",
       "+test=reset_core,reset_again +seed=1 +verilator+rand+reset+2",
       "+test=reset_fmt,reset_sweep_results +seed=2 +verilator+rand+reset+2",
       "+test=reset_adc,restart_settling +seed=3",

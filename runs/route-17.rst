@@ -59,3 +59,20 @@ The hold-buffer account now counts chains that end at a port buffer as I/O
 
 ``scan_clk`` into the core tree stays over its 3.0 ns target, the one row of
 ``signoff/pending``.
+
+Sign-off
+--------
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--record`` ran from a clean checkout
+of 3dd4ca6 (route-17's views committed) on route-17's build; no layout stage
+ran again. The sign-off command ended (``route-17/signoff.txt``)::
+
+   SIGNOFF FAIL pcal (not signed off): 28 passed; failed: power, ir; not applicable: frozen, levels, faults, record
+
+Power and IR did not run: the configuration names the power workload as the
+bench run ``test=workload``, and the directed test ``four_cut_frames`` had
+been added to that run, so no run had that name. Every other check passed,
+DRC and LVS among them. The own target check missed only the pending
+``scan_clk`` row (``route-17/targets.txt``). The test now runs in the
+``pps_align`` entry and the workload run is the workload alone again; the
+sign-off has not been repeated, so release 1.5 is not cut.

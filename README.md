@@ -79,8 +79,13 @@ out again from a clean checkout (run route-17, of f957e92):
   the core is in reset, when the ledger that reads it is held too; it is not
   proven.
 
-Route-17's layout and sign-off are not finished at this commit. Its global
-routing ended with no overflow and its detailed routing with no violations.
+Route-17 laid the block out with no routing overflow or violations
+([record](runs/route-17.rst)): setup +1.398 ns, hold +0.082 ns, `core_clk`
+insertion 3.291 ns, `scan_clk` to the core tree 3.238 ns (pending). Its
+`make signoff` at 3dd4ca6 ended SIGNOFF FAIL on power and IR alone, which did
+not run because the configuration's workload run had been renamed by an added
+test; every other check, DRC and LVS among them, passed. The workload run is
+restored, and the sign-off has to be repeated, so release 1.5 is not cut.
 
 [runs/releases.rst](runs/releases.rst) gives every release, the closed items
 with their evidence, and the known weaknesses in full; the main ones:
