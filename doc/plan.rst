@@ -314,12 +314,11 @@ about 60 mA.
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the sign-off command's run on run route-16, the
-layout of release 1.4 with its spare cells (``runs/route-16.rst``), on the
-activity of the testbench's workload in ``func`` at the typical corner with
-extracted parasitics. Release 1.3's run gave 153.56 mW in the same account,
-and route-15, the same layout before its clock trim, the same totals as
-route-16. The block draws 154.2 mW, about 86 mA from 1.8 V. ``make
+The figures below come from the sign-off command's run on run route-17, the
+layout of release 1.5 (``runs/route-17.rst``), on the activity of the
+testbench's workload in ``func`` at the typical corner with extracted
+parasitics. Route-16, the layout of release 1.4, gave 154.17 mW in the same
+account. The block draws 153.6 mW, about 85 mA from 1.8 V. ``make
 power-account`` prints these tables for any sign-off folder and fails when
 the instances do not add up to the run's own totals.
 
@@ -334,56 +333,56 @@ clock network row, so the spares cost about 0.4 mW.
 ================================  =========  ======  =====
 Group                             Instances      mW      %
 ================================  =========  ======  =====
-SRAM macros, Liberty power                9   27.84   18.1
-SRAM adder, 9 x 3.00 mW                   9   27.00   17.5
-Clock network                         1,888   27.96   18.1
-Registers                             9,699   33.00   21.4
-Combinational logic                  84,019   38.12   24.7
-Fill, tap, decap and diode cells    398,156    0.00    0.0
+SRAM macros, Liberty power                9   27.85   18.1
+SRAM adder, 9 x 3.00 mW                   9   27.00   17.6
+Clock network                         1,743   27.09   17.6
+Registers                             9,812   33.63   21.9
+Combinational logic                  86,281   37.83   24.6
+Fill, tap, decap and diode cells    401,366    0.00    0.0
 Spare cells                             960    0.24    0.2
-Total                               494,731  154.17  100.0
+Total                               500,171  153.63  100.0
 ================================  =========  ======  =====
 
 ===========================================  =========  =======  ======  =====
 Unit                                         Instances  SRAM mW      mW      %
 ===========================================  =========  =======  ======  =====
-``u_fft``                                       47,773     6.10   48.16   31.2
-``u_pfb_fir``                                    6,491    18.29   24.67   16.0
-``u_accumulator``                                2,991    18.24   22.54   14.6
-``u_tone_selector``                             18,980    12.21   19.67   12.8
-``u_result_fifo``                                2,979             1.94    1.3
-``u_command_fifo``                               2,956             1.52    1.0
-``u_elastic_buffer``                               855             1.03    0.7
-``u_readout``                                    5,348             0.50    0.3
-``u_stream_rx``                                    427             0.28    0.2
-``u_frame_control``                                929             0.23    0.2
-``u_stream_tx``                                    276             0.16    0.1
-``u_config``                                     1,159             0.11    0.1
+``u_fft``                                       47,955     6.10   48.22   31.4
+``u_pfb_fir``                                    6,649    18.30   24.66   16.1
+``u_accumulator``                                2,955    18.24   22.11   14.4
+``u_tone_selector``                             18,986    12.21   19.53   12.7
+``u_frame_control``                              2,906             2.07    1.3
+``u_result_fifo``                                2,984             1.94    1.3
+``u_command_fifo``                               2,952             1.52    1.0
+``u_elastic_buffer``                               864             1.03    0.7
+``u_readout``                                    5,491             0.42    0.3
+``u_stream_rx``                                    431             0.28    0.2
+``u_stream_tx``                                    277             0.16    0.1
 ``u_sample_capture``                                16             0.09    0.1
-``u_core_clock_mux``                                 1             0.04    0.0
+``u_config``                                     1,144             0.09    0.1
+``u_core_clock_mux``                                 1             0.03    0.0
 ``u_fmt_clock_mux``                                  2             0.02    0.0
-``u_adc_clock_mux``                                  3             0.02    0.0
-``u_core_reset_sync``                                6             0.01    0.0
+``u_adc_clock_mux``                                  2             0.02    0.0
+``u_core_reset_sync``                                7             0.01    0.0
 ``u_adc_reset_sync``                                 7             0.01    0.0
-``u_fmt_reset_sync``                                 7             0.01    0.0
-Top level, clock network                         1,804            27.42   17.8
-Top level, registers                                 5             0.02    0.0
+``u_fmt_reset_sync``                                 6             0.01    0.0
+Top level, clock network                         1,671            26.65   17.3
+Top level, registers                                 4             0.02    0.0
 Top level, port buffers                            107             0.03    0.0
-Top level, other logic                           2,493             5.46    3.5
-Top level, fill, tap, decap and diode cells    398,156             0.00    0.0
+Top level, other logic                           2,428             4.53    2.9
+Top level, fill, tap, decap and diode cells    401,366             0.00    0.0
 Top level, spare cells                             960             0.24    0.2
-Total                                          494,731    54.84  154.17  100.0
+Total                                          500,171    54.85  153.63  100.0
 ===========================================  =========  =======  ======  =====
 
 The first estimate of about 100 mW was 54 mW of SRAM and 40 to 60 mW of
-logic. The SRAM part holds. The logic draws 99.3 mW, and the clock network
-and the registers alone (61 mW) take more than the top of the estimate's
+logic. The SRAM part holds. The logic draws 98.8 mW, and the clock network
+and the registers alone (60.7 mW) take more than the top of the estimate's
 range. The logic figure was written when the block was planned at about
 40,000 cells and kept when trial synthesis gave about 91,000. The logic
-cells draw about 1.03 uW each on the workload, so 40,000 of them would draw
-about 41 mW: the cell count was off, not the power of a cell. A register draws
+cells draw about 1.01 uW each on the workload, so 40,000 of them would draw
+about 40 mW: the cell count was off, not the power of a cell. A register draws
 most of its power at its clock pin whether its data moves or not, so the FFT,
-whose 47,773 cells switch every cycle, is the largest unit, and the two clock-crossing FIFOs, which have no clock
+whose 47,955 cells switch every cycle, is the largest unit, and the two clock-crossing FIFOs, which have no clock
 gate, draw 1.9 and 1.5 mW with little data activity.
 
 The total is an estimate in two respects. The SRAM power is only what the
@@ -482,32 +481,38 @@ Measured figures
 ----------------
 
 The table holds the figures of run route-14, the layout of releases 1.2 and
-1.3, against the plan. Its netlist has 627,785 um2 of cells with the scan
-flip-flops, 123 um2 less than the one the plan was sized from, so its die is
-one site narrower. Clock figures are at ss
-with the SDC's derates, on extracted parasitics except the skew at the tree
-stage, which rests on the placement estimate. Setup is at ss and hold at ff,
-from the sign-off command's timing of the final layout, and the clock budgets
-are those of section Clock budgets.
+1.3, and of run route-17, the layout of release 1.5, against the plan.
+Route-14's netlist has 627,785 um2 of cells with the scan flip-flops, 123 um2
+less than the one the plan was sized from, so its die is one site narrower.
+Route-17's has 639,832 um2, with the integration ledger and the exchange of
+I and Q, and its die is sized from it in the same way. Clock figures are at
+ss with the SDC's derates, on extracted parasitics except the skew at the
+tree stage, which rests on the placement estimate. Setup is at ss and hold at
+ff, from the sign-off command's timing of the final layout, and the clock
+budgets are those of section Clock budgets.
 
-===============================================  =============================  ==============================
-Figure                                           Plan                           route-14
-===============================================  =============================  ==============================
-Synthesized cells                                91,000                         90,234
-Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um
-Utilization, with the scan flip-flops            46%                            46.04%
-``core_clk``, pin to mux output                  1.2 ns                         1.22 ns
-``core_clk``, tree below the mux                 2.3 ns                         1.82 to 2.25 ns
-``core_clk`` insertion                           3.5 ns                         3.05 to 3.47 ns
-``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.367 / 0.424 ns
-SRAM clock pins against the register mean        0 to 0.2 ns early              0.191 early to 0.046 ns late
-``scan_clk`` insertion to the core tree          3.0 ns                         3.42 ns
-``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.98 ns
-``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.20 and 2.01 ns
-Setup slack, ``func`` / ``shift``                0 or more                      1.013 / 7.637 ns
-Hold slack, ``func`` / ``shift``                 0 or more                      0.082 / 0.082 ns
-Static drop, worst rail                          1% (18 mV)                     0.45% (8.10 mV)
-Power on the workload                            about 100 mW                   153.6 mW
-Hold buffers, share of standard-cell area        under 8%                       0.35%
-===============================================  =============================  ==============================
+===============================================  =============================  ==============================  ========================
+Figure                                           Plan                           route-14                        route-17
+===============================================  =============================  ==============================  ========================
+Synthesized cells                                91,000                         90,234                          92,314
+Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um            2890.18 x 1806.08 um
+Utilization, with the scan flip-flops            46%                            46.04%                          46.19%
+``core_clk``, pin to mux output                  1.2 ns                         1.22 ns                         1.13 ns
+``core_clk``, tree below the mux                 2.3 ns                         1.82 to 2.25 ns                 1.73 to 2.16 ns
+``core_clk`` insertion                           3.5 ns                         3.05 to 3.47 ns                 2.86 to 3.29 ns
+``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.367 / 0.424 ns                0.434 / 0.435 ns
+SRAM clock pins against the register mean        0 to 0.2 ns early              0.191 early to 0.046 ns late    0.265 to 0.023 ns early
+``scan_clk`` insertion to the core tree          3.0 ns                         3.42 ns                         3.24 ns
+``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.98 ns                2.54 and 2.76 ns
+``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.20 and 2.01 ns                1.29 and 1.94 ns
+Setup slack, ``func`` / ``shift``                0 or more                      1.013 / 7.637 ns                1.398 / 7.607 ns
+Hold slack, ``func`` / ``shift``                 0 or more                      0.082 / 0.082 ns                0.091 / 0.081 ns
+Static drop, worst rail                          1% (18 mV)                     0.45% (8.10 mV)                 0.45% (8.05 mV)
+Power on the workload                            about 100 mW                   153.6 mW                        153.6 mW
+Hold buffers, share of standard-cell area        under 8%                       0.35%                           0.28%
+===============================================  =============================  ==============================  ========================
 
+In route-17 the SRAM clock pins arrive up to 0.265 ns before the register
+mean, 0.065 ns earlier than planned, and the skew with them counted stays at
+0.435 ns against 0.6. ``scan_clk`` into the core tree is over its budget in
+both runs (section Clock budgets).

@@ -23,7 +23,9 @@ CI runs every step, the formal proofs included, in about 5 to 10 minutes, and
 fails when a step fails. Every run below passed every step. At 1cd1e01 the
 floorplan check failed in CI on the spare cells (a repair buffer 384 um from a
 group, and a scan_en tree deeper than the check followed), which 7e634d2
-mended.
+mended. At 08636bb the IR feed-point check failed, because the committed
+feed points were those of the previous die, and c6fcaf0 renewed them for
+route-17's die.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +72,9 @@ mended.
    * - 5f88e6b
      - 379
      - from a clean clone with an empty ``HOME``
+   * - e178874
+     - 681
+     - from a clean clone with an empty ``HOME``, beside a sign-off run
 
 ``make ci`` failed in synthesis at 92d7249 and 83ba84b (``mem_dump.py`` could
 not parse ``mem.json``). Under ``make ci``'s job slots the flow's make ran

@@ -128,9 +128,10 @@ port 0 only where it is read (``u_coef`` and ``u_tone_offset``), which removes
 Not covered
 -----------
 
-- The bench's 1PPS generator needs about eight cycles between pulses, so
-  the input with events five samples apart was not run at the top level. The
-  frame control bench covers events six samples apart.
+- The top-level bench drives 1PPS events at least two samples apart
+  (``ledger_full`` sends bursts of 17 events, five samples apart and two to
+  five apart in turn), so events on neighbouring samples were not run at the
+  top level.
 - The back-end bench's vectors never produce a packet dropped without a
   trailer; that path is checked in the readout bench alone.
 - No bench fails when the ledger-loss term alone is removed from the invalid

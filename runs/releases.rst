@@ -38,6 +38,32 @@ detail in ``history.rst``.
      - route-16, route-15's build (from a clean checkout of 977c70b) with the clock trim of 6945741
      - SIGNOFF PASS in ``make signoff-base`` at 877d05c on route-16's build
      - ``route-16.rst``
+   * - 1.5
+     - e178874
+     - route-17, from a clean checkout of f957e92
+     - SIGNOFF PASS in ``make signoff`` at e178874 on route-17's build
+     - ``route-17.rst``, ``integration-ledger.rst``
+
+Release 1.5
+-----------
+
+Release 1.5 is commit e178874. Its RTL adds ``CONTROL.swap_iq``, which release
+1.4 was to take as a metal change on its spare cells, and the integration
+ledger, which carries each integration's sequence number,
+``INTEGRATION_FRAMES``, flags and latency from its start to its packet
+(``integration-ledger.rst``). The SRAM wrapper no longer registers port 0
+where it is unread. Run route-17 laid out f957e92 from a clean checkout with
+an empty ``build/``, with no routing overflow or violations, and its views
+were committed in 3dd4ca6. The die grew to 2890.18 x 1806.08 um for the larger
+netlist (92,314 synthesized cells against 90,234).
+
+A first ``make signoff`` at 3dd4ca6 ended SIGNOFF FAIL on power and IR alone,
+which could not run because the workload run had been renamed by an added
+test. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of e178874,
+on route-17's build, ended **SIGNOFF PASS** (30 checks) and renewed the
+record; no layout stage ran again. Of the own checks only ``check-targets``
+misses, on the pending ``scan_clk`` row (3.238 ns against 3.0). The scripts
+of the ``swap_iq`` metal change stay in ``eco/swap_iq/`` and run at b40d4d6.
 
 Release 1.4
 -----------
@@ -404,3 +430,10 @@ Known weaknesses
   would give the same results outside those integrations and pass. A clear
   that takes effect late is caught within about 80 samples, a late set only
   within about six frames.
+- Control mutant 108 (``u_accumulator.last_end`` without its reset) survives.
+  It differs only while ``core_rst_n`` holds the ledger in reset, but no proof
+  was run for it (``integration-ledger.rst``).
+- The integration ledger's tests leave out 1PPS events on neighbouring
+  samples at the top level, a packet dropped without a trailer in the
+  back-end bench, the ledger-loss term of the invalid flag alone, and a held
+  stream combined with a cut frame (``integration-ledger.rst``, Not covered).

@@ -63,16 +63,34 @@ The hold-buffer account now counts chains that end at a port buffer as I/O
 Sign-off
 --------
 
-``make THREADS=8 signoff SIGNOFF_ARGS=--record`` ran from a clean checkout
-of 3dd4ca6 (route-17's views committed) on route-17's build; no layout stage
-ran again. The sign-off command ended (``route-17/signoff.txt``)::
+The first ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` ran from a clean
+checkout of 3dd4ca6 (route-17's views committed) on route-17's build; no
+layout stage ran again. The sign-off command ended
+(``route-17/signoff_3dd4ca6.txt``)::
 
    SIGNOFF FAIL pcal (not signed off): 28 passed; failed: power, ir; not applicable: frozen, levels, faults, record
 
 Power and IR did not run: the configuration names the power workload as the
 bench run ``test=workload``, and the directed test ``four_cut_frames`` had
 been added to that run, so no run had that name. Every other check passed,
-DRC and LVS among them. The own target check missed only the pending
-``scan_clk`` row (``route-17/targets.txt``). The test now runs in the
-``pps_align`` entry and the workload run is the workload alone again; the
-sign-off has not been repeated, so release 1.5 is not cut.
+DRC and LVS among them. e178874 moved the test to the ``pps_align`` entry, so
+that the workload run is the workload alone again.
+
+The same command then ran from a clean checkout of e178874 on the same build
+(04:18 to 05:07); again no layout stage ran. The sign-off command ended
+(``route-17/signoff.txt``)::
+
+   SIGNOFF PASS pcal: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures went into ``runs/signoff.csv``. Power on the workload is
+153.63 mW (154.17 in route-16), of which 54.85 mW in the SRAMs, and the worst
+static drop 0.447% (8.05 mV). The integration ledger took
+``u_frame_control`` from 0.23 to 2.07 mW and from 929 to 2,906 instances
+(design plan, Power on the workload). Setup is +1.398 ns at ss, and hold
++0.081 ns at ff in ``shift`` and +0.091 ns in ``func``. The own checks passed with their fault
+runs (``route-17/signoff_base.txt``): the timing models agree with flat timing
+within 5 ps at ss, tt and ff, every chain flushes (1,234 registers a chain),
+no control output is unknown after reset, and the committed IR feed points
+equal the database's. The own target check missed only the pending
+``scan_clk`` row (``route-17/targets.txt``), so ``make signoff`` ends with
+that one miss, as in route-16. This layout and commit are release 1.5.

@@ -210,6 +210,16 @@ means the stage did not produce the figure.
      - 0
      - 730,807
      - ``route-16.rst``
+   * - route-17
+     - clean checkout of f957e92 with an empty build/, make THREADS=8 final (a first attempt at 6f29b76 stopped in global routing on 81 overflows at u_acc_0); views committed in 3dd4ca6; make signoff --record at 3dd4ca6 failed power and ir (workload run renamed), at e178874 passed; release 1.5
+     - GDS, extracted, sign-off: SIGNOFF PASS, 30 checks; own check-targets missed scan_clk alone (pending)
+     - +1.398 (core_clk), +5.234 (fmt_clk), +7.606 (scan_clk)
+     - 0
+     - +0.082 (sign-off: +0.081)
+     - 0
+     - 0
+     - 741,975
+     - ``route-17.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.

@@ -10,82 +10,78 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks, full scan and 64 groups of spare cells.
 
-![Routed layout of release 1.4, run route-16, spare groups in red](runs/route-16/layout_spares.png)
+![Routed layout of release 1.5, run route-17, spare groups in red](runs/route-17/layout_spares.png)
 
 ## Targets and results
 
-The last release is release 1.4, commit 877d05c, with the layout of run
-route-16. Timing, power and check figures are the sign-off command's
-([summary](runs/route-16/signoff.txt), [record](runs/signoff.csv)), and
+The last release is release 1.5, commit e178874, with the layout of run
+route-17. Timing, power and check figures are the sign-off command's
+([summary](runs/route-17/signoff.txt), [record](runs/signoff.csv)), and
 clock, utilization and hold-buffer figures the own target check's
-([targets](runs/route-16/targets.txt)). Figures that involve the typical-only
+([targets](runs/route-17/targets.txt)). Figures that involve the typical-only
 SRAM timing model are estimates.
 
-| Target | Specification | Release 1.4 | Run |
+| Target | Specification | Release 1.5 | Run |
 |---|---|---|---|
-| Setup at ss, `func` / `shift` | slack >= 0 | +1.174 / +7.607 ns | route-16 |
-| Hold, both modes, every corner | slack >= 0 | +0.082 ns (ff) | route-16 |
-| Throughput / tone updates | 1 sample a cycle / 1 a tone a frame | 1.0 / 1.0 | route-16 |
-| Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles | route-16 |
-| Die area, aspect | 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 5.191e6 um2, 1.601 | route-16 |
-| Utilization at the floorplan | 46% | 46.21%, spares counted | route-16 |
-| Skew per domain at ss, SRAM pins included | <= 0.6 ns | 0.388 ns | route-16 |
-| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.448 ns `core_clk` | route-16 |
-| Insertion delay at ss, `shift` | 3.0 ns | **missed**, 3.360 ns | route-16 |
-| Clock-pin slew at tt | <= 150 ps | 106 ps | route-16 |
-| Slew, capacitance and fanout | SDC limits | pass | route-16 |
-| Hold buffers | < 8% of cell area | 0.32% | route-16 |
-| Static IR drop per rail | <= 3% | 0.45% | route-16 |
-| Power on the workload | - | 154.2 mW | route-16 |
-| DRC, LVS, antennas, routing | clean | pass | route-16 |
-| Equivalence, testbench, gate-level runs | proved, every run passes | pass | route-16 |
-| Line / branch coverage | >= 90% | 99.80 / 99.66% | route-16 |
-| Mutants caught | 85% of 30, 70% of 20 control | 100%, 90% | route-16 |
-| Synthesized cells | 91,000 | 90,234 | route-16 |
+| Setup at ss, `func` / `shift` | slack >= 0 | +1.398 / +7.607 ns | route-17 |
+| Hold, both modes, every corner | slack >= 0 | +0.081 ns (ff) | route-17 |
+| Throughput / tone updates | 1 sample a cycle / 1 a tone a frame | 1.0 / 1.0 | route-17 |
+| Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles | route-17 |
+| Die area, aspect | 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 5.220e6 um2, 1.600 | route-17 |
+| Utilization at the floorplan | 46% | 46.19%, spares counted | route-17 |
+| Skew per domain at ss, SRAM pins included | <= 0.6 ns | 0.435 ns | route-17 |
+| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.291 ns `core_clk` | route-17 |
+| Insertion delay at ss, `shift` | 3.0 ns | **missed**, 3.238 ns | route-17 |
+| Clock-pin slew at tt | <= 150 ps | 105 ps | route-17 |
+| Slew, capacitance and fanout | SDC limits | pass | route-17 |
+| Hold buffers | < 8% of cell area | 0.28% | route-17 |
+| Static IR drop per rail | <= 3% | 0.45% | route-17 |
+| Power on the workload | - | 153.6 mW | route-17 |
+| DRC, LVS, antennas, routing | clean | pass | route-17 |
+| Equivalence, testbench, gate-level runs | proved, every run passes | pass | route-17 |
+| Line / branch coverage | >= 90% | 99.52 / 99.25% | route-17 |
+| Mutants caught | 85% of 30, 70% of 20 control | 100%, 90% | route-17 |
+| Synthesized cells | 91,000 | 92,314 | route-17 |
 
 ## Closed and open
 
-Release 1.4: `make signoff-base SIGNOFF_ARGS=--record` from a clean checkout
-of 877d05c on route-16's build ended **SIGNOFF PASS** from the sign-off
-command (30 checks, [record](runs/route-16.rst)). The own checks (timing
-models against flat timing, scan flush through every chain, four-state check
-after reset, each with its fault run) pass, and `check-targets` misses only
-the one row of `signoff/pending`, so the design is not signed off. That row
-is `scan_clk` into the core tree, 3.360 ns against 3.0 ns at ss, which five
-attempts missed ([cts-27](runs/cts-27.rst) is the last). Design-review
-finding 23 stays open as specified: words accepted in the three `fmt_clk`
-edges before `s_axis_tready` closes on a `core_rst_n` are lost without a
-response.
+Release 1.5: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+e178874 on route-17's build ended **SIGNOFF PASS** from the sign-off command
+(30 checks, [record](runs/route-17.rst)). The own checks (timing models
+against flat timing, scan flush through every chain, four-state check after
+reset, IR feed points, each with its fault run) pass, and `check-targets`
+misses only the one row of `signoff/pending`, so the design is not signed
+off. That row is `scan_clk` into the core tree, 3.238 ns against 3.0 ns at
+ss, which five attempts on earlier layouts missed ([cts-27](runs/cts-27.rst)
+is the last). Design-review finding 23 stays open as specified: words
+accepted in the three `fmt_clk` edges before `s_axis_tready` closes on a
+`core_rst_n` are lost without a response.
 
-Release 1.5 is to be release 1.4's block with two changes in its RTL, laid
-out again from a clean checkout (run route-17, of f957e92):
+Release 1.5 is release 1.4's block with two changes in its RTL, laid out
+again from a clean checkout (run route-17, of f957e92):
 
 - `CONTROL.swap_iq` (interface specification, section I and Q exchange),
   which release 1.4 was to take as a metal change on its spare cells. The
   scripts, patches and sign-off configuration of that change stay in
   `eco/swap_iq/`, outside the build and CI; they run at commit b40d4d6.
 - Integration bookkeeping ([record](runs/integration-ledger.rst)): each
-  integration now carries its own sequence number, `INTEGRATION_FRAMES`,
+  integration carries its own sequence number, `INTEGRATION_FRAMES`,
   flags and latency from its start to its packet, an integration whose
   frames are all cut still has a packet, a cut last frame no longer waits
   for the next integration's frames, and a packet is abandoned only when a
   newer integration writes its bank before every slot is read. Eight
   directed tests, which failed on release 1.4's RTL, pass; five of them run
-  at 256 channels (`make bench-256`). The sign-off command's function checks
-  pass on this RTL (08636bb): bench, coverage 99.52% of lines and 99.25% of branches,
-  30 of 30 mutants and 18 of 20 control mutants caught. Of the two control
-  survivors, one is proven equivalent (`make formal-mutants`), and the other
+  at 256 channels (`make bench-256`). Of the two control mutants that
+  survive, one is proven equivalent (`make formal-mutants`), and the other
   (`u_accumulator.last_end` without its reset) changes the signal only while
   the core is in reset, when the ledger that reads it is held too; it is not
   proven.
 
-Route-17 laid the block out with no routing overflow or violations
-([record](runs/route-17.rst)): setup +1.398 ns, hold +0.082 ns, `core_clk`
-insertion 3.291 ns, `scan_clk` to the core tree 3.238 ns (pending). Its
-`make signoff` at 3dd4ca6 ended SIGNOFF FAIL on power and IR alone, which did
-not run because the configuration's workload run had been renamed by an added
-test; every other check, DRC and LVS among them, passed. The workload run is
-restored, and the sign-off has to be repeated, so release 1.5 is not cut.
+The SRAM wrapper also registers port 0 only where it is read, which took the
+dead registers that had stopped the first layout's global routing out of the
+netlist. Route-17 routed with no overflow or violations. Its first sign-off,
+at 3dd4ca6, failed power and IR alone, which could not run because an added
+test had renamed the workload run; e178874 restored the run.
 
 [runs/releases.rst](runs/releases.rst) gives every release, the closed items
 with their evidence, and the known weaknesses in full; the main ones:
