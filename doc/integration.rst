@@ -9,25 +9,24 @@ middle of the south edge. Inside the block, signals route on met1 to met4. The
 supplies arrive on met5 straps that cross the block from the west edge to the
 east edge, where your grid feeds them.
 
-Release 1.4 (commit 877d05c, run route-16) is release 1.3's design with the
-spare cells of section Spare cells. Its pins, outline and abstract are
-route-14's, and its timing and clock figures moved by the amounts that
-``runs/route-16.rst`` tables (``core_clk`` insertion 3.448 ns against
-3.469, setup at ss +1.178 ns against +1.014). The figures below come from run
-route-14, the layout of releases 1.2 and 1.3, and each table names it. Its layout was built from a clean checkout with
-an empty ``build/``, and ``make signoff`` then ran on that build from a clean
-checkout of each release commit; release 1.3 changed only the hand-off
-constraints, resolved at each corner (section Port budgets). Its outline is 2882.82 x 1800.64 um. The floorplan sizes the core from the
-synthesized netlist as the design plan derives it (section Floorplan). The
-netlist has slightly less cell area than the one the plan was sized from, so
-the die is one site narrower than the plan's 2883.28 um.
+This document describes release 1.5 (commit e178874), and its figures come
+from run route-17, the layout of that release. The layout was built from a
+clean checkout with an empty ``build/``. ``make signoff`` then ran on that
+build from a clean checkout of e178874, without running a layout stage again,
+and the sign-off command gave SIGNOFF PASS. Of the project's own checks, only
+the target check failed, on the insertion delay of ``scan_clk`` that section
+Clocks gives. The outline is 2890.18 x 1806.08 um. The floorplan sizes the
+die from the synthesized netlist as the design plan derives it (section
+Floorplan). The netlist of release 1.5 has more cell area than the one the
+plan was sized from, so the die is larger than the plan's
+2883.28 x 1800.64 um.
 
 Pins
 ----
 
 The position is the centre of each pin along its edge, from the southwest
 corner of the block. Edge, layer and position were printed by
-``scripts/pin_table.tcl`` from the routed database of route-14, and the clock
+``scripts/pin_table.tcl`` from the routed database of route-17, and the clock
 and budget are those of ``constraints/pcal.sdc``. To print the table for
 another build, run::
 
@@ -36,28 +35,28 @@ another build, run::
 ======================  =========  =====  =====  ==================================  ======================  ==============
 Port                    Direction  Edge   Layer  Position (um)                       Clock                   Budget (ns)
 ======================  =========  =====  =====  ==================================  ======================  ==============
-``adc_data_q[7:0]``     input      west   met3   y 885.0 (bit 0) to 870.7 (bit 7)    ``adc_clk`` at the pin  in 5.0 / 1.0
-``adc_rst_n``           input      west   met3   y 868.7                             asynchronous            max delay 12.5
-``adc_clk``             input      west   met3   y 866.7                             period 12.5 ns
-``adc_data_i[7:0]``     input      west   met3   y 864.6 (bit 0) to 850.3 (bit 7)    ``adc_clk`` at the pin  in 5.0 / 1.0
-``pps_in``              input      west   met3   y 819.7                             ``core_clk``            in 6.0 / 0.0
+``adc_data_q[7:0]``     input      west   met3   y 889.1 (bit 0) to 874.8 (bit 7)    ``adc_clk`` at the pin  in 5.0 / 1.0
+``adc_rst_n``           input      west   met3   y 872.8                             asynchronous            max delay 12.5
+``adc_clk``             input      west   met3   y 870.7                             period 12.5 ns
+``adc_data_i[7:0]``     input      west   met3   y 868.7 (bit 0) to 854.4 (bit 7)    ``adc_clk`` at the pin  in 5.0 / 1.0
+``pps_in``              input      west   met3   y 821.8                             ``core_clk``            in 6.0 / 0.0
 ``core_clk``            input      south  met2   x 66.0                              period 12.5 ns
 ``core_rst_n``          input      south  met2   x 68.3                              asynchronous            max delay 12.5
-``scan_clk``            input      south  met2   x 1425.3                            period 40.0 ns
-``scan_mode``           input      south  met2   x 1427.6                            static
-``scan_en``             input      south  met2   x 1429.9                            ``scan_clk``            in 10.0 / 0.0
-``scan_in[7:0]``        input      south  met2   x 1432.2 (bit 0) to 1464.4 (bit 7)  ``scan_clk``            in 10.0 / 0.0
-``scan_out[7:0]``       output     south  met2   x 1434.5 (bit 0) to 1466.7 (bit 7)  ``scan_clk``            out 10.0 / 0.0
-``m_axis_tdata[31:0]``  output     east   met3   y 1042.1 (bit 31) to 978.9 (bit 0)  ``fmt_clk``             out 7.0 / 0.0
-``m_axis_tvalid``       output     east   met3   y 976.8                             ``fmt_clk``             out 7.0 / 0.0
-``m_axis_tlast``        output     east   met3   y 974.8                             ``fmt_clk``             out 7.0 / 0.0
-``m_axis_tready``       input      east   met3   y 972.7                             ``fmt_clk``             in 7.0 / 0.8
-``fmt_rst_n``           input      east   met3   y 970.7                             asynchronous            max delay 12.5
-``fmt_clk``             input      east   met3   y 968.7                             period 16.0 ns
-``s_axis_tready``       output     east   met3   y 966.6                             ``fmt_clk``             out 7.0 / 0.0
-``s_axis_tlast``        input      east   met3   y 964.6                             ``fmt_clk``             in 7.0 / 0.8
-``s_axis_tvalid``       input      east   met3   y 962.5                             ``fmt_clk``             in 7.0 / 0.8
-``s_axis_tdata[31:0]``  input      east   met3   y 960.5 (bit 0) to 897.3 (bit 31)   ``fmt_clk``             in 7.0 / 0.8
+``scan_clk``            input      south  met2   x 1429.9                            period 40.0 ns
+``scan_mode``           input      south  met2   x 1432.2                            static
+``scan_en``             input      south  met2   x 1434.5                            ``scan_clk``            in 10.0 / 0.0
+``scan_in[7:0]``        input      south  met2   x 1436.8 (bit 0) to 1469.0 (bit 7)  ``scan_clk``            in 10.0 / 0.0
+``scan_out[7:0]``       output     south  met2   x 1439.1 (bit 0) to 1471.3 (bit 7)  ``scan_clk``            out 10.0 / 0.0
+``m_axis_tdata[31:0]``  output     east   met3   y 1046.2 (bit 31) to 982.9 (bit 0)  ``fmt_clk``             out 7.0 / 0.0
+``m_axis_tvalid``       output     east   met3   y 980.9                             ``fmt_clk``             out 7.0 / 0.0
+``m_axis_tlast``        output     east   met3   y 978.9                             ``fmt_clk``             out 7.0 / 0.0
+``m_axis_tready``       input      east   met3   y 976.8                             ``fmt_clk``             in 7.0 / 0.8
+``fmt_rst_n``           input      east   met3   y 974.8                             asynchronous            max delay 12.5
+``fmt_clk``             input      east   met3   y 972.7                             period 16.0 ns
+``s_axis_tready``       output     east   met3   y 970.7                             ``fmt_clk``             out 7.0 / 0.0
+``s_axis_tlast``        input      east   met3   y 968.7                             ``fmt_clk``             in 7.0 / 0.8
+``s_axis_tvalid``       input      east   met3   y 966.6                             ``fmt_clk``             in 7.0 / 0.8
+``s_axis_tdata[31:0]``  input      east   met3   y 964.6 (bit 0) to 901.3 (bit 31)   ``fmt_clk``             in 7.0 / 0.8
 ======================  =========  =====  =====  ==================================  ======================  ==============
 
 The west and east pins are met3 shapes 0.3 um wide at a pitch of 2.04 um. The
@@ -80,28 +79,28 @@ each mode and corner, and each names its own corner's register with
 ``-reference_pin``. Time each corner with its own SDC. Your ends of these
 paths must be balanced against the block's insertion delay (see Clocks).
 
-============  ===========  ======  ================================================================  ============
-Clock         Ports        Corner  Reference register (route-14)                                     Arrival (ns)
-============  ===========  ======  ================================================================  ============
-``core_clk``  ``pps_in``   ss      ``u_fft/gen_stage[3].gen_next.u_stage/delay_re[5][4]$_DFF_P_``    3.092
-``core_clk``  ``pps_in``   tt      ``u_readout/gen_slot[11].high[27]$_DFF_P_``                       1.771
-``core_clk``  ``pps_in``   ff      ``u_tone_selector/out_im[11]$_DFF_P_``                            1.211
-``fmt_clk``   stream pair  ss      ``u_stream_rx/skid_head[3]$_DFFE_PP_``                            1.877
-``fmt_clk``   stream pair  tt      ``u_command_fifo/entries[10][15]$_DFFE_PP_``                      1.073
-``fmt_clk``   stream pair  ff      ``u_command_fifo/entries[11][14]$_DFFE_PP_``                      0.713
-``scan_clk``  scan ports   ss      ``u_fft/gen_stage[1].gen_first.u_stage/delay_re[6][11]$_DFF_P_``  3.021
-``scan_clk``  scan ports   tt      ``u_accumulator/s3_im[3]$_DFF_P_``                                1.731
-``scan_clk``  scan ports   ff      ``u_accumulator/s4_re[8]$_DFF_P_``                                1.182
-============  ===========  ======  ================================================================  ============
+============  ===========  ======  =================================================================  ============
+Clock         Ports        Corner  Reference register (route-17)                                      Arrival (ns)
+============  ===========  ======  =================================================================  ============
+``core_clk``  ``pps_in``   ss      ``u_pfb_fir/sum_i_5[10]$_DFF_P_``                                  2.972
+``core_clk``  ``pps_in``   tt      ``u_fft/gen_stage[1].gen_first.u_stage/delay_re[15][11]$_DFF_P_``  1.706
+``core_clk``  ``pps_in``   ff      ``u_tone_selector/s4_next_phase[7]$_DFF_P_``                       1.167
+``fmt_clk``   stream pair  ss      ``u_command_fifo/entries[13][7]$_DFFE_PP_``                        1.811
+``fmt_clk``   stream pair  tt      ``u_stream_tx/abort_pending$_DFFE_PN0P_``                          1.039
+``fmt_clk``   stream pair  ff      ``u_command_fifo/entries[7][26]$_DFFE_PP_``                        0.696
+``scan_clk``  scan ports   ss      ``u_config/align_fault_seen$_DFFE_PN0P_``                          2.888
+``scan_clk``  scan ports   tt      ``u_readout/fifo_data[32]$_SDFF_PN0_``                             1.657
+``scan_clk``  scan ports   ff      ``u_fft/gen_stage[1].gen_first.u_stage/delay_re[13][8]$_DFF_P_``   1.133
+============  ===========  ======  =================================================================  ============
 
 The registers are those that the SDC picked on the flow's extraction of
-route-14. The arrival is taken midway between the early and the late arrival
+route-17. The arrival is taken midway between the early and the late arrival
 under the 5% derates, so it is lower than the means of the Clocks table, which
 are late arrivals. Another corner's SDC would shift the budgets. At ss the
-fast corner's registers arrive 58.5 ps (``core_clk``) and 50.5 ps
+fast corner's registers arrive 41.0 ps (``core_clk``) and 50.0 ps
 (``scan_clk``) before the mean, which moves the port slacks at ss by up to
-61 ps. Sign-off extracts its own parasitics and may pick another register,
-which lies within 2.4 ps of the same mean.
+53 ps. Sign-off extracts its own parasitics and may pick another register,
+which lies within 1.9 ps of the same mean.
 
 The scan ports are timed in the ``shift`` mode only, and the other timed ports in ``func`` only.
 In the mode in which a port carries nothing, it is bounded by a maximum delay
@@ -125,7 +124,7 @@ pin and reaches its tree through a clock mux, which passes ``scan_clk`` in the
 SRAMs. ``scan_clk`` runs at 25 MHz in ``shift`` only and reaches each mux by
 its own branch.
 
-The table gives the insertion delay of each tree in route-14, as the earliest
+The table gives the insertion delay of each tree in route-17, as the earliest
 and the latest rising edge at its sinks, in ns from the clock pin, with the
 mean over its registers in parentheses. The figures come from the clock
 reports of the final layout (``build/pcal/reports/6_final_clock_MODE_CORNER.txt``),
@@ -135,20 +134,21 @@ corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C).
 ================  ====  =========================  =========================  =========================
 Clock (mode)      Tree  ss                         tt                         ff
 ================  ====  =========================  =========================  =========================
-``core_clk``      core  3.045 to 3.469 (3.248)     1.713 to 2.009 (1.860)     1.144 to 1.373 (1.271)
-``adc_clk``       adc   1.186 to 1.202 (1.194)     0.667 to 0.678 (0.672)     0.454 to 0.462 (0.458)
-``fmt_clk``       fmt   1.868 to 2.007 (1.972)     1.062 to 1.148 (1.127)     0.702 to 0.762 (0.749)
-``scan_clk``      core  2.999 to 3.422 (3.202)     1.688 to 1.983 (1.834)     1.126 to 1.355 (1.253)
-``scan_clk``      adc   2.649 to 2.664 (2.656)     1.500 to 1.510 (1.505)     1.021 to 1.029 (1.025)
-``scan_clk``      fmt   2.842 to 2.981 (2.946)     1.621 to 1.707 (1.686)     1.093 to 1.153 (1.140)
+``core_clk``      core  2.856 to 3.291 (3.121)     1.627 to 1.905 (1.791)     1.105 to 1.307 (1.225)
+``adc_clk``       adc   1.257 to 1.285 (1.267)     0.707 to 0.724 (0.713)     0.477 to 0.489 (0.482)
+``fmt_clk``       fmt   1.853 to 1.939 (1.902)     1.060 to 1.115 (1.091)     0.708 to 0.746 (0.731)
+``scan_clk``      core  2.803 to 3.238 (3.068)     1.596 to 1.874 (1.760)     1.084 to 1.285 (1.204)
+``scan_clk``      adc   2.511 to 2.539 (2.521)     1.433 to 1.451 (1.440)     0.976 to 0.989 (0.981)
+``scan_clk``      fmt   2.670 to 2.757 (2.719)     1.530 to 1.584 (1.561)     1.037 to 1.075 (1.059)
 ================  ====  =========================  =========================  =========================
 
-The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.191 ns
-before to 0.046 ns after the register mean at ss. ``scan_clk`` is timed in
+The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.265 ns
+to 0.023 ns before the register mean at ss. ``scan_clk`` is timed in
 ``shift`` and the others in ``func``. The means are over the registers alone
-(8,800 in the core tree, 157 and 742 in the others), and the earliest and
-latest edges at ss are both those of registers. In route-14 the insertion
-delay of ``scan_clk`` to the core tree at ss is 3.422 ns, over the
+(8,973 in the core tree, 159 and 744 in the others). The latest edge of the
+core tree is a register's at every corner, and its earliest edge is an SRAM
+clock pin's at ss and tt and a register's at ff. In route-17 the insertion
+delay of ``scan_clk`` to the core tree at ss is 3.238 ns, over the
 specification's limit of 3.0 ns (design plan, Clock budgets). Every other
 tree is within its limit.
 
@@ -183,7 +183,7 @@ and the clock latency of the capturing register. The arcs of ``scan_en``,
 which are taken with its case analysis released, are written the same way. For
 route-14, the models written from the fast corner's SDC and from each corner's
 own were identical byte for byte at ss, tt and ff, in both modes, although the
-registers lie up to 58.5 ps apart at ss.
+registers lay up to 58.5 ps apart at ss.
 
 Resets
 ------
@@ -214,15 +214,15 @@ The supply pins ``VPWR`` and ``VGND`` are met5 straps 1.6 um wide that run
 across the whole block and end on its west and east edges. The straps of each
 net repeat every 27.2 um, and the two nets alternate 13.6 um apart. The
 ``VGND`` straps lie at y = 24.48 + 27.2 k um and the ``VPWR`` straps at
-y = 38.08 + 27.2 k um from the south edge. In route-14 there are 65 straps of
-each net, ``VGND`` from y = 24.48 to 1765.28 um and ``VPWR`` from 38.08 to
-1778.88 um, which ``scripts/pin_table.tcl`` also reports.
+y = 38.08 + 27.2 k um from the south edge. In route-17 there are 66 ``VGND``
+straps, from y = 24.48 to 1792.48 um, and 65 ``VPWR`` straps, from y = 38.08
+to 1778.88 um, which ``scripts/pin_table.tcl`` also reports.
 
 Connect every strap at both ends. The block was signed off with an ideal
-supply at both ends of every strap, 0.8 um inside the west and east edges (130
-feed points on each net, written from the floorplan database by
-``flow/power_sources.tcl``), so the drop of your grid up to the strap ends
-adds to the block's own drop on the same rail.
+supply at both ends of every strap, 0.8 um inside the west and east edges
+(130 feed points on ``VPWR`` and 132 on ``VGND``, written from the floorplan
+database by ``flow/power_sources.tcl``), so the drop of your grid up to the
+strap ends adds to the block's own drop on the same rail.
 
 The specification allows a static drop of 3% of 1.8 V (54 mV) on each rail.
 Because the drops of the top and the block add, the block takes 1% (18 mV) of
@@ -230,10 +230,10 @@ it, from its strap ends to its cells, and leaves 2% (36 mV) to the top, from
 its supply to the strap ends of every instance.
 
 ============================  =====================================
-Figure (route-14)             Value
+Figure (route-17)             Value
 ============================  =====================================
-Static drop on ``VPWR``       0.45% (8.10 mV)
-Static drop on ``VGND``       0.45% (8.02 mV)
+Static drop on ``VPWR``       0.45% (8.05 mV)
+Static drop on ``VGND``       0.44% (7.96 mV)
 Power on the workload         153.6 mW, 54.8 mW of it in the SRAMs
 Supply current                about 85 mA from 1.8 V
 ============================  =====================================
@@ -259,8 +259,9 @@ Step the instances by a whole number of strap pitches (27.2 um), so that every
 strap meets one of your straps at the same height. Between one instance's
 north edge and the next instance's south edge, leave at least 20 um for the
 routes to the 21 south-edge pins, which take about 15 um of met3 tracks at a
-pitch of 0.68 um. For the release outline, 1800.64 um high, a step of 67
-pitches (1822.4 um) leaves 21.76 um.
+pitch of 0.68 um. For the release outline, 1806.08 um high, a step of 68
+pitches (1849.6 um) leaves 43.52 um, because 67 pitches would leave only
+16.32 um.
 
 Over the block, route on met5 only, between the supply straps. The abstract
 obstructs met1 to met4 over the whole outline and holds nothing on met5 but
@@ -284,46 +285,44 @@ holds the data for the next tree, and it adds no shift cycle.
 =====  =========  ==============  ==================  ============
 Chain  Registers  Lockup latches  Trees, in order     Shift cycles
 =====  =========  ==============  ==================  ============
-0      1211       1               core, adc           1210
-1      1212       0               core                1212
-2      1212       0               core                1212
-3      1212       0               core                1212
-4      1211       1               core, fmt           1211
-5      1212       1               core, fmt           1212
-6      1212       1               core, fmt           1212
-7      1212       1               core, fmt           1212
+0      1234       1               core, adc           1233
+1      1234       0               core                1234
+2      1234       0               core                1234
+3      1234       0               core                1234
+4      1234       0               core                1234
+5      1234       1               core, fmt           1234
+6      1234       1               core, fmt           1234
+7      1234       1               core, fmt           1234
 =====  =========  ==============  ==================  ============
 
-The table is from route-14. The registers and latches are those of the stitch
+The table is from route-17. The registers and latches are those of the stitch
 report, and the shift cycles were measured by the scan flush through every
 chain (``make check-scan``). Chain 0 begins with the four falling-edge first
 stages of the elastic buffer's pointer synchronizer, so it shifts in one cycle
-less than it has registers. A full load takes 1212 cycles, 48.5 us at 25 MHz.
+less than it has registers. A full load takes 1234 cycles, 49.4 us at 25 MHz.
 Because the chains are stitched by placement, their order changes with every
 layout. The order of a build is in ``build/pcal/scan_chains.txt``, one line
 for each register or latch, with its chain, position, instance, tree and edge.
 
 The scan inputs count their budget from the register nearest the mean
 arrival of ``scan_clk`` at each corner, and their hold depends on how far each
-chain's first register lies from that arrival. In route-14 the worst hold
-slack from a scan input at ff is 0.20 ns in the flow's report, on the path
-from a scan input to the first register of chain 6, and the worst hold of
-``shift`` is 0.082 ns at sign-off, inside the chains. Keep every scan input
-stable until the ``scan_clk`` edge has reached the block's registers, as the
-budget's minimum of 0.0 ns requires.
+chain's first register lies from that arrival. In route-17 the worst hold of
+``shift`` is on the path from ``scan_in[7]`` to the first register of chain 7
+at ff, with 0.082 ns of slack in the flow's report and 0.081 ns at sign-off.
+Keep every scan input stable until the ``scan_clk`` edge has reached the
+block's registers, as the budget's minimum of 0.0 ns requires.
 
 Spare cells
 -----------
 
-From release 1.4 (run route-16) the block carries 64 groups of spare cells, 960 cells in
-all, spread over its logic so that no logic cell lies more than 350 um (x plus
-y) from a group. Each group holds two inverters, two NAND2, two NOR2, an
-``a21oi``, an ``o21ai``, two ``mux2``, an ``xor2``, a ``buf_4``, a
-``dlygate4sd3_1`` and an ``sdfrtp_1`` flip-flop, with a ``conb_1`` that ties
-every input. The gates are ``dont_touch``. The flip-flops are clock sinks on
-the tree of their region (61 on ``core_clk``, 2 on ``fmt_clk`` and 1 on
-``adc_clk`` in run route-16) and registers of the scan chains,
-so they count in the chain lengths below and shift like any other register.
+The block carries 64 groups of spare cells, 960 cells in all, spread over its
+logic so that no logic cell lies more than 350 um (x plus y) from a group.
+Each group holds two inverters, two NAND2, two NOR2, an ``a21oi``, an
+``o21ai``, two ``mux2``, an ``xor2``, a ``buf_4``, a ``dlygate4sd3_1`` and an
+``sdfrtp_1`` flip-flop, with a ``conb_1`` that ties every input. The gates are ``dont_touch``. The flip-flops are clock sinks on
+the tree of their region (60 on ``core_clk``, 2 on ``fmt_clk`` and 2 on
+``adc_clk`` in route-17) and registers of the scan chains, so they count in
+the chain lengths of section Scan and shift like any other register.
 The spares take no part in the block's function until an ECO connects them,
 and their names begin with ``spare_g``. Keep them in any netlist or
 abstract that you derive, and do not let a top-level optimization remove
@@ -337,8 +336,8 @@ into the polyphase filter, for a sampler whose outputs reach the block
 exchanged. It is 0 after a core reset. A ``REG_WRITE`` to ``CONTROL`` writes
 both bits, so repeat ``sync_edge`` in bit 0. The interface specification
 gives the sample from which a write takes effect, and you must discard an
-integration that spans the write (section I and Q exchange). Release 1.5 has
-the bit in its RTL and is laid out again. Release 1.4 reads it as 0.
+integration that spans the write (section I and Q exchange). Release 1.4 reads
+the bit as 0.
 
 Figures that rest on the SRAM model
 -----------------------------------
