@@ -229,12 +229,15 @@ formal:
 
 # Equivalence of the surviving control mutants
 # Each mutant is a patched copy of its unit under build/, and each proof holds
-# it against the unchanged unit on the same inputs. The tasks that sby expects
-# to fail show that the same comparison catches a mutant that does differ.
+# it against the unchanged unit on the same inputs. The accumulator's last_end
+# is compared at the ledger that reads it, so that proof pairs each accumulator
+# with its own frame control. The tasks that sby expects to fail show that the
+# same comparison catches a mutant that does differ.
 MUTANT_DIR := build/mutant-proof
 # The proof files name the mutant copies by this path, whatever MUTANT_DIR is
 MUTANT_SOURCES := build/mutant-proof/mutants
-MUTANT_PROOFS := readout:prove readout:prove_bit0 readout:reach readout:then_bit0
+MUTANT_PROOFS := readout:prove readout:prove_bit0 readout:reach readout:then_bit0 \
+  ledger:prove ledger:prove_eight ledger:reach ledger:every_frame
 
 .PHONY: formal-mutants
 formal-mutants:

@@ -114,8 +114,17 @@ recorded); ``ledger_full`` sends 1PPS bursts two to five samples apart and
 fails on both. Survivor 99 (``slots_sent[7]`` inverted in the readout) is
 proven equivalent by ``make formal-mutants``, whose miter now follows the
 readout's waiting registers. Survivor 108 (``u_accumulator.last_end`` without
-its reset) differs only while ``core_rst_n`` holds the ledger in reset; it is
-not proven.
+its reset) holds its value through a core reset and is loaded again at the
+first clock edge after it, when the ledger is empty, so its one read (the
+close of the oldest entry) cannot see it. ``make formal-mutants`` proves it
+equivalent by k-induction at 128 channels: a miter holds the original
+accumulator with its frame control against the mutant accumulator with a
+second frame control on the same inputs and SRAM words, with any reset
+sequence in ``func``. The cover that reaches a close by ``last_end`` and a
+reset while the mutant's ``last_end`` is 1 runs at 8 channels, with its own
+proof there, since at 128 channels the close comes 775 solver steps after
+reset. A mutant that also loses the ``TAG_LAST`` term fails the same
+comparison, as it must.
 
 The first layout of this RTL (started at 6f29b76) stopped in global routing
 with 81 overflows at the top edge of ``u_acc_0``, all on the nets from the

@@ -430,9 +430,10 @@ Known weaknesses
   would give the same results outside those integrations and pass. A clear
   that takes effect late is caught within about 80 samples, a late set only
   within about six frames.
-- Control mutant 108 (``u_accumulator.last_end`` without its reset) survives.
-  It differs only while ``core_rst_n`` holds the ledger in reset, but no proof
-  was run for it (``integration-ledger.rst``).
+- The proof of control mutant 108 (``u_accumulator.last_end`` without its
+  reset) is complete at 128 channels, but its cover runs at 8 channels only
+  (``integration-ledger.rst``). Neither mutant proof covers the ``shift``
+  mode.
 - The integration ledger's tests leave out 1PPS events on neighbouring
   samples at the top level, a packet dropped without a trailer in the
   back-end bench, the ledger-loss term of the invalid flag alone, and a held

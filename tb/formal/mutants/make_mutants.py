@@ -16,6 +16,14 @@ SLOT_INCREMENT = """\
             slots_sent_next = slots_sent + 8'd1;
 """
 
+LAST_END_RESET = """\
+      last_end <= 1'b0;
+"""
+
+LAST_END_LOAD = """\
+      last_end <= s5_frame_end & s5_tag[TAG_LAST];
+"""
+
 # Each mutant is a list of (text in the RTL, replacement), and every text
 # must occur exactly once.
 MUTANTS = {
@@ -27,6 +35,13 @@ MUTANTS = {
     ]),
     "pcal_readout_slots_then_bit0": ("pcal_readout", [
         (SLOT_INCREMENT, "            slots_sent_next = (slots_sent + 8'd1) ^ 8'h01;\n"),
+    ]),
+    "pcal_accumulator_last_end_no_reset": ("pcal_accumulator", [
+        (LAST_END_RESET, ""),
+    ]),
+    "pcal_accumulator_last_end_every_frame": ("pcal_accumulator", [
+        (LAST_END_RESET, ""),
+        (LAST_END_LOAD, "      last_end <= s5_frame_end;\n"),
     ]),
 }
 

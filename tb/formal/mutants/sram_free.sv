@@ -1,6 +1,8 @@
 // SRAM wrapper with free read data
 
-module pcal_sram_256x32 (
+module pcal_sram_256x32 #(
+  parameter bit PORT0_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        p0_en,
   input  logic        p0_we,

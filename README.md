@@ -71,11 +71,8 @@ again from a clean checkout (run route-17, of f957e92):
   for the next integration's frames, and a packet is abandoned only when a
   newer integration writes its bank before every slot is read. Eight
   directed tests, which failed on release 1.4's RTL, pass; five of them run
-  at 256 channels (`make bench-256`). Of the two control mutants that
-  survive, one is proven equivalent (`make formal-mutants`), and the other
-  (`u_accumulator.last_end` without its reset) changes the signal only while
-  the core is in reset, when the ledger that reads it is held too; it is not
-  proven.
+  at 256 channels (`make bench-256`). Both control mutants that survive
+  are proven equivalent (`make formal-mutants`).
 
 The SRAM wrapper also registers port 0 only where it is read, which took the
 dead registers that had stopped the first layout's global routing out of the
@@ -114,7 +111,7 @@ for its sign-off. The sky130hd kit and its SRAM macros are read from
 | `make cts`, `groute`, `route`, `eco`, `final` | clock tree, global routing and congestion map, detailed routing, clock trim and routed repair, then fill, extraction, GDS, reports |
 | `make signoff` | views, IR feed points, `signoff run signoff/pcal.toml`, own checks (`signoff-base`) |
 | `make views`, `views-commit` | hand-off views in `build/pcal/handoff/` (see the Integration document), and the abstract and timing models copied into `views/` |
-| `make formal`, `formal-mutants` | proofs (SymbiYosys) of the FIFO reset handshake and of the readout's surviving control mutant |
+| `make formal`, `formal-mutants` | proofs (SymbiYosys) of the FIFO reset handshake and of the two surviving control mutants (readout, accumulator with the ledger) |
 | `make check-targets`, `check-model`, `check-scan`, `check-x`, `flow-check` | target check on the reports, models against flat timing, scan flush through every chain, four-state check after reset, placed floorplan, spare and scan targets |
 | `make power-account` | a sign-off run's power by group and by unit |
 | `make check-power-sources`, `power-sources-update` | IR feed points of the sign-off configurations against the floorplan, and their rewrite |
