@@ -117,8 +117,9 @@ module pcal_frame_control #(
   end
 
   // Classify the sample at the read port
+  // The first sample read after a restart starts a frame at position 0.
   assign reference = pps_event_2 & in_valid;
-  assign boundary = (position == '0);
+  assign boundary = (position == '0) | restart_pending;
   assign realign = reference & ~boundary;
   assign boundary_event = reference & boundary;
   assign frame_start = in_valid & (boundary | realign | restart_pending);
@@ -368,7 +369,9 @@ module pcal_frame_control #(
   end
 
   // Watch the frame after a complete last frame. A cut at its positions 1 to
-  // CHANNELS - 2 stops the emission of that last frame in the FFT.
+  // CHANNELS - 2 stops the emission of that last frame in the FFT. A restart
+  // with the position back at 0 cuts nothing: the watched frame is complete,
+  // and the last frame is emitted before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       watching <= 1'b0;
@@ -427,8 +430,12 @@ module pcal_frame_control #(
 
       // Decide the close of a complete last frame after the frame that follows it
       if (watching && restart_event) begin
-        entry_timed[watch_entry] <= 1'b1;
-        entry_close[watch_entry] <= close_at;
+        if (position == '0) begin
+          entry_emitted[watch_entry] <= 1'b1;
+        end else begin
+          entry_timed[watch_entry] <= 1'b1;
+          entry_close[watch_entry] <= close_at;
+        end
       end else if (watching && frame_start) begin
         if (boundary_start | (realign & (position == LAST_POSITION))) begin
           entry_emitted[watch_entry] <= 1'b1;
