@@ -95,9 +95,10 @@ so its tones' NCO phases are not advanced. Every frame after a restart is
 therefore unsettled until the next 1PPS event, which restarts the phases.
 After a restart the frame counter starts again at position 0 with the first
 sample read, so the station's next 1PPS is a realignment, and while
-integrations run an alignment fault. A restart while the previous
-integration's last frame is still in the FFT makes that integration invalid
-as well, without the restart bit. How many frame starts the running
+integrations run an alignment fault, unless its reference sample is that
+first sample. A restart that cuts a frame while the
+previous integration's last frame is still in the FFT makes that integration
+invalid as well, without the restart bit. How many frame starts the running
 integration counts across two restarts close together is free.
 
 A single missing ``adc_clk`` edge leaves the fill at 1 and is not detected.
@@ -351,8 +352,8 @@ With more tones at 64 channels a packet can be abandoned as described below.
 Because a cut frame counts as one frame, 1PPS events can shorten the next
 integration below the bound. When the next integration lasts fewer than
 about ``1.28 (3 T + 5) + 20`` samples at the read port (334 samples for
-80 tones), no readout can finish in it, and the packet is abandoned even
-with ``m_axis_tready`` high.
+80 tones), no readout can finish in it, and the packet can be abandoned
+even with ``m_axis_tready`` high.
 From 48 tones at 64 channels the free read cycles, not the stream, set the
 pace of the packet.
 

@@ -367,8 +367,8 @@ Each item closed, with its evidence:
 Open
 ----
 
-``scan_clk`` into the core tree reaches 3.422 ns against 3.0 ns in route-14
-(3.364 in route-13, 3.401 in route-12). In route-14 the core registers arrive
+``scan_clk`` into the core tree reaches 3.238 ns against 3.0 ns in route-17,
+the layout of release 1.5 (3.422 in route-14). In route-14 the core registers arrive
 3.20 ns after ``scan_clk`` on average, so the mean alone is over the limit.
 Pin, branch and mux take 1.18 ns and the register tree below the mux 1.82 to
 2.25 ns (Baoding-PCAL design plan, Clock budgets). Three earlier attempts
