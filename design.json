@@ -50,12 +50,12 @@
       "+test=pps_align,arm_after_stop,ledger_full,four_cut_frames",
       "+test=reset_core,reset_again +seed=1 +verilator+rand+reset+2",
       "+test=reset_fmt,reset_sweep_results +seed=2 +verilator+rand+reset+2",
-      "+test=reset_adc,restart_settling +seed=3",
+      "+test=reset_adc,restart_settling,restart_frame_end +seed=3",
       "+test=reset_all,reset_sweep_adc +seed=4 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2",
       "+test=overrun +seed=6",
       "+test=tables,bound_three_cuts +seed=7",
-      "+test=misaligned_pps,cut_frame +seed=8"
+      "+test=misaligned_pps,cut_frame,restart_first_read +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

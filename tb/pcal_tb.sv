@@ -3999,6 +3999,329 @@ module pcal_tb;
     ledger_burst(spacings, 17);
   endtask
 
+  // Restarts at frame boundaries
+
+  // Assert adc_rst_n 0.35 cycle after a core_clk edge, so that the assertion and a release 160 or
+  // 170 ns later keep clear of every core_clk and adc_clk edge
+  localparam real RESTART_PHASE = 0.35;
+  localparam realtime RESTART_PULSE = 170.0;
+
+  // Longest time from the adc_rst_n release to the first sample at the read port
+  localparam realtime ADC_RECOVERY = 238.0;
+
+  localparam logic [31:0] CLEAR_RESTART_BITS = 32'h0000_00c0;
+
+  task automatic adc_reset_pulse(realtime at, realtime length);
+    wait_until(at);
+    adc_rst_n = 1'b0;
+    restart_times.push_back($realtime);
+    #(length);
+    adc_rst_n = 1'b1;
+  endtask
+
+  function automatic logic [31:0] latency_word();
+    return {16'(channels), 16'(channels + 45)};
+  endfunction
+
+  // Header fields that every packet of a directed run must have
+  function automatic void check_directed_header(int found, int number, int frames, int tones, string what);
+    header_t header;
+    header = headers[found];
+    check(header.word0[31:28] == 4'd2 && header.word0[7:0] == 8'(number) && header.word0[23:16] == 8'd0,
+          $sformatf("%s: header %08h, expected sequence %0d and dropped 0", what, header.word0, number));
+    check(header.word1 == 32'(frames), $sformatf("%s: header word 1 %08h, expected %0d frames", what, header.word1, frames));
+    check(header.word3 == latency_word(),
+          $sformatf("%s: header word 3 %08h, expected %08h (latency_cycles CHANNELS + 45)", what, header.word3,
+                    latency_word()));
+    check_length(found, tones, what);
+  endfunction
+
+  // Find the last core_clk edge after an adc_rst_n assertion that loads a sample into the read port
+  // register. The core side sees the writer stop at its second or third edge. While integrations run,
+  // a 1PPS whose reference edge is the n-th edge after the assertion, 40 samples into a frame, is an
+  // alignment fault if that edge loads a sample and is ignored if it loads none.
+  task automatic find_last_load(output int last_edge);
+    logic [31:0] value;
+    longint      grid;
+    longint      base;
+    bit          taken [6];
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+      // Put the frame grid on a known sample, then clear the sticky bits
+      grid = pin_index + 16;
+      place_pps(grid);
+      wait_sample(grid + 8);
+      command(REG_WRITE, STATUS_CLEAR, 1'b1, CLEAR_RESTART_BITS, DONE, "STATUS_CLEAR");
+
+      // Restart 40 samples into a frame with a 1PPS for the sample of the numbered edge
+      base = grid + longint'(channels) * ((pin_index + 16 - grid) / longint'(channels) + 1) + 40;
+      place_pps(base + longint'(edge_number));
+      wait_sample(base + 1);
+      adc_reset_pulse(read_port_time(base) + RESTART_PHASE * core_period, RESET_LENGTH);
+      repeat (40) @(posedge core_clk);
+      register_read(STATUS, value);
+      check(pps_placed(base + longint'(edge_number)), $sformatf("the 1PPS for sample %0d was not placed",
+                                                               base + longint'(edge_number)));
+      check(value[RECENTRED], $sformatf("STATUS %08h after an adc reset lacks recentred", value));
+      taken[edge_number] = value[ALIGN_FAULT];
+      note($sformatf("1PPS at edge %0d after the adc reset, 40 samples into a frame: STATUS %08h, %s", edge_number,
+                     value, taken[edge_number] ? string'("an alignment fault") : string'("ignored")));
+    end
+    command(REG_WRITE, STATUS_CLEAR, 1'b1, CLEAR_RESTART_BITS, DONE, "STATUS_CLEAR");
+    check(taken[1] && taken[2] && !taken[4] && !taken[5],
+          $sformatf("1PPS events at edges 1 to 5 after an adc reset taken as %0d%0d%0d%0d%0d, but the core side sees the writer stop at its second or third edge",
+                    taken[1], taken[2], taken[3], taken[4], taken[5]));
+    last_edge = taken[3] ? 3 : 2;
+    note($sformatf("the last sample before an adc reset is loaded at edge %0d after the assertion", last_edge));
+  endtask
+
+  // adc_rst_n swept so that the read data stops from 12 samples before the end of the first frame of
+  // integration 1 to 6 samples into its second frame. Integration 0 stays valid when the FFT has
+  // emitted its last frame, which takes CHANNELS - 1 samples of the next one. Integration 1 holds the
+  // restart. Both report CHANNELS + 45 cycles, as measured or as carried over from the last
+  // measurement, and INFO gives integration 1's figure.
+  task automatic test_restart_frame_end();
+    logic [31:0] info;
+    logic [31:0] value;
+    longint      start;
+    longint      last;
+    int          tones;
+    int          frames;
+    int          last_edge;
+    int          read;
+    int          found;
+    bit          emitted;
+    header_t     header [2];
+    ready_mode = READY_HIGH;
+    tones = 53;
+    frames = channels == 128 ? 4 : 3;
+    own_setup(tones);
+    grid_period = 4 * longint'(channels);
+    directed_arm(frames, start);
+    find_last_load(last_edge);
+
+    for (int offset = -12; offset <= 6; offset++) begin
+      // Stop the read data after sample CHANNELS + offset of integration 1
+      directed_arm(frames, start);
+      read = channels + offset;
+      last = start + longint'(frames * channels + read) - 1;
+      wait_sample(last + 1);
+      adc_reset_pulse(read_port_time(last) - (real'(last_edge) - RESTART_PHASE) * core_period, RESET_LENGTH);
+
+      // Let integration 1 end the run, and read INFO after its packet
+      #(0.5 * real'(channels) * core_period);
+      command(STOP, 16'h0, 1'b0, 32'h0, DONE, "STOP after the adc reset");
+      wait_packets(2, "around the adc reset");
+      register_read(INFO, info);
+      register_read(STATUS, value);
+      command(REG_WRITE, STATUS_CLEAR, 1'b1, CLEAR_RESTART_BITS, DONE, "STATUS_CLEAR");
+      check(headers.size() == directed_first + 2,
+            $sformatf("offset %0d: %0d result packets, expected 2 before the STOP took effect", offset,
+                      headers.size() - directed_first));
+
+      // Check both packets
+      emitted = read >= channels - 1;
+      for (int number = 0; number < 2; number++) begin
+        found = directed_first + number;
+        header[number] = headers[found];
+        check_directed_header(found, number, frames, tones, $sformatf("offset %0d, integration %0d", offset, number));
+      end
+      if (emitted) begin
+        check(header[0].word0[27:25] == 3'b000,
+              $sformatf("offset %0d: integration 0, its last frame emitted before the restart, has header %08h",
+                        offset, header[0].word0));
+        check(header[0].word2 == 32'(frames * tones),
+              $sformatf("offset %0d: integration 0 made %0d accumulator writes, expected %0d", offset,
+                        header[0].word2, frames * tones));
+      end else begin
+        check(header[0].word0[27:25] == 3'b100,
+              $sformatf("offset %0d: integration 0, its last frame still in the FFT at the restart, has header %08h, expected invalid without the fault and restart bits",
+                        offset, header[0].word0));
+      end
+      check(header[1].word0[27:25] == 3'b101,
+            $sformatf("offset %0d: integration 1, holding the restart, has header %08h, expected invalid with the restart bit",
+                      offset, header[1].word0));
+      check(info == header[1].word3,
+            $sformatf("offset %0d: INFO %08h after the packet of integration 1, whose word 3 is %08h", offset, info,
+                      header[1].word3));
+      check(value == {16'd0, 8'(tones), 8'h98},
+            $sformatf("offset %0d: STATUS %08h after the last packet, expected %08h", offset, value,
+                      {16'd0, 8'(tones), 8'h98}));
+      note($sformatf("offset %0d: %0d samples of integration 1 read; integration 0 %08h, %0d writes, latency %0d; integration 1 %08h, %0d writes, latency %0d; INFO latency %0d",
+                     offset, read, header[0].word0, header[0].word2, header[0].word3[15:0], header[1].word0,
+                     header[1].word2, header[1].word3[15:0], info[15:0]));
+    end
+    note("read data stopped at 19 positions around the end of a first frame");
+  endtask
+
+  // The first read after a release comes earlier when the write pointer is already at zero at the
+  // assertion, because the core side then sees it parked at once. Every restart of the sweep is
+  // therefore asserted after a sample 8 past a multiple of 16, so that the pointer at each assertion
+  // follows from the first read of the restart before and repeats once that has settled.
+  function automatic longint restart_base();
+    return 16 * ((pin_index + 24) / 16) + 8;
+  endfunction
+
+  // Find the first edge after an adc_rst_n assertion at which a 1PPS is an alignment fault. Every
+  // event is placed by the edge after the assertion that would load its reference sample, from the
+  // first edge after the release to the one after the longest recovery time. A restart without a
+  // 1PPS goes first and sets the write pointer.
+  task automatic find_first_fault(output int first_fault);
+    logic [31:0] value;
+    longint      base;
+    int          first_edge;
+    int          last_edge;
+    first_edge = int'($ceil((RESTART_PHASE * core_period + RESTART_PULSE) / core_period));
+    last_edge = int'($floor((RESTART_PHASE * core_period + RESTART_PULSE + ADC_RECOVERY) / core_period)) + 1;
+    base = restart_base();
+    wait_sample(base + 1);
+    adc_reset_pulse(read_port_time(base) + RESTART_PHASE * core_period, RESTART_PULSE);
+    repeat (60) @(posedge core_clk);
+    command(REG_WRITE, STATUS_CLEAR, 1'b1, CLEAR_RESTART_BITS, DONE, "STATUS_CLEAR");
+    first_fault = -1;
+    for (int edge_number = first_edge; edge_number <= last_edge; edge_number++) begin
+      base = restart_base();
+      place_pps(base + longint'(edge_number));
+      wait_sample(base + 1);
+      adc_reset_pulse(read_port_time(base) + RESTART_PHASE * core_period, RESTART_PULSE);
+      wait_until(read_port_time(base) + real'(edge_number + 8) * core_period);
+      register_read(STATUS, value);
+      command(REG_WRITE, STATUS_CLEAR, 1'b1, CLEAR_RESTART_BITS, DONE, "STATUS_CLEAR");
+      check(pps_placed(base + longint'(edge_number)), $sformatf("the 1PPS for sample %0d was not placed",
+                                                               base + longint'(edge_number)));
+      check(value[RECENTRED], $sformatf("STATUS %08h after an adc reset lacks recentred", value));
+      note($sformatf("1PPS at edge %0d after the adc reset, %0.1f ns after the release: STATUS %08h", edge_number,
+                     real'(edge_number) * core_period - RESTART_PHASE * core_period - RESTART_PULSE, value));
+      if (value[ALIGN_FAULT]) begin
+        first_fault = edge_number;
+        break;
+      end
+    end
+    if (first_fault < 0)
+      give_up($sformatf("no 1PPS up to edge %0d after an adc reset was an alignment fault, so no sample reached the read port within %0.0f ns of the release",
+                        last_edge, ADC_RECOVERY));
+  endtask
+
+  // Integration 0 of a directed run restarted 40 samples into its third frame, which is 8 past a
+  // multiple of 16 samples, with a 1PPS whose reference edge is the given edge after the assertion.
+  // STATUS is read three frames after the event, and the run ends with integration 1.
+  task automatic restart_and_pps(int frames, int edge_number, output logic [31:0] status);
+    longint start;
+    longint base;
+    longint index;
+    directed_arm(frames, start);
+    base = start + 2 * longint'(channels) + 40;
+    index = base + longint'(edge_number);
+    place_pps(index);
+    wait_sample(base + 1);
+    adc_reset_pulse(read_port_time(base) + RESTART_PHASE * core_period, RESTART_PULSE);
+    wait_until(read_port_time(base) + real'(index - base + 3 * channels) * core_period);
+    register_read(STATUS, status);
+    command(REG_WRITE, STATUS_CLEAR, 1'b1, CLEAR_RESTART_BITS, DONE, "STATUS_CLEAR");
+    check(pps_placed(index), $sformatf("the 1PPS for sample %0d was not placed", index));
+    wait_header(0, "integration 0 around the adc reset");
+    command(STOP, 16'h0, 1'b0, 32'h0, DONE, "STOP in integration 1");
+    wait_packets(2, "around the adc reset");
+    check(headers.size() == directed_first + 2,
+          $sformatf("%0d result packets, expected 2 before the STOP took effect", headers.size() - directed_first));
+  endtask
+
+  // 1PPS swept over the first read after an adc_rst_n release, with integrations of 10 frames. The
+  // edges are counted from the assertion. With base the sample loaded at the last edge before it, a
+  // 1PPS for sample base + n has the n-th edge as its reference edge. Before the first read the event loads no sample and is ignored, so integration 1
+  // stays unsettled. At the first read it is on the new frame boundary, restarts the phases and cuts
+  // nothing. After it, it is an alignment fault in integration 0. The first read is found as the first
+  // edge whose event settles integration 1, and a 1PPS four frames after it must be on a boundary too.
+  task automatic test_restart_first_read();
+    logic [31:0] value;
+    logic [31:0] status [$];
+    logic [31:0] expected;
+    longint      start;
+    int          frames;
+    int          tones;
+    int          first_fault;
+    int          first_read;
+    int          edges [$];
+    header_t     restarted [$];
+    header_t     following [$];
+    bit          fault;
+    ready_mode = READY_HIGH;
+    tones = 24;
+    frames = 10;
+    own_setup(tones);
+    grid_period = 4 * longint'(channels);
+    directed_arm(frames, start);
+    find_first_fault(first_fault);
+
+    // One run for each edge from four before the first fault to two after it
+    for (int edge_number = first_fault - 4; edge_number <= first_fault + 2; edge_number++) begin
+      restart_and_pps(frames, edge_number, value);
+      edges.push_back(edge_number);
+      status.push_back(value);
+      restarted.push_back(headers[directed_first]);
+      following.push_back(headers[directed_first + 1]);
+      check_directed_header(directed_first, 0, frames, tones, $sformatf("1PPS at edge %0d, integration 0", edge_number));
+      check_directed_header(directed_first + 1, 1, frames, tones,
+                            $sformatf("1PPS at edge %0d, integration 1", edge_number));
+      note($sformatf("1PPS at edge %0d, %0.1f ns after the release: STATUS %08h, integration 0 %08h, integration 1 %08h with %0d writes",
+                     edge_number, real'(edge_number) * core_period - RESTART_PHASE * core_period - RESTART_PULSE,
+                     value, headers[directed_first].word0, headers[directed_first + 1].word0,
+                     headers[directed_first + 1].word2));
+    end
+
+    // The first event that settles integration 1 is at the first read
+    first_read = -1;
+    foreach (edges[k])
+      if (first_read < 0 && !following[k].word0[27])
+        first_read = edges[k];
+    if (first_read < 0 || first_read == edges[0]) begin
+      fail($sformatf("no 1PPS from edge %0d to %0d after the adc reset was ignored and then settled integration 1",
+                     edges[0], edges[edges.size() - 1]));
+      return;
+    end
+    note($sformatf("the first sample after the adc reset is read at edge %0d, %0.1f ns after the release", first_read,
+                   real'(first_read) * core_period - RESTART_PHASE * core_period - RESTART_PULSE));
+    check(real'(first_read) * core_period - RESTART_PHASE * core_period - RESTART_PULSE <= ADC_RECOVERY,
+          $sformatf("the first sample after the adc reset reached the read port later than %0.0f ns after the release",
+                    ADC_RECOVERY));
+
+    // Check each run against the place of its event
+    foreach (edges[k]) begin
+      fault = edges[k] > first_read;
+      expected = {16'd0, 8'(tones), 1'b1, fault, 6'b011111};
+      check(status[k] == expected,
+            $sformatf("1PPS at edge %0d, %0d from the first read after the adc reset: STATUS %08h, expected %08h",
+                      edges[k], edges[k] - first_read, status[k], expected));
+      check(restarted[k].word0[27:25] == {1'b1, fault, 1'b1},
+            $sformatf("1PPS at edge %0d, %0d from the first read: integration 0 has header %08h, expected invalid with the restart bit%s",
+                      edges[k], edges[k] - first_read, restarted[k].word0,
+                      fault ? string'(" and the fault bit") : string'(" only")));
+      if (edges[k] < first_read)
+        check(following[k].word0[26:25] == 2'b00,
+              $sformatf("1PPS at edge %0d, before the first read: integration 1 has header %08h, expected invalid through settling only",
+                        edges[k], following[k].word0));
+      else
+        check(following[k].word0[27:25] == 3'b000,
+              $sformatf("1PPS at edge %0d, %0d from the first read: integration 1 has header %08h, expected valid",
+                        edges[k], edges[k] - first_read, following[k].word0));
+      check(following[k].word2 == 32'(frames * tones),
+            $sformatf("1PPS at edge %0d: integration 1, whose frames are whole, made %0d accumulator writes, expected %0d",
+                      edges[k], following[k].word2, frames * tones));
+    end
+
+    // A 1PPS four frames after the first read, with none at it
+    restart_and_pps(frames, first_read + 4 * channels, value);
+    note($sformatf("1PPS four frames after the first read: STATUS %08h, integration 0 %08h, integration 1 %08h", value,
+                   headers[directed_first].word0, headers[directed_first + 1].word0));
+    check(value == {16'd0, 8'(tones), 8'h9f},
+          $sformatf("1PPS four frames after the first read after the adc reset: STATUS %08h, expected %08h", value,
+                    {16'd0, 8'(tones), 8'h9f}));
+    check(headers[directed_first].word0[27:25] == 3'b101,
+          $sformatf("integration 0 holding the adc reset and a 1PPS on the new boundary: header %08h",
+                    headers[directed_first].word0));
+    check(headers[directed_first + 1].word0[27:25] == 3'b000,
+          $sformatf("integration 1 after a 1PPS on the new boundary: header %08h", headers[directed_first + 1].word0));
+  endtask
+
   // Stop, let the last packet out and reset every domain, so that the next test starts as after power-up
   task automatic fresh_start(string name);
     logic [31:0] value;
@@ -4052,6 +4375,8 @@ module pcal_tb;
       "bound_one_cut": test_bound_one_cut();
       "bound_three_cuts": test_bound_three_cuts();
       "ledger_full": test_ledger_full();
+      "restart_frame_end": test_restart_frame_end();
+      "restart_first_read": test_restart_first_read();
       default: fail($sformatf("unknown test %s", name));
     endcase
     note($sformatf("%s finished", name));
