@@ -4075,10 +4075,12 @@ module pcal_tb;
   endtask
 
   // adc_rst_n swept so that the read data stops from 12 samples before the end of the first frame of
-  // integration 1 to 6 samples into its second frame. Integration 0 stays valid when the FFT has
-  // emitted its last frame, which takes CHANNELS - 1 samples of the next one. Integration 1 holds the
-  // restart. Both report CHANNELS + 45 cycles, as measured or as carried over from the last
-  // measurement, and INFO gives integration 1's figure.
+  // integration 1 to 6 samples into its second frame. Integration 0 loses its last frame, and turns
+  // invalid without the restart bit, only when the read data stops after 1 to CHANNELS - 3 samples of
+  // integration 1. The range ends one sample before a realignment's, because the FFT still takes in
+  // the frame position of the cycle in which the read data stops. Integration 1 holds the restart.
+  // Both report CHANNELS + 45 cycles, as measured or as carried over from the last measurement, and
+  // INFO gives integration 1's figure.
   task automatic test_restart_frame_end();
     logic [31:0] info;
     logic [31:0] value;
@@ -4119,7 +4121,7 @@ module pcal_tb;
                       headers.size() - directed_first));
 
       // Check both packets
-      emitted = read >= channels - 1;
+      emitted = read < 1 || read > channels - 3;
       for (int number = 0; number < 2; number++) begin
         found = directed_first + number;
         header[number] = headers[found];
@@ -4127,15 +4129,15 @@ module pcal_tb;
       end
       if (emitted) begin
         check(header[0].word0[27:25] == 3'b000,
-              $sformatf("offset %0d: integration 0, its last frame emitted before the restart, has header %08h",
-                        offset, header[0].word0));
+              $sformatf("offset %0d: integration 0, with %0d samples of the next frame read, has header %08h, expected valid",
+                        offset, read, header[0].word0));
         check(header[0].word2 == 32'(frames * tones),
               $sformatf("offset %0d: integration 0 made %0d accumulator writes, expected %0d", offset,
                         header[0].word2, frames * tones));
       end else begin
         check(header[0].word0[27:25] == 3'b100,
-              $sformatf("offset %0d: integration 0, its last frame still in the FFT at the restart, has header %08h, expected invalid without the fault and restart bits",
-                        offset, header[0].word0));
+              $sformatf("offset %0d: integration 0, with %0d samples of the next frame read, has header %08h, expected invalid without the fault and restart bits",
+                        offset, read, header[0].word0));
       end
       check(header[1].word0[27:25] == 3'b101,
             $sformatf("offset %0d: integration 1, holding the restart, has header %08h, expected invalid with the restart bit",
