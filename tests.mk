@@ -156,7 +156,7 @@ $(UNIT_VERDICTS): $(UNIT_DIR)/%/verdict: $(UNIT_DIR)/sram_quiet.v
 # which takes the compiler minutes at -O1, so the fast classes are built without optimization.
 BENCH_256_DIR := build/bench-256
 BENCH_256_TESTS := realigned_latency frames_cut_change frames_restart_change two_cut_frames bound_one_cut \
-  restart_frame_end
+  restart_frame_end restart_first_read
 BENCH_256_TIMEOUT := 300
 BENCH_256_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY=\#0 -y rtl +libext+.sv --x-initial unique --x-assign unique -MAKEFLAGS OPT_FAST=-O0
