@@ -78,6 +78,9 @@ route-17's die.
    * - 916f98a
      - 468
      - from a clean clone with an empty ``HOME``, with the proof of control mutant 108
+   * - 61bccec
+     - 876
+     - from a clean clone with an empty ``HOME``, beside a layout run in detailed routing, with the two restart sweeps
 
 ``make ci`` failed in synthesis at 92d7249 and 83ba84b (``mem_dump.py`` could
 not parse ``mem.json``). Under ``make ci``'s job slots the flow's make ran
