@@ -129,8 +129,8 @@ runs that followed it up to route-11 are in ``history.rst``.
 RTL changes since freeze
 ------------------------
 
-The RTL was frozen at c1eb89f and changed five times since, each with the
-reason in the commit and in ``runs/``:
+The RTL was frozen at c1eb89f and changed since as below, each change with
+its reason in the commit and in ``runs/``:
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,16 @@ reason in the commit and in ``runs/``:
    * - 6411eb9
      - the readout sends a response whose first word waits in its write
        register when the result FIFO closes, as the interface document says
+   * - bc86f37
+     - ``CONTROL.swap_iq`` (release 1.5)
+   * - 2be2e5d, 6f29b76
+     - the integration ledger and the readout's abandonment rule
+       (``integration-ledger.rst``, release 1.5)
+   * - f957e92
+     - the SRAM wrapper registers port 0 only where it is read (release 1.5)
+   * - 7d8a58c
+     - the ledger's close and the 1PPS boundary at a buffer restart
+       (``restart-boundary.rst``, release 1.6)
 
 Targets of release 1.3
 ----------------------
@@ -438,3 +448,7 @@ Known weaknesses
   samples at the top level, a packet dropped without a trailer in the
   back-end bench, the ledger-loss term of the invalid flag alone, and a held
   stream combined with a cut frame (``integration-ledger.rst``, Not covered).
+- The restart sweeps leave out a restart exactly at the end of an
+  integration's last frame, a restart by the buffer's fill check, and 64
+  channels, and do not check the write counts of invalid integrations
+  (``restart-boundary.rst``, Not checked).
