@@ -45,6 +45,12 @@ SRAM timing model are estimates.
 
 ## Closed and open
 
+The RTL on `main` is no longer release 1.5's: 7d8a58c mends the frame
+control at a buffer restart ([record](runs/restart-boundary.rst)). Its
+layout, run route-18 from a clean checkout of 7d8a58c, and that layout's
+sign-off were not finished at this commit, so the table above and the text
+below still describe release 1.5 and route-17.
+
 Release 1.5: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 e178874 on route-17's build ended **SIGNOFF PASS** from the sign-off command
 (30 checks, [record](runs/route-17.rst)). The own checks (timing models
