@@ -220,6 +220,16 @@ means the stage did not produce the figure.
      - 0
      - 741,975
      - ``route-17.rst``
+   * - route-18
+     - clean checkout of 7d8a58c (the restart mend) with an empty build/, make THREADS=8 final
+     - detailed routing with 0 violations; clock gate drivers and routed repair not finished at this record
+     - +0.80 (global routing)
+     - 0
+     - +0.08 (global routing)
+     - 0
+     - 0
+     - -
+     - ``route-18.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in
 ``function-1.rst``.
