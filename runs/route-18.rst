@@ -28,15 +28,24 @@ Clock tree and repair       21:37       setup +1.49 ns, hold +0.10 ns, 204 hold 
 Global routing              22:02       no overflow, setup +0.80 ns, hold +0.08 ns
 Detailed routing            23:50       0 violations, antennas clean after two
                                         repair rounds
-Clock gate drivers          running     58 of 81 slow core clock gates get a driver;
+Clock gate drivers          01:25       58 of 81 slow core clock gates get a driver,
+                                        no SRAM pad stage taken up, 0 DRC markers;
                                         the first try stopped on DRT-1231 at
                                         ``u_frame_control/lost_count[5]``'s reset
                                         pin and the second took its net up
+Routed repair, round 1      running     before repair setup +1.17 ns, hold +0.03 ns,
+                                        14 slew and capacitance violations; its
+                                        first try stopped on DRT-1231 at the same pin
 ==========================  ==========  ==============================================
+
+Before the clock gate drivers the core tree's registers lay 3.240 to 3.706 ns
+after ``core_clk`` at ss, mean 3.464 ns (``5_2_trim.txt``); the figures after
+them come from the final reports, which had not been written.
 
 Not finished at this commit
 ---------------------------
 
 The routed repair rounds, fill, extraction, GDS, the final reports and the
-sign-off of this layout had not run when this record was written. Release
+sign-off of this layout had not finished when this record was written
+(01:55). Release
 1.5 (route-17) is still the last signed-off layout.

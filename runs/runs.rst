@@ -222,7 +222,7 @@ means the stage did not produce the figure.
      - ``route-17.rst``
    * - route-18
      - clean checkout of 7d8a58c (the restart mend) with an empty build/, make THREADS=8 final
-     - detailed routing with 0 violations; clock gate drivers and routed repair not finished at this record
+     - clock gate drivers with 0 DRC markers; routed repair round 1, final and sign-off not finished at this record
      - +0.80 (global routing)
      - 0
      - +0.08 (global routing)
