@@ -13,6 +13,8 @@ summary=$reports/5_3_eco_rounds.txt
 # Give the slow clock gates of the core tree a driver first (flow/clock_trim.tcl), on the
 # parasitics extracted after detailed routing, and extract its result for the first round.
 # Like a round, it is tried again when the router stops on a pin without an access point.
+# The pins found so far are carried into every later round from its first try: in route-18
+# the round after the clock gate drivers stopped on the same pin as their first try.
 no_access=""
 for attempt in 1 2 3 4 5 6; do
   echo "eco_rounds: clock gate drivers on 5_2_route${no_access:+, taking up the nets of$no_access}"
@@ -28,6 +30,7 @@ for attempt in 1 2 3 4 5 6; do
   cp "$logs/5_2_trim.log" "$logs/5_2_trim_try$attempt.log"
   no_access="$no_access $pins"
 done
+carried="$no_access"
 tail -n 1 "$reports/5_2_trim.txt" | tee -a "$summary"
 for corner in slow fast; do
   echo "eco_rounds: extracting 5_2_trim at the $corner corner"
@@ -49,8 +52,9 @@ for round in $(seq 1 $rounds); do
   fi
 
   # Try the round again from its input when the router stops on a pin without an access point
-  # (DRT-1231), with that pin's net taken up as well, at most six times
-  no_access=""
+  # (DRT-1231), with that pin's net taken up as well, at most six times; the pins of earlier
+  # stops are taken up from the first try
+  no_access="$carried"
   for attempt in 1 2 3 4 5 6; do
     echo "eco_rounds: round $round on $input${no_access:+, taking up the nets of$no_access}"
     status=0
@@ -65,6 +69,7 @@ for round in $(seq 1 $rounds); do
     cp "$logs/$output.log" "$logs/${output}_try$attempt.log"
     no_access="$no_access $pins"
   done
+  carried="$no_access"
   read -r verdict _ violations _ setup _ hold < "$reports/$output.status"
   echo "round $round on $input: $verdict, $violations slew and capacitance violations, setup $setup ns, hold $hold ns" | tee -a "$summary"
 
