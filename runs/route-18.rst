@@ -18,6 +18,14 @@ floorplan (60ae6d8): 65 ``VPWR`` and 66 ``VGND`` straps, as before.
 Stages seen
 -----------
 
+The run stopped at 01:55 in its first routed repair round, when the session
+that ran it ended. The build folder survived, so ``make THREADS=8 final`` ran
+again at 02:13 in the same checkout, brought up to 78162dc, whose repair
+rounds take the nets of earlier DRT-1231 stops up from their first try (the
+only stage input that changed). Only the clock gate driver and repair stage
+and the stages after it ran again; the floorplan, placement, tree, global and
+detailed routing are the first run's.
+
 ==========================  ==========  ==============================================
 Stage                       Ended       Result
 ==========================  ==========  ==============================================
@@ -28,24 +36,55 @@ Clock tree and repair       21:37       setup +1.49 ns, hold +0.10 ns, 204 hold 
 Global routing              22:02       no overflow, setup +0.80 ns, hold +0.08 ns
 Detailed routing            23:50       0 violations, antennas clean after two
                                         repair rounds
-Clock gate drivers          01:25       58 of 81 slow core clock gates get a driver,
+Clock gate drivers          03:44       58 of 81 slow core clock gates get a driver,
                                         no SRAM pad stage taken up, 0 DRC markers;
-                                        the first try stopped on DRT-1231 at
-                                        ``u_frame_control/lost_count[5]``'s reset
-                                        pin and the second took its net up
-Routed repair, round 1      running     before repair setup +1.17 ns, hold +0.03 ns,
-                                        14 slew and capacitance violations; its
-                                        first try stopped on DRT-1231 at the same pin
+                                        as in the first run, the first try stopped on
+                                        DRT-1231 at ``u_frame_control/lost_count[5]``'s
+                                        reset pin and the second took its net up
+Routed repair, 3 rounds     04:39       clean in round 3, setup +1.173 ns, hold
+                                        +0.090 ns; every round took that net up from
+                                        its first try and none stopped
+Fill, extraction, GDS       04:45       
+Final reports               05:02       one session a mode and corner
 ==========================  ==========  ==============================================
 
+Global routing had no overflow on any layer (``route-18/5_1_grt_congestion.txt``).
 Before the clock gate drivers the core tree's registers lay 3.240 to 3.706 ns
-after ``core_clk`` at ss, mean 3.464 ns (``5_2_trim.txt``); the figures after
-them come from the final reports, which had not been written.
+after ``core_clk`` at ss, mean 3.464 ns (``route-18/5_2_trim.txt``). The
+repair rounds (``route-18/5_3_eco_rounds.txt``)::
 
-Not finished at this commit
----------------------------
+   round 1 on 5_2_trim: repaired, 14 slew and capacitance violations, setup 1.1729 ns, hold 0.0346 ns
+   round 2 on 5_3_eco_1: repaired, 31 slew and capacitance violations, setup 1.1730 ns, hold 0.0903 ns
+   round 3 on 5_3_eco_2: clean, 0 slew and capacitance violations, setup 1.1730 ns, hold 0.0902 ns
 
-The routed repair rounds, fill, extraction, GDS, the final reports and the
-sign-off of this layout had not finished when this record was written
-(01:55). Release
-1.5 (route-17) is still the last signed-off layout.
+.. image:: route-18/layout_spares.png
+
+Before and after
+----------------
+
+From the flow's reports of each final layout, one corner a session
+(``route-18/6_final_*``, route-17's in ``route-17/``).
+
+=======================================  ========================  ========================
+Figure                                   route-17 (release 1.5)    route-18
+=======================================  ========================  ========================
+``func`` setup, ss                       +1.398 ns                 +1.173 ns
+``func`` hold, ff                        +0.091 ns                 +0.093 ns
+``shift`` setup, ss / hold, ff           +7.606 / +0.082 ns        +7.557 / +0.090 ns
+``core_clk`` insertion, ss               3.291 ns                  3.283 ns
+``core_clk`` skew, ss                    0.435 ns                  0.403 ns
+``core_clk`` SRAM offset, ss             -0.265 to -0.023 ns       -0.217 to +0.044 ns
+``adc_clk`` / ``fmt_clk`` insertion, ss  1.285 / 1.939 ns          1.211 / 1.947 ns
+``scan_clk`` to the core tree, ss        **3.238 ns**              **3.212 ns**
+Die                                      2890.18 x 1806.08 um      2890.64 x 1806.08 um
+Hold buffers                             0.28% (210 cells)         0.28% (208 cells)
+=======================================  ========================  ========================
+
+The worst ``func`` setup path at ss moved from +1.398 to +1.173 ns. It is
+the FFT's stage-5 twiddle multiplier, from ``gen_twiddle.factor_im[3]`` to
+``imaginary_sum[19]`` (``build/pcal/reports/6_final_paths_func_slow.txt``,
+not committed), a path that the frame control's mend does not touch; placement
+and the tree differ from route-17's, since the netlist changed.
+``scan_clk`` into the core tree stays over
+its 3.0 ns target, the one row of ``signoff/pending``.
+
