@@ -43,6 +43,37 @@ detail in ``history.rst``.
      - route-17, from a clean checkout of f957e92
      - SIGNOFF PASS in ``make signoff`` at e178874 on route-17's build
      - ``route-17.rst``, ``integration-ledger.rst``
+   * - 1.6
+     - 04b8d3d
+     - route-18, from a clean checkout of 7d8a58c, finished at 78162dc from the clock gate drivers on
+     - SIGNOFF PASS in ``make signoff`` at 04b8d3d on route-18's build
+     - ``route-18.rst``, ``restart-boundary.rst``
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 04b8d3d. Its RTL differs from release 1.5's in
+``pcal_frame_control`` alone (7d8a58c): a buffer restart with the frame
+position back at 0, while the ledger watches the frame after an integration's
+complete last frame, now closes that integration at its last write, so the
+next integration's first write is its own, and a 1PPS at the first sample
+read after a restart is on the frame boundary (``restart-boundary.rst``).
+Run route-18 laid out 7d8a58c from a clean checkout with an empty
+``build/``, with no routing overflow or violations. The session that ran it
+ended in the first routed repair round. The build survived, and ``make
+THREADS=8 final`` in the same checkout, brought up to 78162dc, ran the clock
+gate drivers, the repair rounds and the final stage again; 78162dc changes
+only the repair rounds' script, which now takes the nets of earlier DRT-1231
+stops up from the first try of each later round. The views were committed in
+04b8d3d.
+
+``make THREADS=8 signoff SIGNOFF_ARGS=--record`` at 04b8d3d, in a clean
+checkout on route-18's build, ended **SIGNOFF PASS** (30 checks) and renewed
+the record; no layout stage ran again. A first run at 78162dc was stopped
+before the sign-off command had finished, since ``views/`` still held release
+1.5's abstract and models and the ``rebuilt`` check would have failed.
+Of the own checks only ``check-targets`` misses, on the pending ``scan_clk``
+row (3.212 ns against 3.0).
 
 Release 1.5
 -----------
@@ -333,6 +364,12 @@ Closed
 
 Each item closed, with its evidence:
 
+- Release 1.6: SIGNOFF PASS from ``make signoff`` at 04b8d3d on route-18's
+  build, with every own target met but the one pending (``route-18.rst``).
+  Release 1.5 passed the same way at e178874 on route-17's build.
+- The ledger's close and the 1PPS boundary at a buffer restart: two
+  top-level sweeps that failed on release 1.5's RTL pass at 128 and 256
+  channels (``restart-boundary.rst``).
 - Release 1.3: SIGNOFF PASS from ``make signoff`` at c7ddd17 on route-14's
   build, with every own target met but the one pending
   (``handoff-corners.rst``). Release 1.2 passed the same way at 270baf2
@@ -377,8 +414,8 @@ Each item closed, with its evidence:
 Open
 ----
 
-``scan_clk`` into the core tree reaches 3.238 ns against 3.0 ns in route-17,
-the layout of release 1.5 (3.422 in route-14). In route-14 the core registers arrive
+``scan_clk`` into the core tree reaches 3.212 ns against 3.0 ns in route-18,
+the layout of release 1.6 (3.238 in route-17, 3.422 in route-14). In route-14 the core registers arrive
 3.20 ns after ``scan_clk`` on average, so the mean alone is over the limit.
 Pin, branch and mux take 1.18 ns and the register tree below the mux 1.82 to
 2.25 ns (Baoding-PCAL design plan, Clock budgets). Three earlier attempts
@@ -413,7 +450,10 @@ Known weaknesses
 - The routed repair's ``repair_design`` times new nets on wire-load models and
   can leave weak buffers that the next round must split again.
 - The cause of the DRT-1231 stop was not found. The repair works round it by
-  taking the named nets up, one more on each try, up to six tries.
+  taking the named nets up, one more on each try, up to six tries, and from
+  78162dc takes the nets of earlier stops up from the first try of every
+  later round. In route-18 it met the stop once, in the clock gate drivers'
+  first try, at a reset pin of ``u_frame_control``.
 - No seed from 1 to 40 makes ``test_misaligned_pps`` wait for a grid 1PPS
   before it places its own pulse. That branch ran only in modified copies of
   the testbench (``dropped-frame-events.rst``).

@@ -44,7 +44,7 @@ Clock gate drivers          03:44       58 of 81 slow core clock gates get a dri
 Routed repair, 3 rounds     04:39       clean in round 3, setup +1.173 ns, hold
                                         +0.090 ns; every round took that net up from
                                         its first try and none stopped
-Fill, extraction, GDS       04:45       
+Fill, extraction, GDS       04:45
 Final reports               05:02       one session a mode and corner
 ==========================  ==========  ==============================================
 
@@ -85,6 +85,44 @@ the FFT's stage-5 twiddle multiplier, from ``gen_twiddle.factor_im[3]`` to
 ``imaginary_sum[19]`` (``build/pcal/reports/6_final_paths_func_slow.txt``,
 not committed), a path that the frame control's mend does not touch; placement
 and the tree differ from route-17's, since the netlist changed.
-``scan_clk`` into the core tree stays over
-its 3.0 ns target, the one row of ``signoff/pending``.
+``scan_clk`` into the core tree stays over its 3.0 ns target, the one row
+of ``signoff/pending``.
+
+The hold-buffer account (``route-18/6_final_timing_func_fast.txt``)::
+
+   standard cells 747361 um2, hold buffers 208 cells, 2082 um2 (0.28%)
+     hold buffers at macro pins           0 cells        0 um2
+     hold buffers at I/O                  9 cells       90 um2
+     hold buffers at scan chains        172 cells     1722 um2
+     hold buffers at within a domain     27 cells      270 um2
+
+Sign-off
+--------
+
+The hand-off views were written by a first ``make THREADS=8 signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of 78162dc on route-18's build
+(05:03); no layout stage ran again. That run was stopped once the views were
+written and the sign-off command had begun, since ``views/`` still held
+release 1.5's abstract and models, which the ``rebuilt`` check compares with
+the build. 04b8d3d commits the new views, copied as ``make views-commit``
+copies them, and the checkout was brought up to it, so the views were not
+written again. The same command then ran at 04b8d3d (05:45 to 06:51); again
+no layout stage ran. The sign-off command ended (``route-18/signoff.txt``)::
+
+   SIGNOFF PASS pcal: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures went into ``runs/signoff.csv``. Setup is +1.1725 ns at ss in
+``func`` (the FFT twiddle path above) and +7.557 ns in ``shift``; hold is
++0.0895 ns at ff in ``shift`` (``scan_in[7]`` to a chain's first register)
+and +0.093 ns in ``func``. Power on the workload is 153.61 mW (153.63 in
+route-17), of which 54.84 mW in the SRAMs, and the worst static drop 0.44%
+(7.92 mV on ``VPWR``, 7.89 mV on ``VGND``). Coverage is 99.52% of lines and
+99.25% of branches, and the mutants are caught at 100% and 90% (control),
+as in route-17. The own checks passed with their fault runs
+(``route-18/signoff_base.txt``): the timing models agree with flat timing
+within 5 ps at ss, tt and ff (largest difference 2.94 ps), every chain
+flushes, no control output is unknown after reset, and the committed IR feed
+points equal the database's. The own target check missed only the pending
+``scan_clk`` row (``route-18/targets.txt``), so ``make signoff`` ends with
+that one miss, as in route-17. This layout and 04b8d3d are release 1.6.
 

@@ -221,14 +221,14 @@ means the stage did not produce the figure.
      - 741,975
      - ``route-17.rst``
    * - route-18
-     - clean checkout of 7d8a58c (the restart mend) with an empty build/, make THREADS=8 final
-     - clock gate drivers with 0 DRC markers; routed repair round 1, final and sign-off not finished at this record
-     - +0.80 (global routing)
+     - clean checkout of 7d8a58c (the restart mend) with an empty build/, make THREADS=8 final; stopped by the session's end in repair round 1 and finished in the same build at 78162dc from the clock gate drivers on; views committed in 04b8d3d; make signoff --record at 04b8d3d passed; release 1.6
+     - GDS, extracted, sign-off: SIGNOFF PASS, 30 checks; own check-targets missed scan_clk alone (pending)
+     - +1.173 (core_clk), +4.818 (fmt_clk), +7.557 (scan_clk)
      - 0
-     - +0.08 (global routing)
+     - +0.090 (sign-off: +0.090)
      - 0
      - 0
-     - -
+     - 747,361
      - ``route-18.rst``
 
 Runs of the function checks (bench, mutants, coverage) are recorded in

@@ -10,81 +10,77 @@ and results travel as packets on a 32-bit AXI4-Stream pair. It is one flat
 sky130hd block, `pcal`, with nine `sky130_sram_1kbyte_1rw1r_32x256_8` macros,
 three asynchronous clocks, full scan and 64 groups of spare cells.
 
-![Routed layout of release 1.5, run route-17, spare groups in red](runs/route-17/layout_spares.png)
+![Routed layout of release 1.6, run route-18, spare groups in red](runs/route-18/layout_spares.png)
 
 ## Targets and results
 
-The last release is release 1.5, commit e178874, with the layout of run
-route-17. Timing, power and check figures are the sign-off command's
-([summary](runs/route-17/signoff.txt), [record](runs/signoff.csv)), and
+The last release is release 1.6, commit 04b8d3d, with the layout of run
+route-18. Timing, power and check figures are the sign-off command's
+([summary](runs/route-18/signoff.txt), [record](runs/signoff.csv)), and
 clock, utilization and hold-buffer figures the own target check's
-([targets](runs/route-17/targets.txt)). Figures that involve the typical-only
+([targets](runs/route-18/targets.txt)). Figures that involve the typical-only
 SRAM timing model are estimates.
 
-| Target | Specification | Release 1.5 | Run |
+| Target | Specification | Release 1.6 | Run |
 |---|---|---|---|
-| Setup at ss, `func` / `shift` | slack >= 0 | +1.398 / +7.607 ns | route-17 |
-| Hold, both modes, every corner | slack >= 0 | +0.081 ns (ff) | route-17 |
-| Throughput / tone updates | 1 sample a cycle / 1 a tone a frame | 1.0 / 1.0 | route-17 |
-| Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles | route-17 |
-| Die area, aspect | 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 5.220e6 um2, 1.600 | route-17 |
-| Utilization at the floorplan | 46% | 46.19%, spares counted | route-17 |
-| Skew per domain at ss, SRAM pins included | <= 0.6 ns | 0.435 ns | route-17 |
-| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.291 ns `core_clk` | route-17 |
-| Insertion delay at ss, `shift` | 3.0 ns | **missed**, 3.238 ns | route-17 |
-| Clock-pin slew at tt | <= 150 ps | 105 ps | route-17 |
-| Slew, capacitance and fanout | SDC limits | pass | route-17 |
-| Hold buffers | < 8% of cell area | 0.28% | route-17 |
-| Static IR drop per rail | <= 3% | 0.45% | route-17 |
-| Power on the workload | - | 153.6 mW | route-17 |
-| DRC, LVS, antennas, routing | clean | pass | route-17 |
-| Equivalence, testbench, gate-level runs | proved, every run passes | pass | route-17 |
-| Line / branch coverage | >= 90% | 99.52 / 99.25% | route-17 |
-| Mutants caught | 85% of 30, 70% of 20 control | 100%, 90% | route-17 |
-| Synthesized cells | 91,000 | 92,314 | route-17 |
+| Setup at ss, `func` / `shift` | slack >= 0 | +1.173 / +7.557 ns | route-18 |
+| Hold, both modes, every corner | slack >= 0 | +0.090 ns (ff) | route-18 |
+| Throughput / tone updates | 1 sample a cycle / 1 a tone a frame | 1.0 / 1.0 | route-18 |
+| Sample-to-accumulator latency | <= CHANNELS + 48 = 176 | 173 cycles | route-18 |
+| Die area, aspect | 5.09e6 to 5.30e6 um2, 1.58 to 1.62 | 5.221e6 um2, 1.600 | route-18 |
+| Utilization at the floorplan | 46% | 46.19%, spares counted | route-18 |
+| Skew per domain at ss, SRAM pins included | <= 0.6 ns | 0.403 ns | route-18 |
+| Insertion delay at ss, `func` | 3.5 ns `core_clk`, 3.0 ns others | 3.283 ns `core_clk` | route-18 |
+| Insertion delay at ss, `shift` | 3.0 ns | **missed**, 3.212 ns | route-18 |
+| Clock-pin slew at tt | <= 150 ps | 104 ps | route-18 |
+| Slew, capacitance and fanout | SDC limits | pass | route-18 |
+| Hold buffers | < 8% of cell area | 0.28% | route-18 |
+| Static IR drop per rail | <= 3% | 0.44% | route-18 |
+| Power on the workload | - | 153.6 mW | route-18 |
+| DRC, LVS, antennas, routing | clean | pass | route-18 |
+| Equivalence, testbench, gate-level runs | proved, every run passes | pass | route-18 |
+| Line / branch coverage | >= 90% | 99.52 / 99.25% | route-18 |
+| Mutants caught | 85% of 30, 70% of 20 control | 100%, 90% | route-18 |
+| Synthesized cells | 91,000 | 92,057 | route-18 |
 
 ## Closed and open
 
-The RTL on `main` is no longer release 1.5's: 7d8a58c mends the frame
-control at a buffer restart ([record](runs/restart-boundary.rst)). Its
-layout, run route-18 from a clean checkout of 7d8a58c, and that layout's
-sign-off were not finished at this commit, so the table above and the text
-below still describe release 1.5 and route-17.
-
-Release 1.5: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-e178874 on route-17's build ended **SIGNOFF PASS** from the sign-off command
-(30 checks, [record](runs/route-17.rst)). The own checks (timing models
+Release 1.6: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+04b8d3d on route-18's build ended **SIGNOFF PASS** from the sign-off command
+(30 checks, [record](runs/route-18.rst)). The own checks (timing models
 against flat timing, scan flush through every chain, four-state check after
 reset, IR feed points, each with its fault run) pass, and `check-targets`
 misses only the one row of `signoff/pending`, so the design is not signed
-off. That row is `scan_clk` into the core tree, 3.238 ns against 3.0 ns at
+off. That row is `scan_clk` into the core tree, 3.212 ns against 3.0 ns at
 ss, which five attempts on earlier layouts missed ([cts-27](runs/cts-27.rst)
 is the last). Design-review finding 23 stays open as specified: words
 accepted in the three `fmt_clk` edges before `s_axis_tready` closes on a
 `core_rst_n` are lost without a response.
 
-Release 1.5 is release 1.4's block with two changes in its RTL, laid out
-again from a clean checkout (run route-17, of f957e92):
+Release 1.6 is release 1.5's block with one change in its RTL, laid out
+again from a clean checkout (run route-18, of 7d8a58c):
 
-- `CONTROL.swap_iq` (interface specification, section I and Q exchange),
-  which release 1.4 was to take as a metal change on its spare cells. The
-  scripts, patches and sign-off configuration of that change stay in
-  `eco/swap_iq/`, outside the build and CI; they run at commit b40d4d6.
-- Integration bookkeeping ([record](runs/integration-ledger.rst)): each
-  integration carries its own sequence number, `INTEGRATION_FRAMES`,
-  flags and latency from its start to its packet, an integration whose
-  frames are all cut still has a packet, a cut last frame no longer waits
-  for the next integration's frames, and a packet is abandoned only when a
-  newer integration writes its bank before every slot is read. Eight
-  directed tests, which failed on release 1.4's RTL, pass; five of them run
-  at 256 channels (`make bench-256`). Both control mutants that survive
-  are proven equivalent (`make formal-mutants`).
+- Frame control at a buffer restart ([record](runs/restart-boundary.rst)).
+  A restart with the frame position back at 0, while the ledger watched the
+  frame after an integration's complete last frame, timed that integration's
+  close as if the restart had cut the frame, so the next integration's first
+  write was taken as the older one's, with a wrapped latency. It now closes
+  at its last write. A 1PPS whose reference sample is the first sample read
+  after a restart is now on the frame boundary, not an alignment fault. Two
+  top-level sweeps, which failed on release 1.5's RTL, pass at 128 and 256
+  channels (`restart_frame_end`, `restart_first_read`).
 
-The SRAM wrapper also registers port 0 only where it is read, which took the
-dead registers that had stopped the first layout's global routing out of the
-netlist. Route-17 routed with no overflow or violations. Its first sign-off,
-at 3dd4ca6, failed power and IR alone, which could not run because an added
-test had renamed the workload run; e178874 restored the run.
+Route-18 routed with no overflow or violations. The session that ran it ended
+in its first routed repair round; the build survived, and the same checkout,
+brought up to 78162dc, finished it from the clock gate drivers on, with no
+earlier stage run again. 78162dc takes the nets of the router's earlier
+DRT-1231 stops up from the first try of every later repair round, which
+changes only that stage's script.
+
+Release 1.5 (route-17) added `CONTROL.swap_iq` and the integration
+bookkeeping ([record](runs/integration-ledger.rst)); the scripts, patches
+and sign-off configuration of the earlier `swap_iq` metal change stay in
+`eco/swap_iq/`, outside the build and CI, and run at commit b40d4d6.
 
 [runs/releases.rst](runs/releases.rst) gives every release, the closed items
 with their evidence, and the known weaknesses in full; the main ones:
@@ -100,6 +96,8 @@ with their evidence, and the known weaknesses in full; the main ones:
   cannot tell an exchange at the filter's input from one at its output.
 - No test combines a held stream with a cut frame, and the top-level bench
   cannot send 1PPS events closer than two samples.
+- The restart sweeps leave out a restart at the end of an integration's last
+  frame, a restart by the buffer's fill check and 64 channels.
 
 ## Building
 
