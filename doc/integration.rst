@@ -9,15 +9,15 @@ middle of the south edge. Inside the block, signals route on met1 to met4. The
 supplies arrive on met5 straps that cross the block from the west edge to the
 east edge, where your grid feeds them.
 
-This document describes release 1.5 (commit e178874), and its figures come
-from run route-17, the layout of that release. The layout was built from a
+This document describes release 1.6 (commit 04b8d3d), and its figures come
+from run route-18, the layout of that release. The layout was built from a
 clean checkout with an empty ``build/``. ``make signoff`` then ran on that
-build from a clean checkout of e178874, without running a layout stage again,
+build from a clean checkout of 04b8d3d, without running a layout stage again,
 and the sign-off command gave SIGNOFF PASS. Of the project's own checks, only
 the target check failed, on the insertion delay of ``scan_clk`` that section
-Clocks gives. The outline is 2890.18 x 1806.08 um. The floorplan sizes the
+Clocks gives. The outline is 2890.64 x 1806.08 um. The floorplan sizes the
 die from the synthesized netlist as the design plan derives it (section
-Floorplan). The netlist of release 1.5 has more cell area than the one the
+Floorplan). The netlist of release 1.6 has more cell area than the one the
 plan was sized from, so the die is larger than the plan's
 2883.28 x 1800.64 um.
 
@@ -26,7 +26,7 @@ Pins
 
 The position is the centre of each pin along its edge, from the southwest
 corner of the block. Edge, layer and position were printed by
-``scripts/pin_table.tcl`` from the routed database of route-17, and the clock
+``scripts/pin_table.tcl`` from the routed database of route-18, and the clock
 and budget are those of ``constraints/pcal.sdc``. To print the table for
 another build, run::
 
@@ -79,28 +79,28 @@ each mode and corner, and each names its own corner's register with
 ``-reference_pin``. Time each corner with its own SDC. Your ends of these
 paths must be balanced against the block's insertion delay (see Clocks).
 
-============  ===========  ======  =================================================================  ============
-Clock         Ports        Corner  Reference register (route-17)                                      Arrival (ns)
-============  ===========  ======  =================================================================  ============
-``core_clk``  ``pps_in``   ss      ``u_pfb_fir/sum_i_5[10]$_DFF_P_``                                  2.972
-``core_clk``  ``pps_in``   tt      ``u_fft/gen_stage[1].gen_first.u_stage/delay_re[15][11]$_DFF_P_``  1.706
-``core_clk``  ``pps_in``   ff      ``u_tone_selector/s4_next_phase[7]$_DFF_P_``                       1.167
-``fmt_clk``   stream pair  ss      ``u_command_fifo/entries[13][7]$_DFFE_PP_``                        1.811
-``fmt_clk``   stream pair  tt      ``u_stream_tx/abort_pending$_DFFE_PN0P_``                          1.039
-``fmt_clk``   stream pair  ff      ``u_command_fifo/entries[7][26]$_DFFE_PP_``                        0.696
-``scan_clk``  scan ports   ss      ``u_config/align_fault_seen$_DFFE_PN0P_``                          2.888
-``scan_clk``  scan ports   tt      ``u_readout/fifo_data[32]$_SDFF_PN0_``                             1.657
-``scan_clk``  scan ports   ff      ``u_fft/gen_stage[1].gen_first.u_stage/delay_re[13][8]$_DFF_P_``   1.133
-============  ===========  ======  =================================================================  ============
+============  ===========  ======  ========================================================================================  ============
+Clock         Ports        Corner  Reference register (route-18)                                                             Arrival (ns)
+============  ===========  ======  ========================================================================================  ============
+``core_clk``  ``pps_in``   ss      ``u_fft/gen_stage[1].gen_first.u_stage/gen_twiddle.u_multiplier/real_carry[12]$_DFF_P_``  2.949
+``core_clk``  ``pps_in``   tt      ``u_tone_selector/s6_carry[0][27]$_DFF_P_``                                               1.693
+``core_clk``  ``pps_in``   ff      ``u_fft/gen_stage[1].gen_first.u_stage/delay_im[6][3]$_DFF_P_``                           1.160
+``fmt_clk``   stream pair  ss      ``u_command_fifo/entries[12][7]$_DFFE_PP_``                                               1.822
+``fmt_clk``   stream pair  tt      ``u_command_fifo/entries[10][19]$_DFFE_PP_``                                              1.040
+``fmt_clk``   stream pair  ff      ``u_command_fifo/entries[15][19]$_DFFE_PP_``                                              0.695
+``scan_clk``  scan ports   ss      ``u_pfb_fir/carry_q_5[7]$_DFF_P_``                                                        2.850
+``scan_clk``  scan ports   tt      ``u_fft/gen_stage[2].gen_next.u_stage/delay_im[11][14]$_DFF_P_``                          1.636
+``scan_clk``  scan ports   ff      ``u_accumulator/s5_im_low[7]$_DFF_P_``                                                    1.120
+============  ===========  ======  ========================================================================================  ============
 
 The registers are those that the SDC picked on the flow's extraction of
-route-17. The arrival is taken midway between the early and the late arrival
+route-18. The arrival is taken midway between the early and the late arrival
 under the 5% derates, so it is lower than the means of the Clocks table, which
 are late arrivals. Another corner's SDC would shift the budgets. At ss the
-fast corner's registers arrive 41.0 ps (``core_clk``) and 50.0 ps
+fast corner's registers arrive 50.0 ps (``core_clk``) and 42.6 ps
 (``scan_clk``) before the mean, which moves the port slacks at ss by up to
-53 ps. Sign-off extracts its own parasitics and may pick another register,
-which lies within 1.9 ps of the same mean.
+52.5 ps. Sign-off extracts its own parasitics and may pick another register,
+which lies within 1.1 ps of the same mean.
 
 The scan ports are timed in the ``shift`` mode only, and the other timed ports in ``func`` only.
 In the mode in which a port carries nothing, it is bounded by a maximum delay
@@ -124,7 +124,7 @@ pin and reaches its tree through a clock mux, which passes ``scan_clk`` in the
 SRAMs. ``scan_clk`` runs at 25 MHz in ``shift`` only and reaches each mux by
 its own branch.
 
-The table gives the insertion delay of each tree in route-17, as the earliest
+The table gives the insertion delay of each tree in route-18, as the earliest
 and the latest rising edge at its sinks, in ns from the clock pin, with the
 mean over its registers in parentheses. The figures come from the clock
 reports of the final layout (``build/pcal/reports/6_final_clock_MODE_CORNER.txt``),
@@ -134,21 +134,21 @@ corners are ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C).
 ================  ====  =========================  =========================  =========================
 Clock (mode)      Tree  ss                         tt                         ff
 ================  ====  =========================  =========================  =========================
-``core_clk``      core  2.856 to 3.291 (3.121)     1.627 to 1.905 (1.791)     1.105 to 1.307 (1.225)
-``adc_clk``       adc   1.257 to 1.285 (1.267)     0.707 to 0.724 (0.713)     0.477 to 0.489 (0.482)
-``fmt_clk``       fmt   1.853 to 1.939 (1.902)     1.060 to 1.115 (1.091)     0.708 to 0.746 (0.731)
-``scan_clk``      core  2.803 to 3.238 (3.068)     1.596 to 1.874 (1.760)     1.084 to 1.285 (1.204)
-``scan_clk``      adc   2.511 to 2.539 (2.521)     1.433 to 1.451 (1.440)     0.976 to 0.989 (0.981)
-``scan_clk``      fmt   2.670 to 2.757 (2.719)     1.530 to 1.584 (1.561)     1.037 to 1.075 (1.059)
+``core_clk``      core  2.880 to 3.283 (3.098)     1.641 to 1.902 (1.778)     1.101 to 1.305 (1.218)
+``adc_clk``       adc   1.189 to 1.211 (1.204)     0.669 to 0.682 (0.677)     0.454 to 0.464 (0.460)
+``fmt_clk``       fmt   1.864 to 1.947 (1.915)     1.064 to 1.111 (1.093)     0.712 to 0.740 (0.730)
+``scan_clk``      core  2.809 to 3.212 (3.027)     1.601 to 1.861 (1.738)     1.073 to 1.277 (1.190)
+``scan_clk``      adc   2.476 to 2.498 (2.491)     1.412 to 1.426 (1.421)     0.965 to 0.975 (0.971)
+``scan_clk``      fmt   2.645 to 2.728 (2.696)     1.519 to 1.566 (1.548)     1.034 to 1.062 (1.052)
 ================  ====  =========================  =========================  =========================
 
-The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.265 ns
-to 0.023 ns before the register mean at ss. ``scan_clk`` is timed in
+The ``core_clk`` row includes the SRAM clock pins, which arrive from 0.217 ns
+before to 0.044 ns after the register mean at ss. ``scan_clk`` is timed in
 ``shift`` and the others in ``func``. The means are over the registers alone
-(8,973 in the core tree, 159 and 744 in the others). The latest edge of the
+(8,975 in the core tree, 158 and 744 in the others). The latest edge of the
 core tree is a register's at every corner, and its earliest edge is an SRAM
-clock pin's at ss and tt and a register's at ff. In route-17 the insertion
-delay of ``scan_clk`` to the core tree at ss is 3.238 ns, over the
+clock pin's at ss and tt and a register's at ff. In route-18 the insertion
+delay of ``scan_clk`` to the core tree at ss is 3.212 ns, over the
 specification's limit of 3.0 ns (design plan, Clock budgets). Every other
 tree is within its limit.
 
@@ -214,7 +214,7 @@ The supply pins ``VPWR`` and ``VGND`` are met5 straps 1.6 um wide that run
 across the whole block and end on its west and east edges. The straps of each
 net repeat every 27.2 um, and the two nets alternate 13.6 um apart. The
 ``VGND`` straps lie at y = 24.48 + 27.2 k um and the ``VPWR`` straps at
-y = 38.08 + 27.2 k um from the south edge. In route-17 there are 66 ``VGND``
+y = 38.08 + 27.2 k um from the south edge. In route-18 there are 66 ``VGND``
 straps, from y = 24.48 to 1792.48 um, and 65 ``VPWR`` straps, from y = 38.08
 to 1778.88 um, which ``scripts/pin_table.tcl`` also reports.
 
@@ -230,10 +230,10 @@ it, from its strap ends to its cells, and leaves 2% (36 mV) to the top, from
 its supply to the strap ends of every instance.
 
 ============================  =====================================
-Figure (route-17)             Value
+Figure (route-18)             Value
 ============================  =====================================
-Static drop on ``VPWR``       0.45% (8.05 mV)
-Static drop on ``VGND``       0.44% (7.96 mV)
+Static drop on ``VPWR``       0.44% (7.92 mV)
+Static drop on ``VGND``       0.44% (7.89 mV)
 Power on the workload         153.6 mW, 54.8 mW of it in the SRAMs
 Supply current                about 85 mA from 1.8 V
 ============================  =====================================
@@ -289,13 +289,13 @@ Chain  Registers  Lockup latches  Trees, in order     Shift cycles
 1      1234       0               core                1234
 2      1234       0               core                1234
 3      1234       0               core                1234
-4      1234       0               core                1234
+4      1234       1               core, fmt           1234
 5      1234       1               core, fmt           1234
 6      1234       1               core, fmt           1234
 7      1234       1               core, fmt           1234
 =====  =========  ==============  ==================  ============
 
-The table is from route-17. The registers and latches are those of the stitch
+The table is from route-18. The registers and latches are those of the stitch
 report, and the shift cycles were measured by the scan flush through every
 chain (``make check-scan``). Chain 0 begins with the four falling-edge first
 stages of the elastic buffer's pointer synchronizer, so it shifts in one cycle
@@ -306,9 +306,9 @@ for each register or latch, with its chain, position, instance, tree and edge.
 
 The scan inputs count their budget from the register nearest the mean
 arrival of ``scan_clk`` at each corner, and their hold depends on how far each
-chain's first register lies from that arrival. In route-17 the worst hold of
+chain's first register lies from that arrival. In route-18 the worst hold of
 ``shift`` is on the path from ``scan_in[7]`` to the first register of chain 7
-at ff, with 0.082 ns of slack in the flow's report and 0.081 ns at sign-off.
+at ff, with 0.090 ns of slack in the flow's report and 0.0895 ns at sign-off.
 Keep every scan input stable until the ``scan_clk`` edge has reached the
 block's registers, as the budget's minimum of 0.0 ns requires.
 
@@ -320,8 +320,8 @@ logic so that no logic cell lies more than 350 um (x plus y) from a group.
 Each group holds two inverters, two NAND2, two NOR2, an ``a21oi``, an
 ``o21ai``, two ``mux2``, an ``xor2``, a ``buf_4``, a ``dlygate4sd3_1`` and an
 ``sdfrtp_1`` flip-flop, with a ``conb_1`` that ties every input. The gates are ``dont_touch``. The flip-flops are clock sinks on
-the tree of their region (60 on ``core_clk``, 2 on ``fmt_clk`` and 2 on
-``adc_clk`` in route-17) and registers of the scan chains, so they count in
+the tree of their region (61 on ``core_clk``, 2 on ``fmt_clk`` and 1 on
+``adc_clk`` in route-18) and registers of the scan chains, so they count in
 the chain lengths of section Scan and shift like any other register.
 The spares take no part in the block's function until an ECO connects them,
 and their names begin with ``spare_g``. Keep them in any netlist or
@@ -372,16 +372,16 @@ area leaves out the macros, taps, end caps, fill and decap cells.
 ``6_final_timing_shift_fast.txt`` and judges the share.
 
 ==============================  =====  ==========
-Cause (route-17)                Cells  Area (um2)
+Cause (route-18)                Cells  Area (um2)
 ==============================  =====  ==========
 Macro pins                      0      0
-Scan chains                     155    1551
-I/O                             20     200
-Within a domain                 35     350
-Total                           210    2102
+Scan chains                     172    1722
+I/O                             9      90
+Within a domain                 27     270
+Total                           208    2082
 ==============================  =====  ==========
 
-The total is 0.28% of the 741,975 um2 of standard cells in run route-17, the
+The total is 0.28% of the 747,361 um2 of standard cells in run route-18, the
 same in both modes. The scan chains row counts every hold buffer before a
 scan input, between trees or within one, so it is an upper bound on the
 buffers caused by chains between trees.

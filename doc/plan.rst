@@ -14,7 +14,7 @@ The block is one flat sky130hd level, ``pcal``, of about 91,000 cells and nine
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, on three asynchronous clocks with
 full scan. The planned size is that of the trial synthesis at 128 channels,
 which replaced the first estimate of 40,000 cells. The specification's limits
-carry 91,000 cells, and the synthesized netlist has about 90,200. What you see
+carry 91,000 cells, and the synthesized netlist of release 1.6 has 92,057. What you see
 at the ports, the packet formats and the arithmetic are specified in the
 interface document. This plan gives the structure, the floorplan, the clocking
 and the budgets that the implementation is held to.
@@ -248,9 +248,9 @@ Cell                             Use                                   Count
 There are 64 groups of 15 cells, 960 cells and 9,049 um2, which is 1.0% of the
 cell count and 1.4% of the standard-cell area. They are left out of the
 synthesized cell count. The floorplan is sized from the synthesized netlist
-as before, so that the outline, pins and macro places stay those of
-release 1.3, and the utilization at the floorplan counts the planned spare
-area on top, 0.17 points.
+alone, so that the spares move neither the outline nor the pins and macro
+places, and the utilization at the floorplan counts the planned spare area
+on top, 0.18 points.
 
 The stage ``3_2_spares`` adds the groups after global placement. It bins the
 logic cells at 20 um and picks the sites one at a time, each on the bin of
@@ -314,75 +314,75 @@ about 60 mA.
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the sign-off command's run on run route-17, the
-layout of release 1.5 (``runs/route-17.rst``), on the activity of the
-testbench's workload in ``func`` at the typical corner with extracted
-parasitics. Route-16, the layout of release 1.4, gave 154.17 mW in the same
-account. The block draws 153.6 mW, about 85 mA from 1.8 V. ``make
-power-account`` prints these tables for any sign-off folder and fails when
-the instances do not add up to the run's own totals.
+The figures below come from the sign-off command's run on route-18, the
+layout of release 1.6, on the activity of the testbench's workload in
+``func`` at the typical corner with extracted parasitics. Route-17, the
+layout of release 1.5, gave 153.63 mW in the same account. The block draws
+153.6 mW, about 85 mA from 1.8 V. ``make power-account`` prints these tables
+for any sign-off folder and fails when the instances do not add up to the
+run's own totals.
 
 Each SRAM draws 3.09 mW on average by its Liberty model, nearly all at its
 clock pins, and sign-off adds the specification's 3 mW to each. The clock
 network row holds every cell whose output carries a clock, as sign-off counts
 its clock power. The spare row holds the 960 cells of the plan, whose 64
 flip-flops draw their clock-pin energy (0.24 mW in all). The tree builder
-gave 21 of those flip-flops a leaf buffer of their own, 0.16 mW more in the
+gave 24 of those flip-flops a leaf buffer of their own, 0.18 mW more in the
 clock network row, so the spares cost about 0.4 mW.
 
 ================================  =========  ======  =====
 Group                             Instances      mW      %
 ================================  =========  ======  =====
-SRAM macros, Liberty power                9   27.85   18.1
+SRAM macros, Liberty power                9   27.84   18.1
 SRAM adder, 9 x 3.00 mW                   9   27.00   17.6
-Clock network                         1,743   27.09   17.6
-Registers                             9,812   33.63   21.9
-Combinational logic                  86,281   37.83   24.6
-Fill, tap, decap and diode cells    401,366    0.00    0.0
+Clock network                         1,747   27.14   17.7
+Registers                             9,813   33.73   22.0
+Combinational logic                  86,221   37.66   24.5
+Fill, tap, decap and diode cells    400,927    0.00    0.0
 Spare cells                             960    0.24    0.2
-Total                               500,171  153.63  100.0
+Total                               499,677  153.61  100.0
 ================================  =========  ======  =====
 
 ===========================================  =========  =======  ======  =====
 Unit                                         Instances  SRAM mW      mW      %
 ===========================================  =========  =======  ======  =====
-``u_fft``                                       47,955     6.10   48.22   31.4
-``u_pfb_fir``                                    6,649    18.30   24.66   16.1
-``u_accumulator``                                2,955    18.24   22.11   14.4
-``u_tone_selector``                             18,986    12.21   19.53   12.7
-``u_frame_control``                              2,906             2.07    1.3
-``u_result_fifo``                                2,984             1.94    1.3
-``u_command_fifo``                               2,952             1.52    1.0
-``u_elastic_buffer``                               864             1.03    0.7
-``u_readout``                                    5,491             0.42    0.3
-``u_stream_rx``                                    431             0.28    0.2
-``u_stream_tx``                                    277             0.16    0.1
+``u_fft``                                       47,698     6.10   48.21   31.4
+``u_pfb_fir``                                    6,663    18.30   24.68   16.1
+``u_accumulator``                                2,908    18.24   21.92   14.3
+``u_tone_selector``                             18,863    12.20   19.35   12.6
+``u_frame_control``                              2,971             2.06    1.3
+``u_result_fifo``                                2,980             1.94    1.3
+``u_command_fifo``                               2,946             1.52    1.0
+``u_elastic_buffer``                               854             1.03    0.7
+``u_readout``                                    5,479             0.42    0.3
+``u_stream_rx``                                    429             0.28    0.2
+``u_stream_tx``                                    279             0.16    0.1
+``u_config``                                     1,154             0.10    0.1
 ``u_sample_capture``                                16             0.09    0.1
-``u_config``                                     1,144             0.09    0.1
 ``u_core_clock_mux``                                 1             0.03    0.0
 ``u_fmt_clock_mux``                                  2             0.02    0.0
-``u_adc_clock_mux``                                  2             0.02    0.0
-``u_core_reset_sync``                                7             0.01    0.0
+``u_adc_clock_mux``                                  2             0.01    0.0
+``u_core_reset_sync``                                6             0.01    0.0
 ``u_adc_reset_sync``                                 7             0.01    0.0
 ``u_fmt_reset_sync``                                 6             0.01    0.0
-Top level, clock network                         1,671            26.65   17.3
-Top level, registers                                 4             0.02    0.0
-Top level, port buffers                            107             0.03    0.0
-Top level, other logic                           2,428             4.53    2.9
-Top level, fill, tap, decap and diode cells    401,366             0.00    0.0
+Top level, clock network                         1,674            26.69   17.4
+Top level, registers                                 5             0.02    0.0
+Top level, port buffers                            106             0.03    0.0
+Top level, other logic                           2,741             4.81    3.1
+Top level, fill, tap, decap and diode cells    400,927             0.00    0.0
 Top level, spare cells                             960             0.24    0.2
-Total                                          500,171    54.85  153.63  100.0
+Total                                          499,677    54.84  153.61  100.0
 ===========================================  =========  =======  ======  =====
 
 The first estimate of about 100 mW was 54 mW of SRAM and 40 to 60 mW of
 logic. The SRAM part holds. The logic draws 98.8 mW, and the clock network
-and the registers alone (60.7 mW) take more than the top of the estimate's
+and the registers alone (60.9 mW) take more than the top of the estimate's
 range. The logic figure was written when the block was planned at about
 40,000 cells and kept when trial synthesis gave about 91,000. The logic
 cells draw about 1.01 uW each on the workload, so 40,000 of them would draw
 about 40 mW: the cell count was off, not the power of a cell. A register draws
 most of its power at its clock pin whether its data moves or not, so the FFT,
-whose 47,955 cells switch every cycle, is the largest unit, and the two clock-crossing FIFOs, which have no clock
+whose 47,698 cells switch every cycle, is the largest unit, and the two clock-crossing FIFOs, which have no clock
 gate, draw 1.9 and 1.5 mW with little data activity.
 
 The total is an estimate in two respects. The SRAM power is only what the
@@ -481,38 +481,40 @@ Measured figures
 ----------------
 
 The table holds the figures of run route-14, the layout of releases 1.2 and
-1.3, and of run route-17, the layout of release 1.5, against the plan.
+1.3, and of run route-18, the layout of release 1.6, against the plan.
 Route-14's netlist has 627,785 um2 of cells with the scan flip-flops, 123 um2
 less than the one the plan was sized from, so its die is one site narrower.
-Route-17's has 639,832 um2, with the integration ledger and the exchange of
-I and Q, and its die is sized from it in the same way. Clock figures are at
-ss with the SDC's derates, on extracted parasitics except the skew at the
-tree stage, which rests on the placement estimate. Setup is at ss and hold at
-ff, from the sign-off command's timing of the final layout, and the clock
-budgets are those of section Clock budgets.
+Route-18's has 640,462 um2, with the integration ledger, the exchange of
+I and Q and the frame control's mend at a buffer restart, and its die is
+sized from it in the same way. Clock figures are at ss with the SDC's
+derates, on extracted parasitics except the skew at the tree stage, which
+rests on the placement estimate. Setup is at ss and hold at ff, from the
+sign-off command's timing of the final layout, and the clock budgets are
+those of section Clock budgets.
 
-===============================================  =============================  ==============================  ========================
-Figure                                           Plan                           route-14                        route-17
-===============================================  =============================  ==============================  ========================
-Synthesized cells                                91,000                         90,234                          92,314
-Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um            2890.18 x 1806.08 um
+===============================================  =============================  ==============================  ==============================
+Figure                                           Plan                           route-14                        route-18
+===============================================  =============================  ==============================  ==============================
+Synthesized cells                                91,000                         90,234                          92,057
+Die                                              2883.28 x 1800.64 um           2882.82 x 1800.64 um            2890.64 x 1806.08 um
 Utilization, with the scan flip-flops            46%                            46.04%                          46.19%
-``core_clk``, pin to mux output                  1.2 ns                         1.22 ns                         1.13 ns
-``core_clk``, tree below the mux                 2.3 ns                         1.82 to 2.25 ns                 1.73 to 2.16 ns
-``core_clk`` insertion                           3.5 ns                         3.05 to 3.47 ns                 2.86 to 3.29 ns
-``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.367 / 0.424 ns                0.434 / 0.435 ns
-SRAM clock pins against the register mean        0 to 0.2 ns early              0.191 early to 0.046 ns late    0.265 to 0.023 ns early
-``scan_clk`` insertion to the core tree          3.0 ns                         3.42 ns                         3.24 ns
-``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.98 ns                2.54 and 2.76 ns
-``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.20 and 2.01 ns                1.29 and 1.94 ns
-Setup slack, ``func`` / ``shift``                0 or more                      1.013 / 7.637 ns                1.398 / 7.607 ns
-Hold slack, ``func`` / ``shift``                 0 or more                      0.082 / 0.082 ns                0.091 / 0.081 ns
-Static drop, worst rail                          1% (18 mV)                     0.45% (8.10 mV)                 0.45% (8.05 mV)
+``core_clk``, pin to mux output                  1.2 ns                         1.22 ns                         1.14 ns
+``core_clk``, tree below the mux                 2.3 ns                         1.82 to 2.25 ns                 1.74 to 2.15 ns
+``core_clk`` insertion                           3.5 ns                         3.05 to 3.47 ns                 2.88 to 3.28 ns
+``core_clk`` skew, tree stage / routed           0.5 / 0.6 ns                   0.367 / 0.424 ns                0.372 / 0.403 ns
+SRAM clock pins against the register mean        0 to 0.2 ns early              0.191 early to 0.046 ns late    0.217 early to 0.044 ns late
+``scan_clk`` insertion to the core tree          3.0 ns                         3.42 ns                         3.21 ns
+``scan_clk`` insertion to the adc and fmt trees  0.3 ns ahead of the core tree  2.66 and 2.98 ns                2.50 and 2.73 ns
+``adc_clk`` and ``fmt_clk`` insertion            1.0 and 1.5 ns                 1.20 and 2.01 ns                1.21 and 1.95 ns
+Setup slack, ``func`` / ``shift``                0 or more                      1.013 / 7.637 ns                1.172 / 7.557 ns
+Hold slack, ``func`` / ``shift``                 0 or more                      0.082 / 0.082 ns                0.093 / 0.090 ns
+Static drop, worst rail                          1% (18 mV)                     0.45% (8.10 mV)                 0.44% (7.92 mV)
 Power on the workload                            about 100 mW                   153.6 mW                        153.6 mW
 Hold buffers, share of standard-cell area        under 8%                       0.35%                           0.28%
-===============================================  =============================  ==============================  ========================
+===============================================  =============================  ==============================  ==============================
 
-In route-17 the SRAM clock pins arrive up to 0.265 ns before the register
-mean, 0.065 ns earlier than planned, and the skew with them counted stays at
-0.435 ns against 0.6. ``scan_clk`` into the core tree is over its budget in
-both runs (section Clock budgets).
+In route-18 the SRAM clock pins arrive from 0.217 ns before to 0.044 ns after
+the register mean, outside the planned window at both ends (0.017 ns earlier
+and 0.044 ns later), and the skew with them counted is 0.403 ns against 0.6.
+``scan_clk`` into the core tree is over its budget in both runs (section
+Clock budgets).
