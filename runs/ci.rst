@@ -81,6 +81,9 @@ route-17's die.
    * - 61bccec
      - 876
      - from a clean clone with an empty ``HOME``, beside a layout run in detailed routing, with the two restart sweeps
+   * - e733727
+     - 801
+     - from a clean clone with an empty ``HOME``, release 1.6's record; the commits after it change documents only
 
 ``make ci`` failed in synthesis at 92d7249 and 83ba84b (``mem_dump.py`` could
 not parse ``mem.json``). Under ``make ci``'s job slots the flow's make ran
