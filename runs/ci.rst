@@ -84,6 +84,9 @@ route-17's die.
    * - e733727
      - 801
      - from a clean clone with an empty ``HOME``, release 1.6's record; the commits after it change documents only
+   * - cfda7c2
+     - 722
+     - from a clean clone with an empty ``HOME``, after the Integration document and plan of release 1.6
 
 ``make ci`` failed in synthesis at 92d7249 and 83ba84b (``mem_dump.py`` could
 not parse ``mem.json``). Under ``make ci``'s job slots the flow's make ran
