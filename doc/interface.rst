@@ -96,12 +96,14 @@ therefore unsettled until the next 1PPS event, which restarts the phases.
 After a restart the frame counter starts again at position 0 with the first
 sample read, so the station's next 1PPS is a realignment, and while
 integrations run an alignment fault, unless its reference sample is that
-first sample. The FFT still takes in the frame position of the cycle in
-which the read data stops, so a restart stops the emission of an
+first sample. A restart that stops the read data at the end of a frame
+cuts that frame. The FFT still takes in the frame position of the cycle in
+which the read data stops, so a later restart stops the emission of an
 integration's last frame only when it stops the read data after 1 to
-``CHANNELS`` - 3 samples of the frame after it. That integration is then
-invalid as well, without the restart bit. How many frame starts the running
-integration counts across two restarts close together is free.
+``CHANNELS`` - 3 samples of the frame after it. That last frame then counts
+as cut, and the integration is invalid as well, without the restart bit.
+How many frame starts the running integration counts across two restarts
+close together is free.
 
 A single missing ``adc_clk`` edge leaves the fill at 1 and is not detected.
 ``STATUS.recentred`` stays 0, and the pins-to-read-port latency is one cycle

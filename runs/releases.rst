@@ -75,6 +75,14 @@ before the sign-off command had finished, since ``views/`` still held release
 Of the own checks only ``check-targets`` misses, on the pending ``scan_clk``
 row (3.212 ns against 3.0).
 
+After release 1.6 the interface specification (Elastic buffer) states that a
+buffer restart that stops the read data at the end of a frame cuts that
+frame, and that an integration's last frame whose emission a later restart
+stops counts as cut. Release 1.6's RTL behaves so in a run of a copy of
+``restart_frame_end`` at 128 and 64 channels (``restart-boundary.rst``,
+Restart at the end of the last frame); the RTL, the bench and the layout are
+unchanged.
+
 Release 1.5
 -----------
 
@@ -489,6 +497,7 @@ Known weaknesses
   back-end bench, the ledger-loss term of the invalid flag alone, and a held
   stream combined with a cut frame (``integration-ledger.rst``, Not covered).
 - The restart sweeps leave out a restart exactly at the end of an
-  integration's last frame, a restart by the buffer's fill check, and 64
-  channels, and do not check the write counts of invalid integrations
-  (``restart-boundary.rst``, Not checked).
+  integration's last frame (run once in a copy of the bench, not in the
+  bench), a restart by the buffer's fill check, and 64 channels, and do not
+  check the write counts of invalid integrations (``restart-boundary.rst``,
+  Not checked).

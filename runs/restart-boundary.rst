@@ -36,9 +36,11 @@ after an uncut next frame. Any other restart while watching still closes it
 first sample read after a restart is on a boundary for the 1PPS decision as
 well as for the frame start.
 
-The interface specification (Elastic buffer) now states where a restart
-stops the emission of the last frame before it: when it stops the read data
-after 1 to ``CHANNELS`` - 3 samples of the next frame. The cycle in which the
+The interface specification (Elastic buffer) was given the bound at which a
+restart stops the emission of the last frame before it: when it stops the
+read data after 1 to ``CHANNELS`` - 3 samples of the next frame (and, since
+the section Restart at the end of the last frame below, when it stops the
+read data at the end of that frame). The cycle in which the
 read data stops still presents the frame position to the FFT, so the bound
 is one sample short of the realignment's (positions 1 to ``CHANNELS`` - 2).
 The first version of ``restart_frame_end`` took the realignment's bound and
@@ -99,11 +101,76 @@ Run                                                 99212fc                7d8a5
                                                     the first read
 ==================================================  =====================  ==========================
 
+Restart at the end of the last frame
+------------------------------------
+
+Release 1.6's RTL and bench (b795d87, whose ``rtl/`` and ``tb/`` equal
+04b8d3d's) were run in a copy of ``restart_frame_end`` whose sweep reads 0
+to 8 and ``CHANNELS`` - 3 to ``CHANNELS`` + 1 samples of integration 1, at
+128 channels (four frames, 53 tones) and at 64 (eight frames, 56 tones),
+``core_clk`` 12.5 ns, seed 1. The copy is not part of the bench; it was made
+and run so::
+
+    sed -e '4097s/.*/    tones = channels == 64 ? 56 : 53;/' \
+        -e '4098s/.*/    frames = channels == 64 ? 8 : (channels == 128 ? 4 : 3);/' \
+        -e '4104s/.*/    for (int offset = -channels; offset <= 6; offset++) if (offset <= -channels + 8 || (offset >= -3 \&\& offset <= 1)) begin/' \
+        -e 's/^  pcal dut ($/  pcal #(.CHANNELS (CHANNELS)) dut (/' tb/pcal_tb.sv > probe/pcal_tb.sv
+    # built as bench-256 builds, with -GCHANNELS=64 or 128 and probe/pcal_tb.sv, then
+    probe/sim +test=restart_frame_end
+
+Header word 0 and accumulator writes of both packets (complete: 212 at 128
+channels, 448 at 64):
+
+================  ==================  ==================  =================  =================
+Samples read      128: integration 0  128: integration 1  64: integration 0  64: integration 1
+================  ==================  ==================  =================  =================
+0                 0x2a003500, 159     0x28003501, 212     0x2a003800, 393    0x28003801, 448
+1                 0x28003500, 160     0x2a003501, 159     0x28003800, 394    0x2a003801, 392
+2                 0x28003500, 160     0x2a003501, 159     0x28003800, 395    0x2a003801, 392
+3                 0x28003500, 160     0x2a003501, 159     0x28003800, 396    0x2a003801, 392
+4                 0x28003500, 161     0x2a003501, 159     0x28003800, 397    0x2a003801, 392
+5                 0x28003500, 161     0x2a003501, 159     0x28003800, 398    0x2a003801, 392
+6                 0x28003500, 162     0x2a003501, 159     0x28003800, 399    0x2a003801, 392
+7                 0x28003500, 162     0x2a003501, 159     0x28003800, 400    0x2a003801, 392
+8                 0x28003500, 163     0x2a003501, 159     0x28003800, 401    0x2a003801, 392
+``CHANNELS`` - 3  0x28003500, 212     0x2a003501, 159     0x28003800, 447    0x2a003801, 392
+``CHANNELS`` - 2  0x20003500, 212     0x2a003501, 159     0x20003800, 448    0x2a003801, 392
+``CHANNELS`` - 1  0x20003500, 212     0x2a003501, 159     0x20003800, 448    0x2a003801, 392
+``CHANNELS``      0x20003500, 212     0x2a003501, 159     0x20003800, 448    0x2a003801, 393
+``CHANNELS`` + 1  0x20003500, 212     0x2a003501, 107     0x20003800, 448    0x2a003801, 338
+================  ==================  ==================  =================  =================
+
+With no sample of integration 1 read, the restart cuts integration 0's last
+frame although every sample of it was read: the frame is not emitted (159
+writes, three frames of 53, at 128 channels; 393, one more than seven frames
+of 56, at 64), integration 0 carries the restart bit (bit 25), and
+integration 1 is invalid through settling without it, with all its writes.
+The same holds for integration 1's first frame when the read data stops at
+its end (``CHANNELS`` samples): 159 and 393 writes. From 1 to ``CHANNELS`` -
+3 samples, integration 0 is invalid without the restart bit, with 160 to 212
+writes at 128 channels and 394 to 447 at 64, and integration 1 carries the
+restart. Both packets reported
+173 cycles of latency at 128 channels and 109 at 64 (``CHANNELS`` + 45)
+throughout. The copy's own checks failed where they expect integration 0
+valid at 0 samples (three errors at each size), and at 64 channels the
+bench's setup check, which takes only 128 or 256 channels from ``INFO``,
+failed twice on ``INFO`` 0x00400000.
+
+The interface specification (Elastic buffer) said that a restart stops the
+emission of an integration's last frame only after 1 to ``CHANNELS`` - 3
+samples of the next frame, and left the write count defined for an
+integration with no cut frame. It now says that a restart that stops the
+read data at the end of a frame cuts that frame, and that a last frame whose
+emission a later restart stops counts as cut, so that the write counts of
+both cases are undefined as Integration control states.
+
 Not checked
 -----------
 
 - Write counts of invalid integrations, which the specification leaves
   undefined.
-- A restart exactly at the end of an integration's last frame, and a
-  restart through the buffer's fill check rather than ``adc_rst_n``.
-- Neither sweep runs at 64 channels.
+- The bench's sweeps leave out a restart exactly at the end of an
+  integration's last frame (only the copy above ran it), and a restart
+  through the buffer's fill check rather than ``adc_rst_n``.
+- Neither sweep runs at 64 channels in the bench; the top-level bench takes
+  only 128 and 256 channels.

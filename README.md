@@ -97,7 +97,8 @@ with their evidence, and the known weaknesses in full; the main ones:
 - No test combines a held stream with a cut frame, and the top-level bench
   cannot send 1PPS events closer than two samples.
 - The restart sweeps leave out a restart at the end of an integration's last
-  frame, a restart by the buffer's fill check and 64 channels.
+  frame (run once in a copy of the bench, not in the bench), a restart by the
+  buffer's fill check and 64 channels.
 
 ## Building
 
