@@ -87,6 +87,9 @@ route-17's die.
    * - cfda7c2
      - 722
      - from a clean clone with an empty ``HOME``, after the Integration document and plan of release 1.6
+   * - 6ed8926
+     - 808
+     - from a clean clone with an empty ``HOME``, after the interface specification's restart sentences (documents and run records only after cfda7c2)
 
 ``make ci`` failed in synthesis at 92d7249 and 83ba84b (``mem_dump.py`` could
 not parse ``mem.json``). Under ``make ci``'s job slots the flow's make ran
